@@ -76,11 +76,14 @@ every accepted beat.
 - At a row boundary (before beat 0 of each row) ``rast_ready`` stays low until all four
   heads raise ``slot_ready``. Inside a row, ``rast_ready`` stays high.
 - ``rast_sof`` with beat 0 starts a panel: the row index returns to 0.
-- ``rast_sof`` on beat ``b`` > 0 ends the current row early. That beat is not taken:
-  ``rast_ready`` goes low, the aligner sends beats ``b`` to 115 of the row with all pixels
-  0, sets ``STATUS.sof_in_row`` in the top node, and then takes the waiting beat as beat 0
-  of row 0 of a new panel, after the usual slot check.
-- A panel has at most 65,535 rows. The row index wraps after that, without any other effect.
+- ``rast_sof`` on beat ``b`` > 0 ends the current row early. The aligner takes that beat and
+  holds it, drops ``rast_ready``, sends beats ``b`` to 115 of the current row with all
+  pixels 0, and sets ``STATUS.sof_in_row`` in the top node. After the usual slot check it
+  sends the held beat as beat 0 of row 0 of a new panel and raises ``rast_ready`` again.
+  ``rast_ready`` comes from a flop and never depends on ``rast_valid`` or ``rast_sof`` in
+  the same cycle.
+- The row index is 16 bits and wraps, with no effect but on the seed address and the mask
+  profile.
 
 Head strips
 ~~~~~~~~~~~
@@ -152,6 +155,9 @@ Operation    Meaning
 ``11``       reserved: treated as collect
 ============ ===============================================================
 
+Bits 5:4 of byte 1 are ignored. A write of 1 to a read-only bit of a ``STATUS`` register
+changes nothing.
+
 A node that is not addressed passes the frame unchanged. The addressed node replaces the
 data bytes of a collect or read frame by its data register as it was when the frame arrived,
 and replaces byte 7 by the status below in every frame. A write frame's data bytes pass
@@ -222,7 +228,7 @@ Address      Name           Access   Contents
 ``0x002``    ``STATUS``     RO/W1C   bit 0 ``sof_in_row`` (sticky, write 1 to clear);
                                      bit 1 ``bank_busy[0]``; bit 2 ``bank_busy[1]``;
                                      bit 3 bank of the latest row strobe
-``0x003``    ``ROW_COUNT``  RO       rows started since the core reset (wraps)
+``0x003``    ``ROW_COUNT``  RO       rows started since the core reset (32 bits, wraps)
 ``0x200``    ``SEED[k]``    RW       seed table, ``k`` = 0 to 511 at ``0x200 + k``
 ============ ============== ======== ===================================================
 
@@ -239,7 +245,8 @@ Address      Name           Access   Contents
 ``0x005``    ``WEST_NONE``  RO/WC    west seam pixels kept by neither head
 ``0x006``    ``EAST_BOTH``  RO/WC    east seam pixels kept by both heads
 ``0x007``    ``EAST_NONE``  RO/WC    east seam pixels kept by neither head
-``0x008``    ``ROWS_OUT``   RO       rows whose last link beat has left the head
+``0x008``    ``ROWS_OUT``   RO       rows whose last beat has left the partition on the
+                                     credit link (32 bits, wraps)
 ``0x100``    ``GRID[n]``    RW       offset grid, ``n`` = 0 to 255 at ``0x100 + n``
 ``0x200``    ``MASK[m]``    RW       boundary mask, ``m`` = 0 to 511 at ``0x200 + m``
 ============ ============== ======== ===================================================
@@ -296,8 +303,10 @@ With the same words in head ``i``'s east half (``o`` = 4 to 7) and head ``i+1``'
 Line buffer
 -----------
 
-Each head writes its 32 blended beats of row ``r`` into row slot ``r mod 8`` of its line
-buffer, 128 bits a cycle. ``slot_ready`` is high while the head can take a new row: a head
+Each head writes its 32 blended beats of a row into the next row slot of its line buffer,
+128 bits a cycle. Slots are used in turn, by the head's own count of rows taken since the
+core reset, so a panel start does not move the slot order and the last rows of the previous
+panel are read out whole. ``slot_ready`` is high while the head can take a new row: a head
 may be writing row ``r + 1`` while it still reads row ``r``, but not row ``r + 2``. Writes
 have priority over reads at the SRAM ports, so reads stall during the 32 write cycles.
 
@@ -347,10 +356,54 @@ on each side absorbs a skew of up to 8 words between the heads; a word that find
 full is dropped and sets the sticky overflow bit. Head 0's west link and head 3's east link
 are tied off and never compared.
 
+Where requests meet
+-------------------
+
+================================== =========================================================
+Requests                           Outcome
+================================== =========================================================
+data path and ring access at one   the data path goes first; the ring access waits at most 4
+table port                         core cycles
+``MASK_BANK`` write and a row      a row whose beat 0 the aligner took before the write
+strobe                             reached the core uses the old bank, a later one the new
+                                   bank; for a row taken in the same cycle the order is free,
+                                   but all four heads use the same bank
+``SEED[k]`` write and the row      the row's read goes first and sees the old word; a write
+start that reads ``SEED[k]``       completed earlier is seen
+``GRID`` write during traffic      rows within one row of the write may use old words, new
+                                   words or a mix; software writes the grid while the data
+                                   path is idle when this matters
+``MASK`` write to a bank in use    see `Row broadcast and mask banks`_
+line-buffer write and read         the write goes first and the read stalls
+sticky status bit set and cleared  the bit stays set
+in one cycle
+counter cleared and incremented    the counter holds that cycle's increment
+in one cycle
+``rast_sof`` inside a row          see `Rasterizer input`_
+================================== =========================================================
+
+A collect or read frame returns the data of the last completed read. That register has no
+reset, so its value before the first read is undefined. After a ring reset ``error``,
+``done`` and ``busy`` are 0. A run of valid bytes shorter than eight starts no access, but if
+it addressed the node its data bytes may already have been replaced.
+
+The dose checker pairs words within a row. At a row's first overlap word, any of the
+previous row's own words still unpaired are discarded.
+
+A head lowers ``slot_ready`` when beat 0 of its strip reaches its line buffer. The aligner
+reads ``slot_ready`` at the next row boundary, so the delay from the aligner taking a beat
+to the head's line buffer, plus the return of ``slot_ready``, must stay under 32 cycles.
+
 Partition ``hsb_head``
 ----------------------
 
-Every partition input goes into a flop, and every output comes from one.
+Every partition input goes into a flop, and every output comes from one, except the clocks,
+the resets, ``scan_en``, ``test_mode``, ``head_id`` and the scan ports.
+
+Each partition has four scan chains and the top adds its own segment to each. Top chain
+``k`` runs from ``scan_in[k]`` through chain ``k`` of heads 0, 1, 2 and 3 in turn, then
+through the top's own flops of that domain, to ``scan_out[k]``. In the RTL the scan outputs
+are tied to 0, and the flow stitches the chains.
 
 ==================== ========== ==============================================================
 Port                 Direction  Function

@@ -1,0 +1,210 @@
+Medick-HSB design review
+========================
+
+The plan was reviewed before design work, from the requirements and the plan alone. The
+review worked concrete cases through the plan step by step and recomputed its budgets, and
+it kept only faults that a failing case shows. The plan was then fixed. A second review of
+the fixed plan found five more cases, which are rows R2-1 to R2-5. Later work that changes
+the architecture gets the same review.
+
+Each row gives the failing case, its severity, the fix now in the plan or the reason for
+none, and the testbench run (``+test=NAME``) or layout run or check that covers it. Each fix
+names the section of *Medick-HSB interface* (interface) or *Medick-HSB specification*
+(specification) that now states it.
+
+None of the covering runs or checks has been made yet, so no row is covered now. The
+status column says so for each row and is updated as the runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - Every partition input goes into a flop, so a head acts on ``hd_ready`` a cycle late.
+       A ready that falls loses a beat, one that rises repeats a beat and moves
+       ``hd_last``, and a bubble after every beat needs 128 cycles for the 64 beats of a
+       116-cycle row.
+     - high
+     - A link FIFO in the top beside each south pin drives the link from flops and is popped
+       by ``hdN_ready``. The head feeds it over a credit link (interface, Head-driver links
+       and Partition ``hsb_head``).
+     - ``+test=ready_random``
+     - not yet run
+   * - DR-02
+     - The two heads of a seam hold the same weights in separate SRAMs, written by frames at
+       least 350 ns apart. A row of that profile in between is blended with new weights in
+       one head and old ones in the other, so some pixels are kept by both or by neither.
+     - high
+     - A bank bit in the mask address. The bank select is in the top, sampled at the row
+       strobe and broadcast with the seed, and profiles fall from 64 to 32 (interface, Row
+       broadcast and mask banks).
+     - ``+test=mask_switch``
+     - not yet run
+   * - DR-03
+     - A frame spends two ring cycles (100 ns) in a node, but a table read must cross into
+       the core, wait for the port, read and cross back, which takes about 230 ns at best.
+     - medium
+     - Split reads. A read frame starts the access and a later frame collects the data and
+       status. The wait for a table port is bounded (interface, Frame and Core handshake).
+     - ``+test=workload``, ring readback of every table
+     - not yet run
+   * - DR-04
+     - Sixteen column nodes 64 pixels apart end at pixel 960, so pixels 960 to 1,023 have no
+       node on their right.
+     - low
+     - That interval reuses the increment of the interval before it (interface, Distortion
+       remapper).
+     - ``+test=grid_edge``
+     - not yet run
+   * - DR-05
+     - A frame that arrives while a node's reset synchronizer still holds loses its first
+       byte there. The node takes a later byte as the node number, so a write can land in
+       the wrong node.
+     - high
+     - A frame starts only where valid rises after an idle cycle, a frame whose start was
+       missed passes unexecuted, and the first accepting ring cycle after ``ring_rst_n``
+       rises is stated (interface, Ring reset alone and Frame start).
+     - ``+test=ring_reset``
+     - not yet run
+   * - DR-06
+     - A ``rast_sof`` at beat 49 of a row leaves head 0 with its whole strip, head 1 with
+       part of it and heads 2 and 3 with nothing, so the heads' row counts diverge.
+     - medium
+     - The aligner pads the row to 116 beats with dose 0, sets ``STATUS.sof_in_row`` and
+       starts the panel at a row boundary after the slot check (interface, Rasterizer input).
+     - ``+test=sof``, with ``rast_sof`` at beats 1, 50 and 115
+     - not yet run
+   * - DR-07
+     - A ring reset while the core waits for the grid port clears the address and data, so
+       the core writes 0 to ``GRID[0]``. A core reset clears read data before the ring side
+       samples it, and a short core reset can be missed, so the access repeats with an OK
+       status.
+     - medium
+     - Address and data in load-enabled registers without reset, copied by the core on the
+       request. An access pending across a core reset ends with an error, and after a core
+       reset the core waits for the request to fall (interface, Core handshake).
+     - ``+test=core_reset``, ``+test=ring_reset``
+     - not yet run
+   * - DR-08
+     - With a 4-bit value, a 4-bit weight and the rule value < weight, the east head keeps
+       at most 15 of 16 values, so the west head keeps one pixel in 16 even at its last
+       columns.
+     - medium
+     - Weight code 15 stands for 16 (interface, Stitch blender).
+     - ``+test=code15``
+     - not yet run
+   * - DR-09
+     - About 320 wires pass between head 0 and head 1 (head 1's beat and row pins, head 0's
+       link, the neighbor link, ring and test). They need 1.7 times the 190 horizontal
+       tracks of a 40 um channel.
+     - high
+     - A spine of about 110 um at mid height, part of the top's region, with repeaters and
+       pipeline stages (specification, Floorplan).
+     - global route of the top with no overflow in the spine, and the floorplan check
+     - not yet run
+   * - DR-10
+     - Three 1,150 um heads and two channels left 40 um of a 3,570 um die for the west
+       margin, where head 0's link and the neighbor link need about 121 vertical wires with
+       repeaters.
+     - high
+     - A west margin of about 100 um and a die of about 3,670 x 2,820 um, derived again at
+       RTL freeze (specification, Floorplan).
+     - global route of the top, and the floorplan check
+     - not yet run
+   * - DR-11
+     - The macro rows use 1,102 of the partition's 1,150 um, which leaves about 99 tracks a
+       layer on the north edge for about 180 beat and row pins.
+     - medium
+     - Beat and row pins on TopMetal1 over the north-east macro, near the corner that faces
+       the top's region (specification, Floorplan).
+     - pin placement and global route of the partition, and the floorplan check of pin
+       sides
+     - not yet run
+   * - DR-12
+     - A neighbor-link hold budget of 0.45 ns covers only the OCV at the slow corner. With
+       head 2's tap 100 ps late, flat hold on a head 1 to head 2 link fails by about 0.1 ns.
+     - medium
+     - A hold budget for each corner made of OCV, tap spread and the measured flop offset,
+       with the link flops at equal tree depth (specification, Clocking plan).
+     - flat timing across both levels at both corners
+     - not yet run
+   * - DR-13
+     - The top's stock TopMetal2 straps, fed at their ends over half-spans of 1.8 mm, drop
+       about 1.1%, while the partition drops a few tenths of a percent. A split of the 3%
+       that gives the top the smaller share fails there.
+     - low
+     - 1% to the partition and 2% to the top, with the strap width sized for it
+       (specification, Power grid and IR drop).
+     - ``ir`` in the sign-off run of each level
+     - not yet run
+   * - R2-1
+     - A ring access started while the core is in reset raises a request. After the reset
+       the core waits for the request to be low before it takes one, so the request is
+       never served and the node stays busy.
+     - high
+     - A core reset sets a ring-domain core-down flag in every node. While it is set the
+       node answers every access at once with an error, and it clears once the core is out
+       of reset and has seen the request low (interface, Core handshake).
+     - ``+test=core_reset``
+     - not yet run
+   * - R2-2
+     - Offsets extrapolated past the last grid node, or from steep grid data, can leave the
+       legal range. A row offset of 7 reads the slot that the next row is overwriting.
+     - medium
+     - The integer row offset is saturated to 0 to 6 rows and the column offset to -32 to
+       +31 pixels (interface, Distortion remapper).
+     - ``+test=grid_edge``
+     - not yet run
+   * - R2-3
+     - A head sees only 7 bits of the row index, which wrap every 128 rows. It cannot tell a
+       wrap from the start of a panel, so it cannot decide which earlier rows read as 0.
+     - high
+     - A panel-start flag in the ``row_`` group, and a count in each head of the rows since
+       it, saturating at 7 (interface, Distortion remapper and Partition ``hsb_head``).
+     - ``+test=tall_panel``
+     - not yet run
+   * - R2-4
+     - Software that rewrites the old mask bank soon after switching ``MASK_BANK`` can change
+       weights that a row strobed before the switch still uses, in one head of a seam
+       before the other.
+     - medium
+     - ``STATUS.bank_busy`` in the top shows which banks rows in flight still use, and
+       software waits until the old bank is not busy (interface, Row broadcast and mask
+       banks).
+     - ``+test=bank_busy``
+     - not yet run
+   * - R2-5
+     - A node that leaves a ring reset in the middle of a frame passes the frame's tail on.
+       The next node saw valid low while the first was in reset, so it takes the tail as a
+       new frame.
+     - high
+     - A node that leaves reset while valid is high holds its output valid low until it
+       has seen an idle input cycle (interface, Frame start).
+     - ``+test=ring_reset``
+     - not yet run
+
+Raised and not a fault
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 18 8
+
+   * - Case
+     - Reason for no fix
+     - Covered by
+     - Status
+   * - Subtracting about 5 ns of clock insertion from the 4.6 ns output budget of the
+       head-driver links leaves no time for the path.
+     - Port budgets count from the mean clock arrival at the port registers, since the
+       rasterizer and the head serializers share the chip's clock tree, so insertion
+       cancels. The plan keeps the top's port registers near that mean, and the
+       integration notes give their arrival.
+     - ``clocks`` in the sign-off run of the top
+     - not yet run

@@ -1,0 +1,457 @@
+Medick-HSB specification
+========================
+
+Medick-HSB is the exposure data path of the panel direct-imaging ASIC. It takes one raster
+stream of 4-bit dose pixels from the rasterizer, cuts every row into four overlapping head
+strips, blends each overlap so that the two heads of a seam expose complementary pixels,
+corrects each head's optical distortion and sends each strip to its head driver. We build it
+in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C), a period of 8.695 ns.
+
+The design has two levels. The top, ``hsb_top``, holds the input aligner, the row sequencer
+with the seed table, the head-driver link FIFOs, the top ring node, reset and test control,
+and the clock H-tree. The partition, ``hsb_head``, is hardened once and placed four times in
+the same orientation. What is seen at the ports and registers of both levels, and the
+bit-exact rules of the blender and the remapper, are given in *Medick-HSB interface*. This
+note gives the design behind them and does not repeat them.
+
+Data flow and rates
+-------------------
+
+A row is 3,712 pixels, sent by the rasterizer as 116 beats of 32 pixels (128 bits). Head
+``i`` takes the 1,024 pixels that start at panel column ``896i``. Since 896 pixels are
+exactly 28 beats, every strip starts on a beat boundary and is input beats ``28i`` to
+``28i + 31``. Each of the three seams is 128 pixels, or four whole beats (28 to 31, 56 to 59
+and 84 to 87), which the two heads of the seam take in the same cycle.
+
+======================================= ======================================
+Quantity                                Value
+======================================= ======================================
+Head strip                              1,024 pixels, 32 input beats
+Link beat                               16 pixels, 64 bits
+Link beats per head and row             64
+Row time at full rate                   116 cycles, 1.009 us
+Input rate at full rate                 3.68 Gpixel/s, 14.7 Gbit/s
+======================================= ======================================
+
+The data flow is as follows:
+
+- The aligner registers the stream, counts beats and broadcasts every beat on one 128-bit
+  bus to all four heads with its beat number. Each head takes its own 32 beats by
+  ``head_id``, which the top ties for each instance.
+- Flow control is per row. Inside a row the heads never stall the aligner. At a row boundary
+  the aligner holds ``rast_ready`` low until every head raises ``slot_ready``.
+- When the aligner takes beat 0 of a row, the row sequencer reads the row seed from the seed
+  table and samples the mask bank. Seed, row index, bank and the panel-start flag reach the
+  four heads in the same cycle as beat 0, at most 5 cycles after the beat was taken. The
+  beat bus is delayed to match, so a head never sees a beat before its row's seed.
+- Each head blends its overlap beats, writes its 32 beats into its line buffer, reads back
+  one remapped 16-pixel group a cycle and sends 64 link beats a row through its output
+  buffer to the top's link FIFO.
+
+Per-row budget
+~~~~~~~~~~~~~~
+
+The line buffer has four SRAM ports (two 2P macros). A write beat is four 32-bit words, two
+even and two odd, so it takes all four ports. A 16-pixel output group at any pixel alignment
+spans three words, so a read takes three ports. Writes therefore have priority and reads
+stall in write cycles. Within the 116 cycles of a row a head spends:
+
+=================================== ==========
+Use                                 Cycles
+=================================== ==========
+Line-buffer writes                  32
+Line-buffer reads                   64
+Spare, for pipeline bubbles         20
+=================================== ==========
+
+The output buffer only smooths the read stalls, so throughput does not depend on its depth.
+A head driver must take 64 beats every 116 cycles on average. If it takes fewer, the output
+buffer and then the row slots fill, and the aligner waits at the next row boundary.
+
+Top units
+---------
+
+- The input aligner registers the stream and cuts rows. A ``rast_sof`` on beat 0 starts a
+  panel. A ``rast_sof`` inside a row ends that row early. The aligner then pads the rest of
+  the row with dose 0, sets ``STATUS.sof_in_row`` and starts the new panel at a row boundary
+  after the usual slot check. After a core reset it discards beats up to the first one
+  with ``rast_sof``.
+- The row sequencer owns the seed table, ``MASK_BANK`` and ``STATUS.bank_busy``, and drives
+  the ``row_`` group of every head.
+- Each head-driver link has a FIFO of 8 entries in the top, placed beside its south pins. It
+  drives ``hdN_valid``, ``hdN_data`` and ``hdN_last`` from flops, is popped by
+  ``hdN_ready``, and returns one credit pulse to its head for every entry freed. Every
+  partition input goes into a flop, so a head would see a ready one cycle late. The FIFO
+  keeps that delay inside a credit loop and away from the head driver.
+- The top ring node (node 0) holds the top's registers and the seed table port, and a
+  register returns head 3's ring output to the west pins.
+- The top also holds the reset synchronizers of both domains and the test control
+  (``scan_en`` and ``test_mode``).
+
+Head units and memories
+-----------------------
+
+Each partition contains the following units:
+
+=================== ================================================== ===================
+Unit                Function                                           Memory
+=================== ================================================== ===================
+Beat input          registers the beat bus and the ``row_`` group      none
+Stitch blender      draws a 4-bit value per pixel from the row seed    boundary mask,
+                    and the panel column, compares it with the         1P 512x32
+                    feather weight and zeroes dropped overlap pixels
+Line buffer         eight row slots, write priority, three-word reads  two 2P 512x32
+Remapper            interpolates the offset field and shifts the read  offset grid,
+                    words to the output group                          1P 256x32
+Dose checker        exchanges overlap decisions with both neighbors    flop FIFOs
+                    and counts pixels kept by both or by neither
+Output buffer       ``OUTBUF_DEPTH`` entries of 64 data bits and       flops
+                    ``hd_last`` onto the credit link
+Ring node           registers, table access and status, with the       none
+                    core handshake
+=================== ================================================== ===================
+
+The design holds 17 SRAM macros, all behind the wrappers in ``rtl/common``:
+
+================ ============ ======= ================== ===================================
+Table            Macro        Count   Size (um)          Address
+================ ============ ======= ================== ===================================
+Seed table       1P 512x32    1, top  416.64 x 191.34    row index mod 512
+Boundary mask    1P 512x32    4       416.64 x 191.34    bank, row index mod 32, overlap word
+Line buffer      2P 512x32    8       685.49 x 219.77    row slot and word, even and odd
+                                                         words in separate macros
+Offset grid      1P 256x32    4       416.64 x 118.78    row node and column node
+================ ============ ======= ================== ===================================
+
+Stitch blender
+~~~~~~~~~~~~~~
+
+The hash is a multiplier-free xor-shift of the row seed and the panel column, so both heads
+of a seam draw the same value for the same pixel. It uses the column before any remap. One
+mask word holds eight 4-bit weight codes, one for each group of 4 pixels, so an overlap beat
+needs one mask read. The mask is addressed by the bank, a profile of row index mod
+32 and the overlap word, which makes 2 x 32 x 8 = 512 words. Head 0 has no west overlap and
+head 3 no east overlap, so those beats pass whole without a mask read.
+
+The bank bit exists so that software can rewrite one set of weights while rows use the
+other. The bank select lives in the top and is sampled at the row strobe, so the two heads
+of a seam switch weights in the same row.
+
+Line buffer
+~~~~~~~~~~~
+
+A row slot is 1,024 pixels of 4 bits, which is 128 words, and eight slots fill the 1,024
+words of the two macros. Even words are in one macro and odd words in the other. Eight slots
+are needed because the remapper looks back up to 6 rows, so the row being read and the 6
+before it must stay while the next row is written.
+
+The 2P macro's clock-to-output is 6.62 ns at the slow corner. After the 250 ps uncertainty
+that leaves about 1.8 ns of the period for wire and setup, so the read data go straight into
+registers and the shift by the column offset is done in the next stage.
+
+Distortion remapper
+~~~~~~~~~~~~~~~~~~~
+
+The offset grid holds 16 column nodes, 64 pixels apart, by 16 row nodes, 8 rows apart and
+periodic over 128 rows, which is 256 words. The remapper interpolates between row nodes once
+per column interval, which costs two grid reads every four output cycles, and along the row
+by an increment per output group. Pixels 960 to 1,023 lie past the last column node and
+reuse the increment of the interval before it. One integer row and column offset serves
+each 16-pixel group, and pixels are resampled at the nearest position, never blended. The
+two multiplies of the interpolation are pipelined, since they and the line-buffer read are
+the critical paths of the head.
+
+Dose checker and output buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both heads of a seam decide on the same broadcast beats, so their decision words are nearly
+aligned in time. Each side has a receive FIFO of 8 words that absorbs the skew, and a word
+that finds it full is dropped and flagged. The neighbor links carry no logic and have no
+ready.
+
+The output buffer is a flop FIFO whose depth is the design's sizing parameter (see `Sizes
+and margins`_). It feeds the top's link FIFO over the credit link, starting with 8 credits,
+one for each entry of the link FIFO.
+
+Register ring
+-------------
+
+The register ring is a byte-wide bus with a valid, on its own 20 MHz clock ``ring_clk``,
+asynchronous to the core. It runs from the west pins through the top node and heads 0 to 3,
+and back through the top to the west pins. A frame is eight bytes and spends two ring
+cycles in a node. The frame format, the register map and the exact cycle rules are in
+*Medick-HSB interface*, section Register ring.
+
+- A table access cannot finish within the two ring cycles that a frame spends in a node,
+  because it must cross into the core, wait for the table port and cross back. Reads are
+  therefore split. A read frame starts the access, and a later frame collects the data and
+  the status from the node's data register.
+- Every access to the core domain crosses by a request and acknowledge pair through
+  ``hsb_sync2`` synchronizers. Address, write data and read data sit in load-enabled
+  registers without reset, and the core copies them when it first sees the request. A reset
+  of either domain then cannot change the data that the other side is about to use.
+- The data path has priority at a table port and holds it for at most 4 consecutive core
+  cycles, so the wait of a ring access for its port is bounded.
+- A frame starts only where valid rises after at least one idle ring cycle. A frame whose
+  start a node missed is passed on and not executed.
+
+Clocks, resets and modes
+------------------------
+
+=============== ================ ================== ==================
+Clock           Port             Mode ``func``      Mode ``shift``
+=============== ================ ================== ==================
+``clk``         ``clk``          8.695 ns (115 MHz) 40 ns (25 MHz)
+``ring_clk``    ``ring_clk``     50 ns (20 MHz)     40 ns (25 MHz)
+=============== ================ ================== ==================
+
+The two clocks are asynchronous. Every crossing is a listed synchronizer or a qualified
+handshake through one. Setup uncertainty is 250 ps and hold uncertainty 50 ps on both clocks
+in both modes. Ring ports get 50% of the ring period.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are asynchronous
+inputs, and every level that uses one synchronizes its deassertion through
+``hsb_reset_sync``. A reset of one domain alone behaves as follows:
+
+- A core reset clears the data path and the core-domain registers, and keeps the tables and
+  the ring state. A ring access pending across it, or started during it, completes with an
+  error status and never hangs.
+- A ring reset clears the ring nodes and leaves the data path running.
+- No port accepts a transfer while the logic behind it is in reset, so ``rast_ready``, every
+  ``hdN_valid`` and ``ring_out_valid`` are low. The first cycle in which each port accepts
+  again is given in *Medick-HSB interface*, section Clocks, resets and modes.
+
+In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clock pins run at 25 MHz. We
+use four scan chains. Chains 0 to 2 hold ``clk`` flops and chain 3 holds ``ring_clk`` flops,
+so no chain crosses a domain and no lockup latch is needed. In ``test_mode`` the reset
+synchronizers pass the reset pin straight to the flops.
+
+Every register bank with an enable is clock gated through ``hsb_clock_gate``, a wrapper
+around ``sg13g2_slgcp_1`` whose test enable is driven by ``scan_en`` or ``test_mode``. The
+SRAM wrappers tie the ``*_DLY`` pins to 1 and the BIST pins off.
+
+Rules from the second review
+----------------------------
+
+A second review of the plan added five rules. They are stated in full in *Medick-HSB
+interface* and listed here with the hazard that each removes.
+
+- **Core-down flag.** A core reset asynchronously sets a ring-domain flag in every node.
+  While it is set, the node holds its request low and completes the pending access and
+  every new one at once with an error. It is cleared through a synchronizer once the core
+  is out of reset and has seen the request low. Without it, a ring access started during a
+  core reset hangs its node.
+- **Offset saturation.** The integer row offset is saturated to 0 to 6 rows and the integer
+  column offset to -32 to +31 pixels. Extrapolated offsets in the last grid interval could
+  otherwise leave that range and read the slot that is being written.
+- **Panel-start flag.** The ``row_`` group carries a panel-start flag, and each head counts
+  the rows since it, saturating at 7. The head needs this because its 7-bit row index wraps
+  every 128 rows, and a wrap must not read as a new panel.
+- **Bank busy.** ``STATUS.bank_busy`` in the top shows, for each mask bank, whether a row
+  in flight still uses it. After changing ``MASK_BANK``, software waits until the old bank
+  is no longer busy before it rewrites that bank.
+- **Missed frame start.** A node that leaves reset while valid is high holds its output
+  valid low until it has seen an idle input cycle. The tail of a frame cut by a ring reset
+  then cannot look like a new frame to the next node.
+
+Floorplan
+---------
+
+The outline is an L, a rectangle of 1.3:1 whose north-east quarter belongs to the
+rasterizer. The rasterizer pins sit on the notch's two inner edges, the four head-driver
+links on the south edge in head order from west to east, and the clock and ring pins on the
+west edge. The partition placements are identical in shape and orientation.
+
+- Heads 1, 2 and 3 sit in a row along the south edge. Head 0 sits in the west half of the
+  north-west quarter, above head 1. The notch pushes the fourth head there, away from the
+  symmetric position.
+- The top's logic region fills the rest of the north-west quarter, along the notch's west
+  edge and down to its inner corner. The aligner and the seed SRAM sit at the inner corner,
+  next to the rasterizer pins.
+- A spine runs east to west at mid height, between head 0 and head 1 and along the notch's
+  south edge above heads 2 and 3. It is part of the top's region and holds the repeaters
+  and pipeline stages of the beat broadcast, the ``row_`` group, the ring, head 0's link and
+  the head 0 to head 1 neighbor link.
+- A west margin carries head 0's link down to the west end of the south edge. The neighbor
+  link from head 0 to head 1 is the longest, at about 2.4 mm.
+- The plain channels between heads 1, 2 and 3 are at most 40 um wide.
+
+Inside a partition, one 2P macro and the mask macro sit along the north edge with pins
+facing south, and the other 2P macro and the grid macro along the south edge, flipped, with
+pins facing north. Logic fills the band between them. The beat and row pins sit on
+TopMetal1 over the north-east macro, near the corner that faces the spine (or the top's
+region, for head 0). Head-driver pins are on the south edge in the gap between the south
+macros, neighbor pins on the west and east edges, and the clock pin is an area pin on
+TopMetal1 near the partition's center.
+
+The main floorplan figures are derived as follows. They are first estimates, and the
+partition shape and the outline are derived again at RTL freeze from 53% utilization in the
+partitions (*Medick-HSB floorplan*, section Outline).
+
+======================== ========================= =============================================
+Item                     Figure                    Derivation
+======================== ========================= =============================================
+Macro row width          1,102.13 um               685.49 (2P) + 416.64 (1P), both rows
+Partition                about 1,150 x 1,280 um    macro rows plus halos, and 53% utilization
+Partition logic band     about 840 um high         1,280 minus two 2P macros of 219.77
+Partition pins, north    about 180                 128 beat bits, beat number, valid, ``row_``
+                                                   group and ``slot_ready``
+North edge room          about 48 um               1,150 minus 1,102, about 99 tracks a
+                                                   layer, so the pins go on TopMetal1 over the
+                                                   north-east macro
+Die rectangle            about 3,670 x 2,820 um    width from the south row, height from 1.3:1
+South row                3,630 um of 3,670         100 um west margin, 3 x 1,150 um heads,
+                                                   2 x 40 um channels
+Spine                    about 110 um              320 wires need 1.7 times the 190 tracks of a
+                                                   40 um channel, and 110 um gives about 520
+West margin              about 100 um              121 vertical wires (67 of head 0's credit
+                                                   link, 54 of the neighbor link) and repeaters
+South margin             about 20 um               half height of 1,410 minus a head and the
+                                                   spine
+======================== ========================= =============================================
+
+The link FIFOs of heads 1 to 3 must sit beside their south pins, in the top's region. Each
+holds 520 flops, about 40,000 um2 of cells by our estimate, which needs a strip about 60 um
+deep along a head at 60% utilization. The south margin of about 20 um does not give that, so
+this point is open. The outline derived at RTL freeze must make room for these FIFOs, for
+example by a deeper south margin and a shorter partition.
+
+Clocking plan
+-------------
+
+The clock H-tree carries ``clk`` from the west pin to the four partition clock pins and to
+the top's own tree. It is a script that reads the partition placements and pin positions
+from the database and places every buffer and route from them.
+
+- The root buffer is at the pin. A trunk runs to a branch point, which drives a west pair
+  (heads 0 and 1) and an east pair (heads 2 and 3).
+- Every path from the root to a tap has the same number and type of buffers and the same
+  wire length on the same layers. A short branch gets a detour, so that the branches track
+  at both corners. Buffers sit only in channels and in the top's region.
+- Over a partition only TopMetal2 is free, and it runs horizontally. Vertical segments
+  therefore run on TopMetal1 in the channels.
+- The top's own flops get a conventional tree from the trunk, delayed to match the
+  partitions' internal insertion, so that the skew across both levels stays within its
+  target.
+- ``ring_clk`` gets an ordinary tree in the top and in each partition.
+
+============================================== ==================
+Target                                         Limit
+============================================== ==================
+Arrival spread at the four taps, both corners  100 ps
+Insertion delay, clock pin to any flop         5.1 ns
+Skew at flops across both levels               0.8 ns
+Hold buffers                                   10% of cell area
+============================================== ==================
+
+Port budgets count from the mean clock arrival at the port registers, since the rasterizer
+and the head serializers share the chip's clock tree, so the top's port registers must sit
+close to that mean. The integration notes give that arrival.
+
+The neighbor links decide hold. They launch and capture at the ends of different branches,
+and 5% OCV on about 5 ns of unshared clock path costs about 0.45 ns of hold at the slow
+corner and about 0.2 ns at the fast one. The receiving partition's neighbor inputs carry a
+hold budget for each corner made of that OCV, the 100 ps tap spread and the measured arrival
+difference between the launching and capturing flops. The link flops sit at the same depth
+of the partition's tree. The figures are in *Medick-HSB budgets*, section Neighbor links.
+
+Power grid and IR drop
+----------------------
+
+- The partition has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and
+  TopMetal1 straps, which are its supply pins. It routes signals on Metal1 to TopMetal1.
+- The top has TopMetal2 straps over the whole die, partitions included, joined to the
+  partitions' TopMetal1 pins, and TopMetal1, Metal5 and Metal1 in its own regions. The
+  TopMetal2 straps leave tracks free for the H-tree.
+- The top is fed at the ends of its TopMetal2 straps on the outline, where the chip grid
+  joins it.
+
+The static IR drop limit is 3% per rail for the two levels together, since their drops add.
+We give 1% to the partition and 2% to the top. The partition drops a few tenths of a percent
+from its TopMetal1 pins, while the top's straps carry every head's current over half-spans
+of about 1.8 mm. The stock 2.2 um TopMetal2 strap drops about 1.1% there. The drop scales
+with the inverse of the width, so straps of 5 um or more bring it to about 0.5% and leave
+the rest of the top's 2% for vias and the lower layers. These are estimates, and the strap
+width is sized in *Medick-HSB floorplan*, section Power grid.
+
+Sizes and margins
+-----------------
+
+======================== ================ =================
+Level                    Plan (cells)     Limit file
+======================== ================ =================
+``hsb_head``, each       about 16,000     32,000
+``hsb_top``              about 12,000     24,000
+Unique                   about 28,000
+As placed, 4 heads + top about 76,000
+======================== ================ =================
+
+The output buffer depth moves the size most. An entry is 65 flops with their share of the
+read multiplexer, about 130 cells in a head and about 520 as placed (an estimate). The
+accepted range of 8 to 24 entries therefore moves the total by about 4,200 cells either way
+of the planned 16. We synthesize at ``OUTBUF_DEPTH`` = 16, take the cells per entry from the
+output buffer in that netlist, and set the depth in 8 to 24 that brings the total as placed
+nearest 76,000 cells. The depth is then fixed.
+
+The first synthesis gives these figures:
+
+=============================================== ================================================
+Figure                                          Value
+=============================================== ================================================
+``hsb_head`` cells at ``OUTBUF_DEPTH`` = 16     to be filled from the first synthesis
+Output buffer cells per entry                   to be filled from the first synthesis
+``hsb_top`` cells                               to be filled from the first synthesis
+``OUTBUF_DEPTH`` set                            to be filled from the first synthesis
+``hsb_head`` cells at that depth                to be filled from the first synthesis
+Total as placed at that depth                   to be filled from the first synthesis
+=============================================== ================================================
+
+Verification plan
+-----------------
+
+The specification and a bit-exact reference model come before the RTL. The model computes,
+from the input rows and the table contents, every head's link beats and the dose checker's
+counts. The self-checking top-level testbench is written from this specification and
+*Medick-HSB interface*, independently of the RTL, and compares the RTL with the model.
+Every finding of the design review has a run or a check that covers it, listed in
+*Medick-HSB design review*.
+
+================== ======================================================================
+Run                What it must check
+================== ======================================================================
+``workload``       sustained traffic at full rate, the row time against 116 cycles (goal
+                   ``bench_row_cycles``), ring readback of every table, and the activity
+                   for power
+``ready_random``   random ``hdN_ready`` on every head, beat count and ``hdN_last`` per row
+``mask_switch``    idle bank rewritten during traffic, bank switch, zero checker counts
+``grid_edge``      pixels 960 to 1,023 with a non-zero slope, saturated offsets
+``ring_reset``     ring reset alone in mid-traffic and mid-frame, frames in and around
+                   the first accepting cycle after it
+``sof``            ``rast_sof`` at beats 1, 50 and 115, once with ``hd0_ready`` held low
+``core_reset``     core reset alone in every phase of the handshake and in mid-traffic,
+                   an access in the first cycle after it
+``code15``         weight code 15, every seam pixel kept by exactly one head
+``tall_panel``     a panel of more than 128 rows, row index wrap against panel start
+``bank_busy``      ``STATUS.bank_busy`` against rows in flight after a bank switch
+================== ======================================================================
+
+The project's own checks cover what the sign-off command does not:
+
+- a scan shift simulation through every chain of both levels,
+- a short four-state simulation (Icarus) in which no control output is unknown after reset,
+- flat timing across both levels with extracted parasitics at both corners, which also
+  measures the tap spread, the insertion and skew across levels and the neighbor-link hold,
+- the hold buffer share of cell area.
+
+Sign-off is the ``signoff`` command, configured in ``signoff/`` for ``hsb_head`` and
+``hsb_top``. The design is signed off when one rebuild from a clean checkout gives a pass at
+both levels and the project's own checks pass.
+
+None of these runs or checks has been made yet.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared. At freeze the partition's shape and orientation are fixed
+from 53% utilization, the outline joins the locked limits, and coverage joins the checks run
+on every landing.
