@@ -12,8 +12,9 @@ none, and the testbench run (``+test=NAME``) or layout run or check that covers 
 names the section of *Medick-HSB interface* (interface) or *Medick-HSB specification*
 (specification) that now states it.
 
-None of the covering runs or checks has been made yet, so no row is covered now. The
-status column says so for each row and is updated as the runs pass.
+The status column gives the state of the covering run or check at the commit that the
+README names. The testbench runs are those of the project's own testbench on the RTL; the
+layout rows wait for the routed top and flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ status column says so for each row and is updated as the runs pass.
        by ``hdN_ready``. The head feeds it over a credit link (interface, Head-driver links
        and Partition ``hsb_head``).
      - ``+test=ready_random``
-     - not yet run
+     - passes
    * - DR-02
      - The two heads of a seam hold the same weights in separate SRAMs, written by frames at
        least 350 ns apart. A row of that profile in between is blended with new weights in
@@ -45,7 +46,7 @@ status column says so for each row and is updated as the runs pass.
        strobe and broadcast with the seed, and profiles fall from 64 to 32 (interface, Row
        broadcast and mask banks).
      - ``+test=mask_switch``
-     - not yet run
+     - passes
    * - DR-03
      - A frame spends two ring cycles (100 ns) in a node, but a table read must cross into
        the core, wait for the port, read and cross back, which takes about 230 ns at best.
@@ -53,7 +54,7 @@ status column says so for each row and is updated as the runs pass.
      - Split reads. A read frame starts the access and a later frame collects the data and
        status. The wait for a table port is bounded (interface, Frame and Core handshake).
      - ``+test=workload``, ring readback of every table
-     - not yet run
+     - passes
    * - DR-04
      - Sixteen column nodes 64 pixels apart end at pixel 960, so pixels 960 to 1,023 have no
        node on their right.
@@ -61,17 +62,17 @@ status column says so for each row and is updated as the runs pass.
      - That interval reuses the increment of the interval before it (interface, Distortion
        remapper).
      - ``+test=grid_edge``
-     - not yet run
+     - passes
    * - DR-05
      - A frame that arrives while a node's reset synchronizer still holds loses its first
        byte there. The node takes a later byte as the node number, so a write can land in
        the wrong node.
      - high
      - A frame starts only where valid rises after an idle cycle, a frame whose start was
-       missed passes unexecuted, and the first accepting ring cycle after ``ring_rst_n``
-       rises is stated (interface, Ring reset alone and Frame start).
+       missed goes no further (see R2-5), and the first accepting ring cycle after
+       ``ring_rst_n`` rises is stated (interface, Ring reset alone and Frame start).
      - ``+test=ring_reset``
-     - not yet run
+     - passes
    * - DR-06
      - A ``rast_sof`` at beat 49 of a row leaves head 0 with its whole strip, head 1 with
        part of it and heads 2 and 3 with nothing, so the heads' row counts diverge.
@@ -79,7 +80,7 @@ status column says so for each row and is updated as the runs pass.
      - The aligner pads the row to 116 beats with dose 0, sets ``STATUS.sof_in_row`` and
        starts the panel at a row boundary after the slot check (interface, Rasterizer input).
      - ``+test=sof``, with ``rast_sof`` at beats 1, 50 and 115
-     - not yet run
+     - passes
    * - DR-07
      - A ring reset while the core waits for the grid port clears the address and data, so
        the core writes 0 to ``GRID[0]``. A core reset clears read data before the ring side
@@ -90,7 +91,7 @@ status column says so for each row and is updated as the runs pass.
        request. An access pending across a core reset ends with an error, and after a core
        reset the core waits for the request to fall (interface, Core handshake).
      - ``+test=core_reset``, ``+test=ring_reset``
-     - not yet run
+     - passes
    * - DR-08
      - With a 4-bit value, a 4-bit weight and the rule value < weight, the east head keeps
        at most 15 of 16 values, so the west head keeps one pixel in 16 even at its last
@@ -98,7 +99,7 @@ status column says so for each row and is updated as the runs pass.
      - medium
      - Weight code 15 stands for 16 (interface, Stitch blender).
      - ``+test=code15``
-     - not yet run
+     - passes
    * - DR-09
      - About 320 wires pass between head 0 and head 1 (head 1's beat and row pins, head 0's
        link, the neighbor link, ring and test). They need 1.7 times the 190 horizontal
@@ -125,7 +126,7 @@ status column says so for each row and is updated as the runs pass.
        the top's region (specification, Floorplan).
      - pin placement and global route of the partition, and the floorplan check of pin
        sides
-     - not yet run
+     - partition placed, plan check passes; global route not run
    * - DR-12
      - A neighbor-link hold budget of 0.45 ns covers only the OCV at the slow corner. With
        head 2's tap 100 ps late, flat hold on a head 1 to head 2 link fails by about 0.1 ns.
@@ -152,7 +153,7 @@ status column says so for each row and is updated as the runs pass.
        node answers every access at once with an error, and it clears once the core is out
        of reset and has seen the request low (interface, Core handshake).
      - ``+test=core_reset``
-     - not yet run
+     - passes
    * - R2-2
      - Offsets extrapolated past the last grid node, or from steep grid data, can leave the
        legal range. A row offset of 7 reads the slot that the next row is overwriting.
@@ -160,15 +161,15 @@ status column says so for each row and is updated as the runs pass.
      - The integer row offset is saturated to 0 to 6 rows and the column offset to -32 to
        +31 pixels (interface, Distortion remapper).
      - ``+test=grid_edge``
-     - not yet run
+     - passes
    * - R2-3
      - A head sees only 7 bits of the row index, which wrap every 128 rows. It cannot tell a
        wrap from the start of a panel, so it cannot decide which earlier rows read as 0.
      - high
      - A panel-start flag in the ``row_`` group, and a count in each head of the rows since
        it, saturating at 7 (interface, Distortion remapper and Partition ``hsb_head``).
-     - ``+test=tall_panel``
-     - not yet run
+     - ``+test=workload``, a 136-row panel followed by a new one
+     - passes
    * - R2-4
      - Software that rewrites the old mask bank soon after switching ``MASK_BANK`` can change
        weights that a row strobed before the switch still uses, in one head of a seam
@@ -178,7 +179,7 @@ status column says so for each row and is updated as the runs pass.
        software waits until the old bank is not busy (interface, Row broadcast and mask
        banks).
      - ``+test=bank_busy``
-     - not yet run
+     - passes
    * - R2-5
      - A node that leaves a ring reset in the middle of a frame passes the frame's tail on.
        The next node saw valid low while the first was in reset, so it takes the tail as a
@@ -187,7 +188,7 @@ status column says so for each row and is updated as the runs pass.
      - A node that leaves reset while valid is high holds its output valid low until it
        has seen an idle input cycle (interface, Frame start).
      - ``+test=ring_reset``
-     - not yet run
+     - passes
 
 Raised and not a fault
 ----------------------

@@ -107,8 +107,8 @@ Port             Direction  Function
 ``N`` is 0 to 3, one link per head. Every output of the link comes straight from a flop in
 the top's link FIFO, and ``hdN_ready`` may change in any cycle. Each head sends every row of
 the panel in row order, as 64 beats; beat ``k`` holds output pixels ``16k`` to ``16k + 15``
-of the row, and beat 63 has ``hdN_last`` = 1. A row is sent only after all its input beats
-have been taken. Output rows of a head follow its input rows one for one. Valid and data
+of the row, and beat 63 has ``hdN_last`` = 1. A row is sent only after the head's 32 input
+beats of that row have been taken. Output rows of a head follow its input rows one for one. Valid and data
 hold while ready is 0.
 
 Register ring
@@ -125,8 +125,9 @@ Port               Direction  Function
 
 The ring has no flow control. Its nodes are, in ring order, node 0 (the top node) and nodes
 1 to 4 (heads 0 to 3). Every node passes each byte on two ``ring_clk`` cycles later, and a
-register in the top returns head 3's output to the west pins. A byte that enters at edge
-``t`` leaves ``ring_out`` at edge ``t + 11``.
+register in the top returns head 3's output to the west pins. A byte sampled from
+``ring_in`` at edge ``t`` is launched on ``ring_out`` at edge ``t + 10``, so a receiver
+samples it at edge ``t + 11``.
 
 Frame
 ~~~~~
@@ -215,8 +216,7 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are 32-bit word addresses. An address not listed, or a write to a read-only
-register, completes with ``error`` = 1 and changes nothing. A read of a write-only field
-returns 0.
+register, completes with ``error`` = 1 and changes nothing.
 
 Top node (node 0):
 

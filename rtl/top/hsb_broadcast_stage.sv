@@ -42,14 +42,12 @@ module hsb_broadcast_stage (
     .gated_clk   (beat_clk)
   );
 
-  always_ff @(posedge beat_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_beat <= 7'd0;
-      in_data <= 128'd0;
-    end else begin
-      in_beat <= beat_number;
-      in_data <= beat_data;
-    end
+  // The beat and row registers have no reset, because the partition reads
+  // them only with in_valid and row_strobe. This keeps 176 flops a stage off
+  // the core reset tree, whose recovery to these stages is the longest.
+  always_ff @(posedge beat_clk) begin
+    in_beat <= beat_number;
+    in_data <= beat_data;
   end
 
   // ROW
@@ -62,18 +60,11 @@ module hsb_broadcast_stage (
     .gated_clk   (row_clk)
   );
 
-  always_ff @(posedge row_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row_seed <= 32'd0;
-      row_index <= 7'd0;
-      row_first <= 1'b0;
-      row_bank <= 1'b0;
-    end else begin
-      row_seed <= seed;
-      row_index <= index;
-      row_first <= first;
-      row_bank <= bank;
-    end
+  always_ff @(posedge row_clk) begin
+    row_seed <= seed;
+    row_index <= index;
+    row_first <= first;
+    row_bank <= bank;
   end
 
 endmodule

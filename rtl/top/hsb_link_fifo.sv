@@ -13,66 +13,62 @@ module hsb_link_fifo (
   input  logic        link_ready
 );
 
-  // The output register is the eighth entry, so the store holds seven
-  localparam int STORE_DEPTH = 7;
-  localparam logic [2:0] LAST_SLOT = 3'd6;
+  // The input and output registers are entries too, so the store holds six
+  localparam int STORE_DEPTH = 6;
+  localparam logic [2:0] LAST_SLOT = 3'd5;
 
-  // CONTROL
-  logic [2:0] write_ptr_q;
-  logic [2:0] read_ptr_q;
-  logic [2:0] count_q;
-  logic       valid_q;
-  logic       credit_q;
+  // INPUT REGISTER
+  // The partition's link arrives over a long route, so it is registered
+  // before it meets any FIFO state. The entry waits here while the store is
+  // full. The credits keep the partition from sending until it has moved on.
+  logic        in_valid_q;
+  logic [64:0] in_entry_q;
+  logic        in_clk;
+  logic        store_full;
+  logic        push;
 
-  logic pop;
-  logic out_free;
-  logic store_empty;
-  logic from_store;
-  logic bypass;
-  logic load_out;
-  logic push;
-
-  assign pop = valid_q & link_ready;
-  assign out_free = ~valid_q | pop;
-  assign store_empty = count_q == 3'd0;
-  assign from_store = out_free & ~store_empty;
-  assign bypass = out_free & store_empty & hd_valid;
-  assign load_out = from_store | bypass;
-  assign push = hd_valid & ~bypass;
+  assign push = in_valid_q & ~store_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_q <= 1'b0;
-      credit_q <= 1'b0;
+      in_valid_q <= 1'b0;
     end else begin
-      valid_q <= (valid_q & ~pop) | load_out;
-      credit_q <= pop;
+      in_valid_q <= hd_valid | (in_valid_q & store_full);
     end
   end
 
-  // Pointers and fill level
-  logic pointer_clk;
-
-  hsb_clock_gate u_pointer_gate (
+  hsb_clock_gate u_in_gate (
     .clk         (clk),
-    .enable      (push | from_store),
+    .enable      (hd_valid),
     .test_enable (test_enable),
-    .gated_clk   (pointer_clk)
+    .gated_clk   (in_clk)
   );
 
-  always_ff @(posedge pointer_clk or negedge rst_n) begin
+  always_ff @(posedge in_clk) begin
+    in_entry_q <= {hd_last, hd_data};
+  end
+
+  // WRITE SIDE
+  logic [2:0] write_slot_q;
+  logic       write_wrap_q;   // toggles each time the write slot wraps
+  logic       write_clk;
+
+  hsb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr_q <= 3'd0;
-      read_ptr_q <= 3'd0;
-      count_q <= 3'd0;
+      write_slot_q <= 3'd0;
+      write_wrap_q <= 1'b0;
+    end else if (write_slot_q == LAST_SLOT) begin
+      write_slot_q <= 3'd0;
+      write_wrap_q <= ~write_wrap_q;
     end else begin
-      if (push) begin
-        write_ptr_q <= (write_ptr_q == LAST_SLOT) ? 3'd0 : write_ptr_q + 3'd1;
-      end
-      if (from_store) begin
-        read_ptr_q <= (read_ptr_q == LAST_SLOT) ? 3'd0 : read_ptr_q + 3'd1;
-      end
-      count_q <= count_q + {2'b00, push} - {2'b00, from_store};
+      write_slot_q <= write_slot_q + 3'd1;
     end
   end
 
@@ -85,43 +81,85 @@ module hsb_link_fifo (
 
     hsb_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (push & (write_ptr_q == 3'(slot))),
+      .enable      (push & (write_slot_q == 3'(slot))),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      entry_q <= {hd_last, hd_data};
+      entry_q <= in_entry_q;
     end
 
     assign store[slot] = entry_q;
   end
 
-  // OUTPUT REGISTER
-  logic [64:0] out_d;
-  logic [64:0] out_q;
-  logic        out_clk;
+  // READ SIDE
+  // hdN_ready reaches only the pop, the valid flag and the enable of the
+  // load clock gate. The store fill and the read data come from flops.
+  logic [2:0] read_slot_q;
+  logic       read_wrap_q;
+  logic       valid_q;
+  logic       credit_q;
+  logic       store_filled;
+  logic       pop;
+  logic       load;
+  logic       load_clk;
 
-  assign out_d = from_store ? store[read_ptr_q] : {hd_last, hd_data};
+  assign store_filled = (write_slot_q != read_slot_q) | (write_wrap_q != read_wrap_q);
+  assign store_full = (write_slot_q == read_slot_q) & (write_wrap_q != read_wrap_q);
+  assign pop = valid_q & link_ready;
+  assign load = store_filled & (~valid_q | link_ready);
 
-  hsb_clock_gate u_out_gate (
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      credit_q <= 1'b0;
+    end else begin
+      valid_q <= store_filled | (valid_q & ~link_ready);
+      credit_q <= pop;
+    end
+  end
+
+  hsb_clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (load_out),
+    .enable      (load),
     .test_enable (test_enable),
-    .gated_clk   (out_clk)
+    .gated_clk   (load_clk)
   );
 
-  always_ff @(posedge out_clk or negedge rst_n) begin
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_q <= 65'd0;
+      read_slot_q <= 3'd0;
+      read_wrap_q <= 1'b0;
+    end else if (read_slot_q == LAST_SLOT) begin
+      read_slot_q <= 3'd0;
+      read_wrap_q <= ~read_wrap_q;
     end else begin
-      out_q <= out_d;
+      read_slot_q <= read_slot_q + 3'd1;
+    end
+  end
+
+  // OUTPUT REGISTER
+  logic [63:0] out_data_q;
+  logic        out_last_q;
+
+  always_ff @(posedge load_clk) begin
+    out_data_q <= store[read_slot_q][63:0];
+  end
+
+  // The pins read hdN_last only with hdN_valid, but it is reset so that it
+  // is never unknown after reset.
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_last_q <= 1'b0;
+    end else begin
+      out_last_q <= store[read_slot_q][64];
     end
   end
 
   assign link_valid = valid_q;
-  assign link_data = out_q[63:0];
-  assign link_last = out_q[64];
+  assign link_data = out_data_q;
+  assign link_last = out_last_q;
   assign hd_credit = credit_q;
 
 endmodule
