@@ -51,7 +51,7 @@ have no reset, and ring-domain state is kept.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-``ring_rst_n`` low clears every ring node and ``ring_out_valid``. The data path runs on, and
+``ring_rst_n`` low clears every ring node, ``ring_out_valid`` and ``ring_out_data``. The data path runs on, and
 core-domain registers and tables are kept. A core-domain access already in progress is
 completed by the core and its result is dropped. A frame whose first byte is sampled at E4
 or later, with ``ring_in_valid`` low at the edge before it, is executed. A frame that was
@@ -354,7 +354,8 @@ compares the tags, sets the sticky tag-mismatch bit when they differ, and adds t
 pixels kept by both heads and by neither to the seam's counters. A receive FIFO of 8 words
 on each side absorbs a skew of up to 8 words between the heads; a word that finds its FIFO
 full is dropped and sets the sticky overflow bit. Head 0's west link and head 3's east link
-are tied off and never compared.
+are tied off. A head never sends on a link for which it has no seam, and ignores every word
+that arrives on it.
 
 Where requests meet
 -------------------
