@@ -389,22 +389,30 @@ As placed, 4 heads + top about 76,000
 The output buffer depth moves the size most. An entry is 65 flops with their share of the
 read multiplexer, about 130 cells in a head and about 520 as placed (an estimate). The
 accepted range of 8 to 24 entries therefore moves the total by about 4,200 cells either way
-of the planned 16. We synthesize at ``OUTBUF_DEPTH`` = 16, take the cells per entry from the
-output buffer in that netlist, and set the depth in 8 to 24 that brings the total as placed
-nearest 76,000 cells. The depth is then fixed.
+of the planned 16. We count at the first synthesis of each level, with the flow's own
+synthesis script, and set the depth in 8 to 24 that brings the total of four heads and the
+top nearest 76,000 cells.
 
-The first synthesis gives these figures:
+The first synthesis gives these figures. Cell counts include the SRAM macros; the top's
+count leaves out the four head instances.
 
 =============================================== ================================================
 Figure                                          Value
 =============================================== ================================================
-``hsb_head`` cells at ``OUTBUF_DEPTH`` = 16     to be filled from the first synthesis
-Output buffer cells per entry                   to be filled from the first synthesis
-``hsb_top`` cells                               to be filled from the first synthesis
-``OUTBUF_DEPTH`` set                            to be filled from the first synthesis
-``hsb_head`` cells at that depth                to be filled from the first synthesis
-Total as placed at that depth                   to be filled from the first synthesis
+Output buffer cells per entry                   135, from two plain Yosys runs of ``hsb_head``
+                                                at 16 and 24 entries (11,154 and 12,237 cells)
+``hsb_head`` cells at 24 entries (flow)         17,246, of which 4,985 flops and 96 clock gates
+``hsb_head`` cells at 16 entries (flow)         about 16,160, from the per-entry figure
+``hsb_top`` cells (flow)                        7,260
+Total at 16 entries                             about 71,900
+Total at 24 entries                             76,244
+``OUTBUF_DEPTH`` set                            24
 =============================================== ================================================
+
+As placed the count is higher than at synthesis. The placed partition holds 24,482 cells,
+of which 5,141 are tie cells (one for each reset pin of a flop without a reset) and 3,133
+are buffers added by repair. The placed top holds about 12,750 cells. The throughput does
+not depend on the depth, so the choice has no functional effect.
 
 Verification plan
 -----------------
@@ -420,8 +428,9 @@ Every finding of the design review has a run or a check that covers it, listed i
 Run                What it must check
 ================== ======================================================================
 ``workload``       sustained traffic at full rate, the row time against 116 cycles (goal
-                   ``bench_row_cycles``), ring readback of every table, and the activity
-                   for power
+                   ``bench_row_cycles``), ring readback of every table, a panel of 136
+                   rows (row index wrap against panel start) followed by a new panel, and
+                   the activity for power
 ``ready_random``   random ``hdN_ready`` on every head, beat count and ``hdN_last`` per row
 ``mask_switch``    idle bank rewritten during traffic, bank switch, zero checker counts
 ``grid_edge``      pixels 960 to 1,023 with a non-zero slope, saturated offsets
@@ -431,7 +440,6 @@ Run                What it must check
 ``core_reset``     core reset alone in every phase of the handshake and in mid-traffic,
                    an access in the first cycle after it
 ``code15``         weight code 15, every seam pixel kept by exactly one head
-``tall_panel``     a panel of more than 128 rows, row index wrap against panel start
 ``bank_busy``      ``STATUS.bank_busy`` against rows in flight after a bank switch
 ================== ======================================================================
 
@@ -447,7 +455,9 @@ Sign-off is the ``signoff`` command, configured in ``signoff/`` for ``hsb_head``
 ``hsb_top``. The design is signed off when one rebuild from a clean checkout gives a pass at
 both levels and the project's own checks pass.
 
-None of these runs or checks has been made yet.
+The testbench runs pass on the RTL, and a bench of one partition adds the neighbor-link
+faults that the top's pins cannot reach. The project's own checks listed above have not
+been written yet.
 
 RTL freeze
 ----------

@@ -1,0 +1,50 @@
+THREADS := 4
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+# A stage runs again when the content of its inputs changes, never on file dates.
+STAGE := bash flow/common/stage.sh
+
+.PHONY: all
+all: place check-plan
+
+# SIMULATION AND BENCH
+# Each signoff run empties its own folder, so every run gets one of its own.
+SIGNOFF := signoff run -j $(THREADS)
+FUNCTION := lock,design,bench,mutants
+
+.PHONY: bench bench-head bench-top function function-top function-head
+bench: bench-top bench-head
+
+bench-top:
+	$(SIGNOFF) signoff/hsb_top.toml --only lock,design,bench --out build/signoff/bench_top
+
+bench-head:
+	$(SIGNOFF) signoff/hsb_head.toml --only lock,design,bench --out build/signoff/bench_head
+
+function: function-top function-head
+
+function-top:
+	$(SIGNOFF) signoff/hsb_top.toml --only $(FUNCTION) --out build/signoff/function_top
+
+function-head:
+	$(SIGNOFF) signoff/hsb_head.toml --only $(FUNCTION) --out build/signoff/function_head
+
+include flow/hsb_head/head.mk
+include flow/hsb_top/top.mk
+
+# CONTINUOUS INTEGRATION
+# The partition is placed and held to its plan; the top is judged on its synthesized
+# netlist against the partition's views.
+.PHONY: ci ci-flow early-top-synth
+early-top-synth: top-synth
+	$(SIGNOFF) signoff/hsb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top_synth
+
+ci-flow:
+	$(MAKE) place
+	$(MAKE) check-plan
+	$(MAKE) check-plan-fails
+	$(MAKE) early-head
+	$(MAKE) early-top-synth
+
+ci:
+	$(MAKE) -j 3 function-top function-head ci-flow

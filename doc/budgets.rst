@@ -1,0 +1,215 @@
+Partition budgets
+=================
+
+These notes derive the outline of ``hsb_head`` and the timing budgets at its ports. The
+constraints that carry them are ``flow/sdc/hsb_head_base.sdc`` (functional timing, read by
+the ``func`` mode and by the flow) and ``flow/sdc/hsb_head_shift.sdc``. Times are at the
+slow corner unless a corner is named, and ``T`` is the core period of 8.695 ns.
+
+Outline
+-------
+
+The width is set by the macro rows. Each row holds one 2P 512x32 SRAM (685.49 um) on the
+west and one 1P SRAM (416.64 um) on the east. Between the south macros we keep a gap for
+the 67 head-driver pins, which alternate between Metal2 and Metal4 at 0.48 um, so they
+take 32.2 um. The macro halos of 20 um close that gap to cells.
+
+============================================ ============
+Item                                         Width (um)
+============================================ ============
+2P SRAM                                      685.49
+gap for the head-driver pins                 38.35
+1P SRAM                                      416.64
+core margins, 2 x 4.80                       9.60
+die width, on the 0.48 um site grid          1,150.08
+============================================ ============
+
+The height is set by utilization. We count utilization as the placed standard-cell area
+over the area of the rows, which leaves out the SRAMs and their halos, and we size the
+rows for 53% at placement. The clock tree and hold repair come later and add about five
+points (see below).
+
+The synthesis of the head RTL as it stood gave the following, and a placement on the
+previous outline of 1,150.08 x 1,164.24 um measured the growth from scan and placement
+repair.
+
+============================================ ============
+Item                                         Value
+============================================ ============
+cells after synthesis, SRAMs aside           17,242
+flip-flops                                   4,987
+standard-cell area after synthesis           355,286 um2
+SRAM area, four macros                       430,509 um2
+scan twins, 14.5 um2 more for each flop      +72,400 um2
+placed standard-cell area (scan, repair)     478,508 um2
+row area needed at 53%                       902,850 um2
+row area of the previous outline             816,273 um2
+============================================ ============
+
+The growth from synthesis to placement is a factor of 1.35. Besides the scan twins it holds
+one tie cell for each flop without a reset (about 5,100 cells, 37,000 um2), since every
+flop of the kit has a reset pin, and the buffering of the reset and scan-enable nets.
+
+Rows in the logic band run the full core width of 1,140.48 um, so the core must grow by
+86,600 / 1,140.48 = 76 um, which is 20 rows of 3.78 um. The core is then 324 rows
+(1,224.72 um) high, and with margins of 7.56 um the die is 1,150.08 x 1,239.84 um. The
+placement on this outline measured 53.1%.
+
+A clock-tree run on this placement, with the tree held to 4x and 8x buffers, added 1,696
+clock buffers (40,000 um2) and 462 hold buffers (7,500 um2). The block then stands at 58%
+of its rows, which leaves room for the repairs of routing.
+
+We redo this table at RTL freeze. The outline then stays fixed, since the four placements
+at the top are built on it.
+
+Pin plan
+--------
+
+The top has only TopMetal2 over a partition, and it runs east to west, so the top reaches a
+TopMetal1 pin only from outside the outline. Pins that face the top's region therefore sit
+on an edge, and only the clock pin is an area pin, because the H-tree drops onto it from
+TopMetal2.
+
+=================================================== ===== =========== =========================
+Ports                                               Count Layer       Place
+=================================================== ===== =========== =========================
+``in_*``, ``row_*``, ``slot_ready``                 179   TopMetal1   north edge, east end
+``hd_*``                                            67    Metal2, 4   south edge, macro gap
+``west_*``, ring in, resets, test, ``head_id``      74    Metal3      west edge, logic band
+``east_*``, ``ring_out_*``, ``scan_out``            67    Metal3      east edge, logic band
+``clk``                                             1     TopMetal1   area pin near the center
+=================================================== ===== =========== =========================
+
+The north macros leave no room between them for the beat and row pins, so these are
+TopMetal1 pins on the north edge, above the mask SRAM and the north line-buffer SRAM. A pin
+is 1.64 um wide and needs 1.64 um of space, which is more than the 2.28 um track pitch, so
+the pins take every second track (4.56 um). They keep 1.64 um from the 2.2 um supply straps,
+which stand two to every 75.6 um. Packed westward from the eastmost track inside the core,
+the 179 pins reach from x = 183.86 um to 1,143.74 um, and each is 3.28 um deep. In order
+from the corner they are ``in_valid``, ``in_beat``, ``in_data``, the ``row_*`` ports and
+``slot_ready``.
+
+The head-driver pins alternate between Metal2 and Metal4 at 0.48 um, so that neighbors on
+one layer are two tracks apart. Side pins are 0.84 um apart on Metal3. The clock pin sits on
+the TopMetal1 track nearest the center that is clear of the straps, at x = 576.02 um.
+
+The floorplan check holds the placed design to this plan: each group on its edge and layer,
+the beat and row pins on tracks with no free track left between them and the corner, and no
+signal pin above TopMetal1.
+
+Port budgets
+------------
+
+Every partition input but ``head_id`` goes into a flop and every output comes from one, so a
+port path inside the partition is a buffer and a wire. We give that part 1.6 ns (``A``),
+about twice what the first placement needed from a TopMetal1 pin over the mask SRAM to its
+flop (0.85 ns). With the pins on the north edge, inputs took up to 0.52 ns and outputs up to
+1.07 ns (``slot_ready``, the westmost pin). A port delay is counted from the mean clock
+arrival at the partition's registers, so the insertion delay cancels and only offsets
+between clock arrivals remain.
+
+The external delay of a port is then ``T - 0.25 - A = 6.845`` ns, where 0.25 ns is the
+setup uncertainty. The rest of the period belongs to the other end:
+
+- Top flop to partition flop (``in_*``, ``row_*``, ``hd_credit``). The top gets
+  6.845 - 0.4 = 6.445 ns for its clock-to-output, the spine wires and their repeaters. The
+  0.4 ns is kept for the offset between the top's register tree and the partitions' mean.
+- Partition flop to top flop (``hd_*``, ``slot_ready``). The same split holds. The top's
+  link FIFO sits beside the south pins, so its share is mostly wire.
+- Partition flop to partition flop (``west_*``, ``east_*``). Both ends are inside
+  partitions and the top adds wires alone. The path loses the arrival difference of two
+  partitions' flops at setup: 0.45 ns of OCV, 0.10 ns of tap spread and 0.10 ns of flop
+  offset. The receiving end gets 2.25 ns instead of 1.6 ns, because it also holds the hold
+  buffers of the next paragraph, and its input delay is 6.195 ns. The top wires then get
+  8.695 - 0.25 - 0.65 - 1.6 - 2.25 = 3.945 ns, which covers the 2.4 mm link from head 0
+  to head 1 with repeaters.
+
+Hold on the neighbor links is carried by the receiving partition, because the top puts no
+logic on them. The capturing flop may be clocked later than the launching one by the OCV on
+about 5 ns of unshared insertion, the tap spread and the flop offset. The neighbor inputs
+therefore get a negative minimum delay, which the partition covers with hold buffers of its
+own. The flop offset is budgeted at 0.10 ns until the clock tree is built, and is then
+replaced by the measured difference between the link flops and the mean. What counts is how
+early the launching flop is. In the clock-tree run above (placement parasitics) the
+``east_out`` flops were up to 0.091 ns (slow) and 0.037 ns (fast) ahead of the mean, and the
+``west_out`` flops behind it, so the budget of 0.10 ns holds. The receiving flops' own
+offset is timed inside the partition, since its budgets count from its mean. The ``west_in``
+flops were up to 0.26 ns late there, which the partition pays in hold buffers.
+
+A hold buffer is about 2.7 times slower at the slow corner than at the fast one (0.62 ns
+against 0.23 ns for ``sg13g2_dlygate4sd3_1``), so the hold padding of a link input eats its
+setup margin quickly. With the slow corner's -0.65 ns applied at the fast corner as well, a
+clock-tree run left -0.32 ns of hold at a ``west_in`` flop with only 0.54 ns of setup slack,
+which no padding can meet. The flow times both corners in one session and cannot give an
+input delay by corner, so it takes the fast corner's budget, where hold binds. Sign-off
+reads each corner's own.
+
+========== ========== =========== =========== ==============
+Corner     OCV (ns)   spread (ns) offset (ns) minimum delay
+========== ========== =========== =========== ==============
+slow       0.45       0.10        0.10        -0.65 ns
+fast       0.20       0.10        0.10        -0.40 ns
+========== ========== =========== =========== ==============
+
+The ring and scan chain 3 run on ``ring_clk``, whose tree at the top is an ordinary one and
+is not balanced to the H-tree. Its tap spread is budgeted at 0.30 ns, which gives minimum
+delays of -0.85 ns (slow) and -0.60 ns (fast) on ``ring_in_*`` and ``scan_in[3]``. Scan
+chains 0 to 2 pass from head to head over wires like the neighbor links and take the
+neighbor budget.
+
+============================================= ========== ========== ============ ==========
+Ports                                         Clock      input max  input min    output max
+============================================= ========== ========== ============ ==========
+``in_*``, ``row_*``, ``hd_credit``            clk        6.845      0.0
+``hd_*``, ``slot_ready``                      clk                                6.845
+``west_*``, ``east_*``                        clk        6.195      -0.65/-0.40  6.845
+``scan_*[2:0]``                               clk        6.195      -0.65/-0.40  6.845
+``ring_in_*``, ``ring_out_*``, ``scan_*[3]``  ring_clk   25.0       -0.85/-0.60  25.0
+============================================= ========== ========== ============ ==========
+
+Output minimum delays are 0, since the far end carries hold. The ring ports get half the
+ring period, as at the top. In the ``shift`` mode every port gets 16 ns each way at the
+40 ns shift period, with the same minimum delays.
+
+Ports without a clocked budget
+------------------------------
+
+- ``rst_n`` and ``ring_rst_n`` assert asynchronously and leave reset through the
+  synchronizers. They keep a bound of one core period and no hold check.
+- ``head_id`` is tied in the top for each instance and never changes. It keeps the same
+  bound. The RTL uses it in logic without a flop first, so a clocked budget would time a
+  path that never toggles.
+- ``scan_en`` and ``test_mode`` are held by case analysis in each sign-off mode. The flow
+  leaves them free with a 4.35 ns input delay, so that placement and repair see the shift
+  paths at the core period.
+- Crossings between ``clk`` and ``ring_clk`` are two-flop synchronizers or data held still
+  by the handshake. They keep a bound of one core period and no hold check.
+
+Views for the top
+-----------------
+
+``make views`` writes the abstract and one timing model for each corner beside the flow's
+results, where the top's configuration reads them:
+
+=============================== ==========================================================
+File                            Contents
+=============================== ==========================================================
+``hsb_head.lef``                outline, pins, and an obstruction on every occupied layer
+``hsb_head_slow.lib``           timing model at 1.08 V, 125 C
+``hsb_head_fast.lib``           timing model at 1.32 V, -40 C
+``hsb_head_typ.lib``            timing model at 1.20 V, 25 C
+=============================== ==========================================================
+
+Each model is written in an OpenROAD session that holds only its own corner, because with
+several corners loaded the fast model takes the slow clock-to-output. The constraints are
+the flow's, with the test pins free so that both modes keep their arcs, but without a
+driving cell on the clock ports. On a database with a clock tree that driver added 68 ps
+(slow) and 25 ps (fast) to every arc of the model.
+
+The obstruction covers each occupied layer except a window of one track pitch around every
+pin, the supply straps included. Without the windows it covers the pins too, and the top's
+router finds no access to them.
+
+For now the views come from the placed database, with ideal clocks and placement parasitics.
+They carry no insertion delay and no routed wire, so their figures are estimates until they
+are written again from the routed partition.

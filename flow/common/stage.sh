@@ -1,0 +1,17 @@
+#!/bin/bash
+set -euo pipefail
+stamp=$1
+command=$2
+shift 2
+
+# The stamp holds a hash of the inputs' names and content, never their dates.
+hash=$(for input in "$@"; do printf '%s\n' "$input"; cat "$input"; done | sha256sum | cut -d' ' -f1)
+if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
+  echo "$(basename "$stamp"): inputs unchanged"
+  exit 0
+fi
+
+rm -f "$stamp"
+bash -c "$command"
+mkdir -p "$(dirname "$stamp")"
+echo "$hash" > "$stamp"

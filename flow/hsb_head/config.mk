@@ -1,0 +1,74 @@
+export DESIGN_NAME = hsb_head
+export DESIGN_NICKNAME = hsb_head
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export HEAD_FLOW = $(PROJECT_ROOT)/flow/hsb_head
+export COMMON_FLOW = $(PROJECT_ROOT)/flow/common
+export HSB_SDC_DIR = $(PROJECT_ROOT)/flow/sdc
+
+# SOURCES
+HEAD_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/head/*.sv))
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) $(HEAD_RTL)
+export SDC_FILE = $(HSB_SDC_DIR)/hsb_head_flow.sdc
+
+# SRAM VIEWS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# SYNTHESIS
+# Synthesis maps at the slow corner, where the period is specified.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# FLOORPLAN
+# Outline and core are derived in doc/budgets.rst.
+export POST_FLOORPLAN_TCL = $(HEAD_FLOW)/scan.tcl
+export DIE_AREA = 0 0 1150.08 1239.84
+export CORE_AREA = 4.80 7.56 1145.28 1232.28
+export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(HEAD_FLOW)/macros.tcl
+export MACRO_HALO_X = 20.0
+export MACRO_HALO_Y = 20.0
+export TAPCELL_TCL = $(HEAD_FLOW)/rows.tcl
+export PDN_TCL = $(HEAD_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(HEAD_FLOW)/power.tcl
+
+# Setup repair before placement sees only the unbuffered reset and scan-enable fanout,
+# which placement buffers anyway, so ABC's buffers are removed instead.
+export REMOVE_ABC_BUFFERS = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(HEAD_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(HEAD_FLOW)/detail_place.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+# Left to itself the tree builder took sg13g2_buf_16 for every buffer, 1,712 of them and
+# 78,000 um2 on this block, so it gets the 4x and 8x buffers only.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HEAD_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# REPORTS
+# Timing at each stage comes from report_timing.tcl, so the stock metrics are skipped.
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,6 @@
+# Port budgets count from the mean clock arrival, which exists only once the tree is built,
+# so the constraints are read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(HSB_SDC_DIR)/hsb_head_flow.sdc
+repair_timing_helper
+detailed_placement

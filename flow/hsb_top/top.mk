@@ -1,0 +1,80 @@
+# TOP FLOW
+TOP_WORK := $(CURDIR)/build/flow/hsb_top
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/hsb_top/base
+TOP_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+
+# The top places against the partition's views. Another folder can stand in for them
+# (HEAD_VIEW_DIR=...), and the partition's flow is then left alone.
+HEAD_VIEW_DIR ?= $(HEAD_RESULTS)
+HEAD_VIEW_FILES = $(HEAD_VIEW_DIR)/hsb_head.lef $(HEAD_VIEW_DIR)/hsb_head_slow.lib \
+  $(HEAD_VIEW_DIR)/hsb_head_fast.lib $(HEAD_VIEW_DIR)/hsb_head_typ.lib
+ifeq ($(abspath $(HEAD_VIEW_DIR)),$(abspath $(HEAD_RESULTS)))
+TOP_HEAD_VIEWS := views
+endif
+
+TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/hsb_top/config.mk \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) HEAD_VIEW_DIR=$(abspath $(HEAD_VIEW_DIR))
+
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+TOP_SDC := flow/sdc/hsb_top_base.sdc flow/sdc/hsb_top_flow.sdc
+TOP_FLOORPLAN := flow/hsb_top/config.mk flow/common/tracks.tcl flow/common/fastroute.tcl \
+  flow/hsb_top/geometry.tcl flow/hsb_top/outline.tcl flow/hsb_top/scan.tcl flow/hsb_top/macros.tcl \
+  flow/hsb_top/pins.tcl flow/hsb_top/rows.tcl flow/hsb_top/pdn.tcl flow/hsb_top/supply_pins.tcl
+TOP_PLACE := flow/common/scan_stitch.tcl flow/common/checks.tcl flow/hsb_top/global_place.tcl \
+  flow/hsb_top/fences.tcl flow/hsb_top/detail_place.tcl flow/hsb_top/report_timing.tcl \
+  flow/sdc/hsb_top_func.sdc
+
+# A constraint that names nothing only warns in OpenSTA, so the log decides.
+TOP_UNMATCHED := test -f $(TOP_LOGS)/1_synth.log && ! grep -H 'STA-[0-9]*\].* not found' $(TOP_LOGS)/1_synth.log
+
+.PHONY: top-synth top-floorplan top-place
+top-synth: $(TOP_HEAD_VIEWS)
+	$(STAGE) $(TOP_STAMPS)/synth \
+	  "$(TOP_ORFS) clean_synth && $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth && $(TOP_UNMATCHED)" \
+	  flow/hsb_top/config.mk $(TOP_RTL) $(TOP_SDC) $(HEAD_VIEW_DIR)/hsb_head_slow.lib
+
+top-floorplan: top-synth
+	$(STAGE) $(TOP_STAMPS)/floorplan "$(TOP_ORFS) clean_floorplan && $(TOP_ORFS) do-floorplan" \
+	  $(TOP_STAMPS)/synth $(TOP_FLOORPLAN) $(HEAD_VIEW_FILES)
+
+top-place: top-floorplan
+	$(STAGE) $(TOP_STAMPS)/place \
+	  "$(TOP_ORFS) clean_place && $(TOP_ORFS) do-place && $(MAKE) --no-print-directory timing-place-top" \
+	  $(TOP_STAMPS)/floorplan $(TOP_PLACE)
+
+# Placed timing with ideal clocks at the slow corner.
+.PHONY: timing-place-top
+timing-place-top:
+	cd $(TOP_WORK) && HSB_SDC_DIR=$(CURDIR)/flow/sdc HEAD_SLOW_LIB=$(abspath $(HEAD_VIEW_DIR))/hsb_head_slow.lib \
+	  openroad -threads $(THREADS) -no_init -exit $(CURDIR)/flow/hsb_top/report_timing.tcl \
+	  > $(TOP_WORK)/place_timing.txt 2>&1
+	grep -A4 '^WORST' $(TOP_WORK)/place_timing.txt
+
+# Global route of the placed top, to judge congestion before the clock tree. It keeps
+# its own database and leaves the placed one as it is.
+.PHONY: route-probe-top
+route-probe-top: top-place
+	cd $(TOP_WORK) && HEAD_SLOW_LIB=$(abspath $(HEAD_VIEW_DIR))/hsb_head_slow.lib COMMON_FLOW=$(CURDIR)/flow/common \
+	  openroad -threads $(THREADS) -no_init -exit $(CURDIR)/flow/hsb_top/route_probe.tcl \
+	  > $(TOP_WORK)/route_probe.txt 2>&1
+	grep -A12 'Final congestion report' $(TOP_WORK)/route_probe.txt
+
+# PICTURE
+TOP_PICTURE := $(TOP_WORK)/hsb_top_placed.png
+TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  $(abspath $(HEAD_VIEW_DIR))/hsb_head.lef
+
+.PHONY: picture-top
+picture-top: top-place
+	cd $(TOP_WORK) && openroad -threads $(THREADS) -no_init -exit $(CURDIR)/flow/hsb_top/placed_def.tcl \
+	  > $(TOP_WORK)/placed_def.log 2>&1
+	klayout -b -r flow/hsb_top/picture.py -rd design=$(TOP_RESULTS)/3_place.def \
+	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd picture=$(TOP_PICTURE)
+
+# EARLY SIGN-OFF
+.PHONY: early-top
+early-top: top-place
+	signoff run signoff/hsb_top.toml -j $(THREADS) --early $(TOP_RESULTS)/3_place.odb --out build/flow/so_early_top

@@ -1,0 +1,10 @@
+# The flow times both corners in one session, where an input delay cannot differ by
+# corner. Hold on the links binds at the fast corner, so the flow takes its budget.
+set hold_corner fast
+source $::env(HSB_SDC_DIR)/hsb_head_base.sdc
+
+# TEST PINS
+# Scan enable and test mode stay free here, so that placement and repair see the shift
+# paths at the core period. Sign-off holds them by mode.
+set_input_delay {*}$core -max 4.35 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
