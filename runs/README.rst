@@ -1,0 +1,86 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+(1.08 V, 125 C) in mode ``func`` unless the row says otherwise. Placement timing has ideal
+clocks, placement parasitics, 5% derates, 250 ps setup uncertainty, scan flops and clock
+gates. Overflow is the global router's after five rounds (``make route-probe-top``). Runs on
+a working tree name the commit that holds the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+   * - head-place-1
+     - hsb_head
+     - working tree after 01321bf (RTL of 01321bf; flow files changed before their first commit)
+     - placement
+     - +0.233
+     - 0
+     - -0.655 (before the tree)
+     - not run
+     - not run
+     - 24,484
+     - 478,853
+   * - head-place-2
+     - hsb_head
+     - 52f3837 (repeated exactly by ci-de42396)
+     - placement
+     - +0.483
+     - 0
+     - -0.656 (before the tree)
+     - not run
+     - not run
+     - 24,482
+     - 478,751
+   * - ci-de42396 (placement part)
+     - hsb_head
+     - de42396
+     - placement, plan check, early sign-off
+     - +0.483
+     - 0
+     - -0.656 (before the tree)
+     - not run
+     - not run
+     - 24,482
+     - 478,751
+   * - top-place-1
+     - hsb_top
+     - working tree after 01321bf (stand-in partition views; flow files changed before their first commit)
+     - placement
+     - -2.163
+     - -17.67
+     - -0.555 (before the tree)
+     - 17,979
+     - not run
+     - 13,262
+     - 313,198
+   * - top-place-5
+     - hsb_top
+     - 52f3837
+     - placement
+     - 0 (worst +1.03)
+     - 0
+     - -0.24 (before the tree)
+     - 4,530
+     - not run
+     - 12,672
+     - 307,042
+
+Records
+-------
+
+- `Partition placement <head_place.rst>`_: head-place-1 and head-place-2.
+- `Top placement <top_place.rst>`_: top-place-1 to top-place-5.
+- `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
+  answered.

@@ -1,0 +1,47 @@
+Testbench mutants
+=================
+
+``signoff run ... --only mutants`` draws 30 mutants over all modules and 20 more in control
+logic. The bars are 85% and 70%.
+
+============= ========================= ========================= ==================
+Level         First draw (01321bf RTL)  After the new tests       Bar
+============= ========================= ========================= ==================
+hsb_top all   24 of 30, fail            27 of 30                  26 of 30
+hsb_top ctrl  17 of 20                  17 of 20                  14 of 20
+hsb_head all  27 of 30                  28 of 30                  26 of 30
+hsb_head ctrl 18 of 20                  19 of 20                  14 of 20
+============= ========================= ========================= ==================
+
+The "after" figures are from run ci-de42396 (``.ci/run`` on a clean clone of de42396).
+The top's draws changed between the two columns because the link FIFO's text changed; 17
+mutants that change only a RAM's idle pins or unused reads were set aside and redrawn.
+
+New tests
+---------
+
+- ``core_reset`` reads the top's ``STATUS`` right after a core reset inside a row.
+- ``ready_random`` carries every seam counter past 255.
+- ``mask_switch`` bounds mask and grid reads over the ring while the data path holds the
+  port.
+- A bench of one ``hsb_head`` (``tb/hsb_head_tb.sv``) drives its neighbor links with words
+  on time, early, late, mis-tagged, missing and over-full, which the top's pins cannot do.
+
+Survivors and why
+-----------------
+
+- Mask SRAM and line-buffer read enables held high during writes: the macro then shows the
+  written word, which no flop that feeds an output loads.
+- Line-buffer capture flops loaded on extra cycles load the same word.
+- ``core_ready`` stuck at 1 in the ring node lets the ring side see the core leave reset up
+  to one core cycle sooner, inside a window that the interface leaves open.
+- A grid or mask access over the ring delayed by one to two core cycles: a ring cycle of
+  unknown phase cannot resolve it at the pins.
+- A seam counter's clear stuck at 1 in its low byte: it shows only at saturation, after
+  2^32 counts.
+
+``ring_out_data`` without its reset survived the first draw, since the interface left the
+value open. The interface now says that the ring reset clears it, and the testbench checks
+it on every ring cycle in reset. A copy of the RTL with that reset removed fails
+``+test=ring_reset`` with "ring_out_data is not 0 while ring_rst_n is low"; the real RTL
+passes.
