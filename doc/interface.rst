@@ -109,7 +109,7 @@ the top's link FIFO, and ``hdN_ready`` may change in any cycle. Each head sends 
 the panel in row order, as 64 beats; beat ``k`` holds output pixels ``16k`` to ``16k + 15``
 of the row, and beat 63 has ``hdN_last`` = 1. A row is sent only after the head's 32 input
 beats of that row have been taken. Output rows of a head follow its input rows one for one. Valid and data
-hold while ready is 0.
+hold while ready is 0. ``hdN_data`` is undefined from a core reset until the first beat.
 
 Register ring
 -------------
