@@ -31,6 +31,7 @@ function-head:
 
 include flow/hsb_head/head.mk
 include flow/hsb_top/top.mk
+include tests/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The partition is placed and held to its plan; the top is judged on its synthesized
@@ -45,6 +46,10 @@ ci-flow:
 	$(MAKE) check-plan-fails
 	$(MAKE) early-head
 	$(MAKE) early-top-synth
+	$(MAKE) check-fourstate
+	$(MAKE) check-fourstate-fails
+	$(MAKE) check-scan-head
+	$(MAKE) check-scan-head-fails
 
 ci:
 	$(MAKE) -j 3 function-top function-head ci-flow

@@ -45,8 +45,9 @@ Closed:
   against the partition's views, both within the placement target (WNS no worse than
   -0.43 ns) at the slow corner.
 - CI: function checks and mutants of both levels, the partition flow through placement with
-  its own checks, the plan check (shown failing on a flipped SRAM), and early sign-off of both
-  levels.
+  its own checks, the plan check (shown failing on a flipped SRAM), early sign-off of both
+  levels, the four-state reset simulation and the partition's scan shift simulation (each
+  shown failing on a bad input; see `tests/fourstate/README.rst` and `tests/scan/README.rst`).
 
 Open:
 - Clock trees, the top's H-tree, routing, GDS, the partition's abstract from a routed
@@ -55,8 +56,10 @@ Open:
 - The top's global route overflows (4,530 after five rounds, run top-place-5).
 - Cells as placed are well over the 76,000 of the plan, mostly tie cells (one per reset pin of
   a flop without a reset) and repair buffers.
-- The project's own checks (flat timing, scan shift simulation, four-state simulation, clock
-  targets, hold-buffer share) are not written yet. RTL freeze is not declared, and the
+- Of the project's own checks, flat timing, the clock targets and the hold-buffer share are
+  not written yet. The top's scan shift simulation (`make check-scan-top`, 16 to 21 minutes)
+  passed on the placed netlists, outside CI, before its time-out was raised; the scan checks
+  use netlists from placement, not routed ones. RTL freeze is not declared, and the
   outline is not locked.
 
 ## Commands
@@ -74,6 +77,8 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make views` | the partition's LEF and per-corner Liberty for the top |
 | `make top-place` | top: synthesis, floorplan and placement against the partition's views |
 | `make route-probe-top` | five rounds of global routing of the placed top |
+| `make check-fourstate` | four-state simulation: no control output unknown after reset |
+| `make check-scan-head`, `make check-scan-top` | scan shift through every chain of the placed partition and top |
 | `make picture-top` | the layout picture above |
 
 Runs and their records are in `runs/`.
