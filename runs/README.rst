@@ -54,6 +54,17 @@ a working tree name the commit that holds the same files.
      - not run
      - 24,482
      - 478,751
+   * - head-route-1
+     - hsb_head
+     - working tree after 393f7f6 (the route hooks of the commit that adds this row)
+     - routed, GDS
+     - +0.479 (fast +1.170)
+     - 0
+     - -0.743 (fast -0.323)
+     - 0
+     - 0 (router)
+     - 27,368
+     - 534,510
    * - top-place-1
      - hsb_top
      - working tree after 01321bf (stand-in partition views; flow files changed before their first commit)
@@ -82,5 +93,6 @@ Records
 
 - `Partition placement <head_place.rst>`_: head-place-1 and head-place-2.
 - `Top placement <top_place.rst>`_: top-place-1 to top-place-5.
+- `Partition clock tree and routing <head_route.rst>`_: head-route-1.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

@@ -67,6 +67,7 @@ export HOLD_SLACK_MARGIN = 0.03
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(HEAD_FLOW)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPORTS

@@ -31,10 +31,44 @@ place: floorplan
 	$(STAGE) $(HEAD_STAMPS)/place "$(HEAD_ORFS) clean_place && $(HEAD_ORFS) do-place && $(HEAD_TIMING)" \
 	  $(HEAD_STAMPS)/floorplan $(HEAD_PLACE)
 
-# The clock tree is not part of CI, which stops at placement.
+# CLOCK TREE AND ROUTING
+# None of these is part of CI, which stops at placement.
+.PHONY: grt route final
 cts: place
 	$(STAGE) $(HEAD_STAMPS)/cts "$(HEAD_ORFS) clean_cts && $(HEAD_ORFS) do-cts" \
 	  $(HEAD_STAMPS)/place flow/hsb_head/cts.tcl
+
+# Global routing stops on overflow, so its congestion report is read before detailed routing.
+grt: cts
+	$(STAGE) $(HEAD_STAMPS)/grt "$(HEAD_ORFS) clean_route && $(HEAD_ORFS) do-grt" \
+	  $(HEAD_STAMPS)/cts flow/hsb_head/global_route.tcl
+
+route: grt
+	$(STAGE) $(HEAD_STAMPS)/route "$(HEAD_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(HEAD_STAMPS)/grt
+
+final: route
+	$(STAGE) $(HEAD_STAMPS)/final "$(HEAD_ORFS) clean_finish && $(HEAD_ORFS) do-finish do-gds" \
+	  $(HEAD_STAMPS)/route
+
+# Timing of a stage at each corner in a session of its own, as sign-off times it.
+# Arguments: report name, database, parasitics (placement, global_route or extracted).
+head_report = for corner in slow fast; do \
+  REPORT_CORNER=$$corner REPORT_DESIGN=$(HEAD_RESULTS)/$(2) REPORT_PARASITICS=$(3) \
+  REPORT_GUIDES=$(HEAD_RESULTS)/route.guide HSB_SDC_DIR=$(CURDIR)/flow/sdc \
+  openroad -threads $(THREADS) -no_init -exit flow/hsb_head/report_stage.tcl \
+  > $(HEAD_WORK)/$(1)_$$corner.txt 2>&1 || { tail -20 $(HEAD_WORK)/$(1)_$$corner.txt; exit 1; }; \
+  grep -A4 '^WORST' $(HEAD_WORK)/$(1)_$$corner.txt; done
+
+.PHONY: timing-cts timing-grt timing-final
+timing-cts:
+	$(call head_report,cts_timing,4_cts.odb,placement)
+
+timing-grt:
+	$(call head_report,grt_timing,5_1_grt.odb,global_route)
+
+timing-final:
+	$(call head_report,final_timing,6_final.odb,extracted)
 
 # VIEWS FOR THE TOP
 # From the placed database with ideal clocks until the partition is routed, one corner a
@@ -43,6 +77,19 @@ HEAD_VIEWS := for corner in slow fast typ; do \
   VIEW_CORNER=\$$corner VIEW_SOURCE=$(HEAD_RESULTS)/3_place.odb VIEW_DIR=$(HEAD_RESULTS) \
   HSB_SDC_DIR=$(CURDIR)/flow/sdc openroad -threads $(THREADS) -no_init -exit flow/hsb_head/views.tcl \
   > $(HEAD_LOGS)/views_\$$corner.log 2>&1 || { tail -20 $(HEAD_LOGS)/views_\$$corner.log; exit 1; }; done
+
+# The routed views go to a folder of their own, which the top takes as HEAD_VIEW_DIR.
+HEAD_ROUTED_VIEWS := $(HEAD_WORK)/views
+HEAD_VIEWS_ROUTED := mkdir -p $(HEAD_ROUTED_VIEWS) && for corner in slow fast typ; do \
+  VIEW_CORNER=\$$corner VIEW_SOURCE=$(HEAD_RESULTS)/6_final.odb VIEW_DIR=$(HEAD_ROUTED_VIEWS) \
+  VIEW_CLOCK_TREE=1 VIEW_EXTRACT=1 HSB_SDC_DIR=$(CURDIR)/flow/sdc \
+  openroad -threads $(THREADS) -no_init -exit flow/hsb_head/views.tcl \
+  > $(HEAD_LOGS)/views_routed_\$$corner.log 2>&1 || { tail -20 $(HEAD_LOGS)/views_routed_\$$corner.log; exit 1; }; done
+
+.PHONY: views-routed
+views-routed: final
+	$(STAGE) $(HEAD_STAMPS)/views_routed "$(HEAD_VIEWS_ROUTED)" $(HEAD_STAMPS)/final flow/hsb_head/views.tcl \
+	  flow/sdc/hsb_head_views.sdc $(HEAD_SDC)
 
 views: place
 	$(STAGE) $(HEAD_STAMPS)/views "$(HEAD_VIEWS)" $(HEAD_STAMPS)/place flow/hsb_head/views.tcl \

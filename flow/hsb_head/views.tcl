@@ -19,7 +19,11 @@ set clock_tree [expr {[info exists ::env(VIEW_CLOCK_TREE)] && $::env(VIEW_CLOCK_
 set ::clock_tree_built $clock_tree
 read_sdc $::env(HSB_SDC_DIR)/hsb_head_views.sdc
 source $kit/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_EXTRACT)] && $::env(VIEW_EXTRACT)} {
+  extract_parasitics -ext_model_file $kit/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 if {$clock_tree} { set_propagated_clock [all_clocks] }
 
 # TIMING MODEL

@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+# The chain tracer lives beside the scan check.
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scan"))
 import chains
 
 

@@ -13,7 +13,8 @@ once and placed four times, with 17 SRAM macros in all.
 The picture is the placed top of run top-place-5 (commit 52f3837), made by `make picture-top`.
 
 **Status: not signed off.** Both levels are placed at full size on their designed
-floorplans. Clock trees, routing, GDS and the whole sign-off run are not done yet.
+floorplans, and the partition is routed to GDS with hold still open. The top's clock tree,
+routing and the whole sign-off runs are not done yet.
 
 ## Targets and results
 
@@ -50,9 +51,12 @@ Closed:
   shown failing on a bad input; see `tests/fourstate/README.rst` and `tests/scan/README.rst`).
 
 Open:
-- Clock trees, the top's H-tree, routing, GDS, the partition's abstract from a routed
-  database, and every sign-off check beyond `lock`, `design`, `bench`, `mutants` and the early
-  checks.
+- The partition is routed to GDS (run head-route-1: no overflow, 0 router markers, 0 antenna
+  violations, setup met at both corners) but misses hold at its SRAM inputs: -0.743 ns slow,
+  -0.323 ns fast, with extracted parasitics. Its whole sign-off run is not finished, and
+  structure and crossings already fail (see `runs/head_route.rst`).
+- The top's clock tree and H-tree, its routing and GDS, and every sign-off check of the top
+  beyond `lock`, `design`, `bench`, `mutants` and the early checks.
 - The top's global route overflows (4,530 after five rounds, run top-place-5).
 - Cells as placed are well over the 76,000 of the plan, mostly tie cells (one per reset pin of
   a flop without a reset) and repair buffers.
