@@ -61,6 +61,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(HEAD_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(HEAD_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 

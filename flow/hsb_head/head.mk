@@ -36,7 +36,7 @@ place: floorplan
 .PHONY: grt route final
 cts: place
 	$(STAGE) $(HEAD_STAMPS)/cts "$(HEAD_ORFS) clean_cts && $(HEAD_ORFS) do-cts" \
-	  $(HEAD_STAMPS)/place flow/hsb_head/cts.tcl
+	  $(HEAD_STAMPS)/place flow/hsb_head/cts_pre.tcl flow/hsb_head/cts.tcl
 
 # Global routing stops on overflow, so its congestion report is read before detailed routing.
 grt: cts
@@ -50,6 +50,29 @@ route: grt
 final: route
 	$(STAGE) $(HEAD_STAMPS)/final "$(HEAD_ORFS) clean_finish && $(HEAD_ORFS) do-finish do-gds" \
 	  $(HEAD_STAMPS)/route
+
+# ROUTED ECO
+# The last setup, hold and port-buffer misses are repaired on the routed database, timed with
+# sign-off's own extraction of it. The result is reported and streamed as the eco variant,
+# which sign-off and the views take.
+HEAD_ECO := $(HEAD_WORK)/results/ihp-sg13g2/hsb_head/eco
+KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+HEAD_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+HEAD_ECO_RUN := signoff run signoff/hsb_head.toml -j $(THREADS) -D variant=base --only parasitics \
+    --out $(HEAD_WORK)/eco_parasitics > $(HEAD_WORK)/eco_parasitics.log && \
+  mkdir -p $(HEAD_ECO) $(HEAD_WORK)/logs/ihp-sg13g2/hsb_head/eco && \
+  ECO_DESIGN=$(HEAD_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/flow/sdc/hsb_head_flow.sdc \
+  ECO_PARASITICS=$(HEAD_WORK)/eco_parasitics/parasitics ECO_RESULTS=$(HEAD_ECO) ECO_SCAN_OUTPUTS='scan_out*' \
+  ECO_LIBS_SLOW='$(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(HEAD_SRAMS),$(SRAM_LIBS)/$(m)_slow_1p08V_125C.lib)' \
+  ECO_LIBS_FAST='$(KIT_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(HEAD_SRAMS),$(SRAM_LIBS)/$(m)_fast_1p32V_m55C.lib)' \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' HSB_SDC_DIR=$(CURDIR)/flow/sdc \
+  openroad -threads $(THREADS) -no_init -exit flow/common/eco.tcl > $(HEAD_WORK)/logs/ihp-sg13g2/hsb_head/eco/eco.log 2>&1 && \
+  $(HEAD_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+.PHONY: eco
+eco: final
+	$(STAGE) $(HEAD_STAMPS)/eco "$(HEAD_ECO_RUN)" $(HEAD_STAMPS)/final flow/common/eco.tcl $(HEAD_SDC)
 
 # Timing of a stage at each corner in a session of its own, as sign-off times it.
 # Arguments: report name, database, parasitics (placement, global_route or extracted).
@@ -81,14 +104,14 @@ HEAD_VIEWS := for corner in slow fast typ; do \
 # The routed views go to a folder of their own, which the top takes as HEAD_VIEW_DIR.
 HEAD_ROUTED_VIEWS := $(HEAD_WORK)/views
 HEAD_VIEWS_ROUTED := mkdir -p $(HEAD_ROUTED_VIEWS) && for corner in slow fast typ; do \
-  VIEW_CORNER=\$$corner VIEW_SOURCE=$(HEAD_RESULTS)/6_final.odb VIEW_DIR=$(HEAD_ROUTED_VIEWS) \
+  VIEW_CORNER=\$$corner VIEW_SOURCE=$(HEAD_ECO)/6_final.odb VIEW_DIR=$(HEAD_ROUTED_VIEWS) \
   VIEW_CLOCK_TREE=1 VIEW_EXTRACT=1 HSB_SDC_DIR=$(CURDIR)/flow/sdc \
   openroad -threads $(THREADS) -no_init -exit flow/hsb_head/views.tcl \
   > $(HEAD_LOGS)/views_routed_\$$corner.log 2>&1 || { tail -20 $(HEAD_LOGS)/views_routed_\$$corner.log; exit 1; }; done
 
 .PHONY: views-routed
-views-routed: final
-	$(STAGE) $(HEAD_STAMPS)/views_routed "$(HEAD_VIEWS_ROUTED)" $(HEAD_STAMPS)/final flow/hsb_head/views.tcl \
+views-routed: eco
+	$(STAGE) $(HEAD_STAMPS)/views_routed "$(HEAD_VIEWS_ROUTED)" $(HEAD_STAMPS)/eco flow/hsb_head/views.tcl \
 	  flow/sdc/hsb_head_views.sdc $(HEAD_SDC)
 
 views: place

@@ -26,6 +26,15 @@ if {[info exists ::env(VIEW_EXTRACT)] && $::env(VIEW_EXTRACT)} {
 }
 if {$clock_tree} { set_propagated_clock [all_clocks] }
 
+# INSERTION
+# The top delays its own tree to the mean arrival at the partition's flops, so that figure
+# goes along with the views.
+if {$clock_tree} {
+  set file [open $::env(VIEW_DIR)/hsb_head_$corner.insertion w]
+  puts $file [format %.4f [mean_clock_arrival clk]]
+  close $file
+}
+
 # TIMING MODEL
 # The model would otherwise carry the source latency into every arc.
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,115 @@
+# Arguments by environment: ECO_DESIGN (routed database), ECO_SDC, ECO_PARASITICS (folder
+# with the sign-off extraction of that database), ECO_RESULTS (output folder), ECO_LIBS_SLOW,
+# ECO_LIBS_FAST, ECO_SCAN_OUTPUTS (port pattern), PLATFORM_DIR.
+set platform $::env(PLATFORM_DIR)
+
+# CORNERS
+# The repair sees both corners at once, with sign-off's own parasitics of the routed layout.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(ECO_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_DESIGN)
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$file
+}
+set block [ord::get_db_block]
+
+puts "BEFORE"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# SNAPSHOT
+# Cells that keep their place and master keep their wires.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# SCAN OUTPUTS
+# The chains end on a flop's output at the port, which stitching leaves without a buffer.
+foreach term [$block getBTerms] {
+  if { ![string match $::env(ECO_SCAN_OUTPUTS) [$term getName]] } {
+    continue
+  }
+  set net [$term getNet]
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if { [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] } {
+      incr drivers
+    }
+  }
+  if { $drivers == 0 } {
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name eco_[$term getName]_buffer
+  }
+}
+
+# REPAIR
+# The cells that were there stay put while the new and resized ones are legalized between them.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] && \
+    [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" && ![$inst isFixed] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# CHANGED NETS
+set changed_insts 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+    continue
+  }
+  incr changed_insts
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if { $net ne "NULL" && [string match $::env(ECO_SCAN_OUTPUTS) [$term getName]] } {
+    dict set changed_nets [$net getName] $net
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $changed_insts cells new, moved or resized, [dict size $changed_nets] nets to route again"
+
+# ROUTING
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_RESULTS)/eco_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
+write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc
