@@ -1,0 +1,72 @@
+# FLAT TIMING AND CLOCK TARGETS
+# Both levels are read from their sign-off runs. FLAT_LEVEL=head times the partition alone,
+# with its own constraints, while the top has no routed run.
+FLAT_LEVEL ?= top
+SIGNOFF_HEAD_OUT ?= build/signoff/head_full
+SIGNOFF_TOP_OUT ?= build/signoff/top_full
+FLAT_SDC ?= flow/sdc/hsb_$(FLAT_LEVEL)_func.sdc
+FLAT_PLACED ?= build/flow/hsb_head/results/ihp-sg13g2/hsb_head/base/3_place.odb
+FLAT_WORK := build/flatcheck
+FLAT_RESULTS := $(FLAT_WORK)/$(FLAT_LEVEL)
+FLAT_CASES := $(FLAT_WORK)/cases/$(FLAT_LEVEL)
+
+FLAT_ENV := FLAT_LEVEL=$(FLAT_LEVEL) FLAT_HEAD_OUT=$(SIGNOFF_HEAD_OUT) FLAT_TOP_OUT=$(SIGNOFF_TOP_OUT) FLAT_SDC=$(FLAT_SDC)
+FLAT_STA := sta -no_splash -no_init -threads 4 -exit
+FLAT_RUN := bash flow/check/run.sh
+
+.PHONY: check-flat check-flat-fails check-clock-targets check-clock-targets-fails
+check-flat:
+	status=0; \
+	for corner in slow fast; do \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner $(FLAT_RUN) "FLAT TIMING" $(FLAT_RESULTS)/$$corner/flat_timing.log \
+	    $(FLAT_STA) flow/check/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-clock-targets:
+	status=0; \
+	for corner in slow fast; do \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner $(FLAT_RUN) "CLOCK TARGETS" $(FLAT_RESULTS)/$$corner/clock_targets.log \
+	    $(FLAT_STA) flow/check/clock_targets.tcl || status=1; \
+	done; \
+	FLAT_PLACED=$(FLAT_PLACED) $(FLAT_RUN) "PARTITION UTILIZATION" $(FLAT_WORK)/utilization.log \
+	  openroad -no_splash -no_init -threads 1 -exit flow/check/utilization.tcl || status=1; \
+	exit $$status
+
+# BAD INPUTS
+# Flat timing must fail with the core clock at 6 ns, on setup at both corners.
+check-flat-fails:
+	python3 tests/cases/flat_cases.py period flow/sdc $(FLAT_CASES)/short_period 6.0
+	for corner in slow fast; do \
+	  ! $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_CASES)/short_period/hsb_$(FLAT_LEVEL)_func.sdc \
+	    $(FLAT_RUN) "FLAT TIMING" $(FLAT_CASES)/short_period/$$corner.log $(FLAT_STA) flow/check/flat_timing.tcl || exit 1; \
+	  grep -q '^FLAT TIMING FAIL: .* setup -' $(FLAT_CASES)/short_period/$$corner.log || exit 1; \
+	done
+
+# The clock targets must fail, at the slow corner, on a partition leaf net of clk and a
+# ring_clk subtree whose resistance is scaled 4000 times, on 4000 extra hold buffers in the
+# partition, on the placed partition with a core cut by a third, and at the top on the
+# tap net to u_head0 scaled alike. Net names follow the clock tree builder's.
+FLAT_BAD_CLOCK_NET ?= clknet_leaf_*
+FLAT_BAD_RING_NET ?= clknet_3_*_ring_clk_regs
+FLAT_BAD_TARGETS = ! $(FLAT_ENV) FLAT_CORNER=slow $(1) $(FLAT_RUN) "CLOCK TARGETS" $(FLAT_CASES)/$(2)/slow.log \
+  $(FLAT_STA) flow/check/clock_targets.tcl && grep '^FAIL $(3)' $(FLAT_CASES)/$(2)/slow.log
+
+check-clock-targets-fails:
+	python3 tests/cases/flat_cases.py clock-net $(SIGNOFF_HEAD_OUT) $(FLAT_CASES)/clock 4000 --net '$(FLAT_BAD_CLOCK_NET)'
+	$(call FLAT_BAD_TARGETS,FLAT_HEAD_OUT=$(FLAT_CASES)/clock,clock,skew/clk)
+	grep '^FAIL insertion' $(FLAT_CASES)/clock/slow.log
+	python3 tests/cases/flat_cases.py clock-net $(SIGNOFF_HEAD_OUT) $(FLAT_CASES)/ring 4000 --net '$(FLAT_BAD_RING_NET)'
+	$(call FLAT_BAD_TARGETS,FLAT_HEAD_OUT=$(FLAT_CASES)/ring,ring,skew/ring_clk)
+	python3 tests/cases/flat_cases.py holds $(SIGNOFF_HEAD_OUT) $(FLAT_CASES)/holds 4000
+	$(call FLAT_BAD_TARGETS,FLAT_HEAD_OUT=$(FLAT_CASES)/holds,holds,hold_buffers/head)
+ifeq ($(FLAT_LEVEL),top)
+	python3 tests/cases/flat_cases.py clock-net $(SIGNOFF_TOP_OUT) $(FLAT_CASES)/tap 4000 --pin u_head0:clk
+	$(call FLAT_BAD_TARGETS,FLAT_TOP_OUT=$(FLAT_CASES)/tap,tap,tap_spread)
+endif
+	mkdir -p $(FLAT_WORK)/cases/core
+	FLAT_SOURCE=$(FLAT_PLACED) FLAT_BAD=$(FLAT_WORK)/cases/core/3_place.odb \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/small_core.tcl > $(FLAT_WORK)/cases/core/write.log 2>&1
+	! FLAT_PLACED=$(FLAT_WORK)/cases/core/3_place.odb $(FLAT_RUN) "PARTITION UTILIZATION" $(FLAT_WORK)/cases/core/check.log \
+	  openroad -no_splash -no_init -threads 1 -exit flow/check/utilization.tcl
+	grep '^PARTITION UTILIZATION FAIL' $(FLAT_WORK)/cases/core/check.log
