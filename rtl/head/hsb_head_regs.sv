@@ -159,20 +159,13 @@ module hsb_head_regs (
   end
 
   // ROWS OUT
+  // Counters with a reset stay on the free clock, so that a reset that is already low at
+  // power-up clears them without an edge of a gated clock.
 
-  logic rows_clk;
-
-  hsb_clock_gate u_rows_gate (
-    .clk         (clk),
-    .enable      (row_sent),
-    .test_enable (test_enable),
-    .gated_clk   (rows_clk)
-  );
-
-  always_ff @(posedge rows_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rows_out <= 32'd0;
-    end else begin
+    end else if (row_sent) begin
       rows_out <= rows_out + 32'd1;
     end
   end

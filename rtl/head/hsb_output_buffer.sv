@@ -89,10 +89,10 @@ module hsb_output_buffer #(
 
   // The top reads hd_last only with hd_valid, but it is reset so that it
   // is never unknown after reset.
-  always_ff @(posedge link_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hd_last <= 1'b0;
-    end else begin
+    end else if (send) begin
       hd_last <= entries[read_pointer][64];
     end
   end

@@ -63,19 +63,10 @@ module hsb_remap_path #(
     end
   end
 
-  logic panel_clk;
-
-  hsb_clock_gate u_panel_gate (
-    .clk         (clk),
-    .enable      (row_begin),
-    .test_enable (test_enable),
-    .gated_clk   (panel_clk)
-  );
-
-  always_ff @(posedge panel_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       panel_rows <= '0;
-    end else begin
+    end else if (row_begin) begin
       panel_rows <= (rows_before == 3'd7) ? 3'd7 : rows_before + 3'd1;
     end
   end

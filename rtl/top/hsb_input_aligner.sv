@@ -110,12 +110,14 @@ module hsb_input_aligner (
     .gated_clk   (count_clk)
   );
 
-  always_ff @(posedge count_clk or negedge rst_n) begin
+  // The counter has a reset, so it stays on the free clock: a reset that is already low at
+  // power-up then clears it without an edge of the gated clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= 7'd0;
-    end else if (row_done) begin
+    end else if (emit && row_done) begin
       count_q <= 7'd0;
-    end else begin
+    end else if (emit) begin
       count_q <= count_q + 7'd1;
     end
   end

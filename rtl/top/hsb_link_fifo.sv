@@ -51,23 +51,17 @@ module hsb_link_fifo (
   // WRITE SIDE
   logic [2:0] write_slot_q;
   logic       write_wrap_q;   // toggles each time the write slot wraps
-  logic       write_clk;
 
-  hsb_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (push),
-    .test_enable (test_enable),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk or negedge rst_n) begin
+  // The slot pointers have a reset, so they stay on the free clock: a reset that is already
+  // low at power-up then clears them without an edge of a gated clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot_q <= 3'd0;
       write_wrap_q <= 1'b0;
-    end else if (write_slot_q == LAST_SLOT) begin
+    end else if (push && write_slot_q == LAST_SLOT) begin
       write_slot_q <= 3'd0;
       write_wrap_q <= ~write_wrap_q;
-    end else begin
+    end else if (push) begin
       write_slot_q <= write_slot_q + 3'd1;
     end
   end
@@ -127,14 +121,14 @@ module hsb_link_fifo (
     .gated_clk   (load_clk)
   );
 
-  always_ff @(posedge load_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_slot_q <= 3'd0;
       read_wrap_q <= 1'b0;
-    end else if (read_slot_q == LAST_SLOT) begin
+    end else if (load && read_slot_q == LAST_SLOT) begin
       read_slot_q <= 3'd0;
       read_wrap_q <= ~read_wrap_q;
-    end else begin
+    end else if (load) begin
       read_slot_q <= read_slot_q + 3'd1;
     end
   end
@@ -149,10 +143,10 @@ module hsb_link_fifo (
 
   // The pins read hdN_last only with hdN_valid, but it is reset so that it
   // is never unknown after reset.
-  always_ff @(posedge load_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_last_q <= 1'b0;
-    end else begin
+    end else if (load) begin
       out_last_q <= store[read_slot_q][64];
     end
   end

@@ -34,25 +34,19 @@ module hsb_row_sequencer (
   logic        row_first_q;
   logic        row_bank_q;
   logic [31:0] row_count_q;
-  logic        row_clk;
 
   assign index = row_panel_start ? 9'd0 : next_index_q;
 
-  hsb_clock_gate u_row_gate (
-    .clk         (clk),
-    .enable      (row_start),
-    .test_enable (test_enable),
-    .gated_clk   (row_clk)
-  );
-
-  always_ff @(posedge row_clk or negedge rst_n) begin
+  // Registers with a reset stay on the free clock, so that a reset that is already low at
+  // power-up clears them without an edge of a gated clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_index_q <= 9'd0;
       row_index_q <= 7'd0;
       row_first_q <= 1'b0;
       row_bank_q <= 1'b0;
       row_count_q <= 32'd0;
-    end else begin
+    end else if (row_start) begin
       next_index_q <= index + 9'd1;
       row_index_q <= index[6:0];
       row_first_q <= row_panel_start;
@@ -133,7 +127,6 @@ module hsb_row_sequencer (
   logic [3:0] tail_q;
   logic       tail_bank_q;
   logic       tail_live;
-  logic       tail_clk;
 
   assign tail_live = tail_q != 4'd0;
 
@@ -145,21 +138,14 @@ module hsb_row_sequencer (
     end
   end
 
-  hsb_clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (row_end | tail_live),
-    .test_enable (test_enable),
-    .gated_clk   (tail_clk)
-  );
-
-  always_ff @(posedge tail_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_q <= 4'd0;
       tail_bank_q <= 1'b0;
     end else if (row_end) begin
       tail_q <= TAIL_CYCLES;
       tail_bank_q <= row_bank_q;
-    end else begin
+    end else if (tail_live) begin
       tail_q <= tail_q - 4'd1;
     end
   end

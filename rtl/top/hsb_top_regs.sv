@@ -116,7 +116,6 @@ module hsb_top_regs (
   logic        done_q;
   logic        error_q;
   logic [31:0] rdata_q;
-  logic        response_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,18 +125,13 @@ module hsb_top_regs (
     end
   end
 
-  hsb_clock_gate u_response_gate (
-    .clk         (clk),
-    .enable      (finish),
-    .test_enable (test_enable),
-    .gated_clk   (response_clk)
-  );
-
-  always_ff @(posedge response_clk or negedge rst_n) begin
+  // The response has a reset, so it stays on the free clock: a reset that is already low at
+  // power-up then clears it without an edge of a gated clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_q <= 1'b0;
       rdata_q <= 32'd0;
-    end else begin
+    end else if (finish) begin
       error_q <= is_error;
       rdata_q <= read_value;
     end
