@@ -66,9 +66,10 @@ Pin plan
 --------
 
 The top has only TopMetal2 over a partition, and it runs east to west, so the top reaches a
-TopMetal1 pin only from outside the outline. Pins that face the top's region therefore sit
-on an edge, and only the clock pin is an area pin, because the H-tree drops onto it from
-TopMetal2.
+TopMetal1 pin only from outside the outline. Every pin therefore sits on an edge. The clock
+pin was first planned as an area pin at the center, reached from TopMetal2 by a via, but the
+top's detailed router found no access point on it (DRT-0073) however large the pin and its
+opening in the obstruction were, so it moved to the west edge.
 
 =================================================== ===== =========== =========================
 Ports                                               Count Layer       Place
@@ -77,7 +78,7 @@ Ports                                               Count Layer       Place
 ``hd_*``                                            67    Metal2, 4   south edge, macro gap
 ``west_*``, ring in, resets, test, ``head_id``      74    Metal3      west edge, logic band
 ``east_*``, ``ring_out_*``, ``scan_out``            67    Metal3      east edge, logic band
-``clk``                                             1     TopMetal1   area pin near the center
+``clk``                                             1     Metal5      west edge, mid-height
 =================================================== ===== =========== =========================
 
 The north macros leave no room between them for the beat and row pins, so these are
@@ -91,7 +92,8 @@ from the corner they are ``in_valid``, ``in_beat``, ``in_data``, the ``row_*`` p
 
 The head-driver pins alternate between Metal2 and Metal4 at 0.48 um, so that neighbors on
 one layer are two tracks apart. Side pins are 0.84 um apart on Metal3. The clock pin sits on
-the TopMetal1 track nearest the center that is clear of the straps, at x = 576.02 um.
+the Metal5 track at mid-height of the west edge (y = 619.92 um), so that the branches to
+head 0 and head 1 drop equally far from the spine.
 
 The floorplan check holds the placed design to this plan: each group on its edge and layer,
 the beat and row pins on tracks with no free track left between them and the corner, and no

@@ -190,6 +190,43 @@ layout rows wait for the routed top and flat timing.
      - ``+test=ring_reset``
      - passes
 
+Changes that layout and sign-off runs forced
+--------------------------------------------
+
+These came from runs, not from a review, and change the plan. They have not had a review of
+their own yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L-1
+     - The partition's clock pin, an area pin on TopMetal1 at its center that the H-tree
+       reaches on TopMetal2, gets no access point from the top's detailed router
+       (DRT-0073), so the top cannot be routed.
+     - high
+     - The clock pin moves to mid-height of the partition's west edge, on Metal5, and each
+       H-tree branch comes down the column west of its partition (specification, Clocking
+       plan).
+     - top routing, ``check-clock-targets``
+     - not yet run
+   * - L-2
+     - A register with an asynchronous reset behind a clock gate is not cleared in
+       simulation when the reset is low from time zero, because no edge reaches it. The
+       link FIFO's slot pointers then start anywhere, and gate-level runs from random
+       starts send link beats before any row and read a wrong ``ROW_COUNT``.
+     - high
+     - Registers with a reset stay on the free clock with an enable. The testbenches drop
+       both resets just after time zero, as at power-up.
+     - ``gatesim`` in sign-off, from random starts and from all ones
+     - not yet run
+
 Raised and not a fault
 ----------------------
 

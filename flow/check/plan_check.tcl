@@ -123,7 +123,7 @@ set groups [list \
   head_driver {hd_*} south_gap \
   west_edge {west_* ring_in_* ring_clk ring_rst_n rst_n scan_en test_mode scan_in* head_id*} west \
   east_edge {east_* ring_out_* scan_out*} east \
-  clock {clk} center]
+  clock {clk} west_middle]
 set top_layer_ok 1
 set north_x {}
 set outside 0
@@ -151,7 +151,7 @@ foreach term [$block getBTerms] {
     south_gap { set ok [expr {$y0 <= $die_y0 + 0.01 && $cx > $south_buffer_x1 && $cx < $grid_x0}] }
     west { set ok [expr {$x0 <= $die_x0 + 0.01 && $cy > $band_y0 && $cy < $band_y1}] }
     east { set ok [expr {$x1 >= $die_x1 - 0.01 && $cy > $band_y0 && $cy < $band_y1}] }
-    center { set ok [expr {$layer eq "TopMetal1" && abs($cx - 0.5 * $die_x1) < 0.05 * $die_x1 && abs($cy - 0.5 * $die_y1) < 0.05 * $die_y1}] }
+    west_middle { set ok [expr {$layer eq "Metal5" && $x0 <= $die_x0 + 0.01 && abs($cy - 0.5 * $die_y1) < 0.01 * $die_y1}] }
     default { set ok 0 }
   }
   dict lappend pin_results $group $ok

@@ -119,9 +119,8 @@ place_side $west_pins west $band_center
 place_side $east_pins east $band_center
 
 # CLOCK PIN
-# An area pin on TopMetal1 near the center, where the H-tree tap drops from TopMetal2,
-# moved off any supply strap.
-set track [expr {round((0.5 * [$die xMax] * $um - 1.46) / 2.28)}]
-while {![clear_of_straps [expr {1.46 + 2.28 * $track}] $straps]} { incr track }
-place_pin -pin_name clk -layer TopMetal1 -location [list [expr {1.46 + 2.28 * $track}] [expr {0.5 * [$die yMax] * $um}]] \
-  -pin_size {1.64 3.28}
+# On the west edge at mid-height, on Metal5, where the H-tree comes in from the channel or
+# the margin beside the partition. An area pin in the middle of the partition, reached by a
+# via from TopMetal2, got no access point from the top's detailed router (DRT-0073).
+set clock_y [expr {0.42 * round(0.5 * [$die yMax] * $um / 0.42)}]
+place_pin -pin_name clk -layer Metal5 -location [list 0.5 $clock_y] -pin_size {1.0 0.4}
