@@ -10,7 +10,7 @@ all: place check-plan
 # SIMULATION AND BENCH
 # Each signoff run empties its own folder, so every run gets one of its own.
 SIGNOFF := signoff run -j $(THREADS)
-FUNCTION := lock,design,bench,mutants
+FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-head bench-top function function-top function-head
 bench: bench-top bench-head
@@ -32,20 +32,22 @@ function-head:
 include flow/hsb_head/head.mk
 include flow/hsb_top/top.mk
 include tests/checks.mk
+include flow/check/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The partition is placed and held to its plan; the top is judged on its synthesized
 # netlist against the partition's views.
 .PHONY: ci ci-flow early-top-synth
 early-top-synth: top-synth
-	$(SIGNOFF) signoff/hsb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top_synth
+	$(SIGNOFF) signoff/hsb_top.toml -D head_views=$(HEAD_VIEW_DIR) --early $(TOP_RESULTS)/1_2_yosys.v \
+	  --out build/signoff/early_top_synth
 
 ci-flow:
 	$(MAKE) place
 	$(MAKE) check-plan
 	$(MAKE) check-plan-fails
 	$(MAKE) early-head
-	$(MAKE) early-top-synth
+	$(MAKE) early-top-synth HEAD_VIEW_DIR=$(HEAD_RESULTS)
 	$(MAKE) check-fourstate
 	$(MAKE) check-fourstate-fails
 	$(MAKE) check-scan-head
@@ -53,3 +55,22 @@ ci-flow:
 
 ci:
 	$(MAKE) -j 3 function-top function-head ci-flow
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, ECO included, then the command on each level and
+# the project's own checks. Each part runs even when an earlier one fails, and the target
+# fails if any did.
+.PHONY: signoff signoff-head signoff-top
+signoff-head: views-routed
+	$(SIGNOFF) signoff/hsb_head.toml --out build/signoff/head_full
+
+signoff-top: top-eco
+	$(SIGNOFF) signoff/hsb_top.toml --out build/signoff/top_full
+
+signoff:
+	status=0; \
+	for target in signoff-head signoff-top check-flat check-clock-targets check-fourstate \
+	  check-scan-head check-scan-top; do \
+	  $(MAKE) $$target || { echo "$$target FAILED"; status=1; }; \
+	done; \
+	exit $$status

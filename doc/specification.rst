@@ -281,8 +281,8 @@ facing south, and the other 2P macro and the grid macro along the south edge, fl
 pins facing north. Logic fills the band between them. The beat and row pins sit on
 TopMetal1 over the north-east macro, near the corner that faces the spine (or the top's
 region, for head 0). Head-driver pins are on the south edge in the gap between the south
-macros, neighbor pins on the west and east edges, and the clock pin is an area pin on
-TopMetal1 near the partition's center.
+macros, neighbor pins on the west and east edges, and the clock pin on Metal5 at mid-height
+of the west edge.
 
 The main floorplan figures are derived as follows. They are first estimates, and the
 partition shape and the outline are derived again at RTL freeze from 53% utilization in the
@@ -323,16 +323,25 @@ The clock H-tree carries ``clk`` from the west pin to the four partition clock p
 the top's own tree. It is a script that reads the partition placements and pin positions
 from the database and places every buffer and route from them.
 
-- The root buffer is at the pin. A trunk runs to a branch point, which drives a west pair
-  (heads 0 and 1) and an east pair (heads 2 and 3).
-- Every path from the root to a tap has the same number and type of buffers and the same
-  wire length on the same layers. A short branch gets a detour, so that the branches track
-  at both corners. Buffers sit only in channels and in the top's region.
-- Over a partition only TopMetal2 is free, and it runs horizontally. Vertical segments
-  therefore run on TopMetal1 in the channels.
-- The top's own flops get a conventional tree from the trunk, delayed to match the
-  partitions' internal insertion, so that the skew across both levels stays within its
-  target.
+- The root buffer is at the pin. A trunk of two buffers runs east along the spine to a
+  branch point midway between the west margin's column and the channel west of head 3,
+  which puts it above the channel west of head 2.
+- Four branches leave the branch point, one for each partition. The partition's clock pin is
+  on its west edge at mid-height, so each branch runs along the spine, turns down (or up,
+  for head 0) the column west of its partition, in a channel or in the west margin, and
+  steps into the pin. The drop is the same for head 0 as for the heads below the spine,
+  because the spine lies midway between their pins.
+- Every branch has a start buffer and a corner buffer in the spine above its column, all of
+  one type (``sg13g2_buf_16``). Its start buffer stands as far from the column as makes every
+  branch equally long. Buffers sit only in the spine and the margins, never in a plain
+  channel.
+- The spine's segments run on TopMetal2, the columns on TopMetal1 and the last step into
+  the pin on Metal5. The H-tree does not cross a partition. The plan had it reach an area
+  pin at each partition's center on TopMetal2, but the top's detailed router finds no access
+  point on such a pin (DRT-0073), so the pins moved to the west edge.
+- The top's own flops get a conventional tree from a fifth buffer at the branch point. Buffers
+  of the H-tree's type go in front of it until its mean arrival matches the tap's arrival
+  plus the partition's own mean insertion, which the partition's views state.
 - ``ring_clk`` gets an ordinary tree in the top and in each partition.
 
 ============================================== ==================

@@ -28,7 +28,8 @@ export ADDITIONAL_SLOW_LIBS = $(HEAD_SLOW_LIB) $(SRAM_DIR)/lib/$(SEED_SRAM)_slow
 export ADDITIONAL_FAST_LIBS = $(HEAD_FAST_LIB) $(SRAM_DIR)/lib/$(SEED_SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(HEAD_TYP_LIB) $(SRAM_DIR)/lib/$(SEED_SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SEED_SRAM).gds
+HEAD_GDS ?= $(REPO_DIR)/build/flow/hsb_head/results/ihp-sg13g2/hsb_head/eco/6_final.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SEED_SRAM).gds $(HEAD_GDS)
 
 # Placement is timed at the slow corner, where the clock is specified.
 export LIB_FILES = $(SLOW_LIB_FILES)
@@ -60,6 +61,28 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
 # rows can be a partition's height away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 800}
 
+# CLOCK TREE
+# htree.tcl builds the trunk and branches to the partitions and hands the tree builder the
+# top's own nets; cts.tcl then delays the top's tree to the partitions' flops.
+export CORNERS = slow fast
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+export HEAD_VIEW_DIR
+
 # ROUTING
+# Timing is repaired after detailed routing on extracted parasitics, since the global
+# router's guesses for the H-tree are not the layers that it is routed on.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/htree_guides.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

@@ -4,13 +4,16 @@ TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/hsb_top/base
 TOP_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 
-# The top places against the partition's views. Another folder can stand in for them
-# (HEAD_VIEW_DIR=...), and the partition's flow is then left alone.
-HEAD_VIEW_DIR ?= $(HEAD_RESULTS)
+# The top is built against the routed partition's views. CI gives it the views of the placed
+# partition instead (HEAD_VIEW_DIR=$(HEAD_RESULTS)), and another folder can stand in for
+# them, which leaves the partition's flow alone.
+HEAD_VIEW_DIR ?= $(HEAD_ROUTED_VIEWS)
 HEAD_VIEW_FILES = $(HEAD_VIEW_DIR)/hsb_head.lef $(HEAD_VIEW_DIR)/hsb_head_slow.lib \
   $(HEAD_VIEW_DIR)/hsb_head_fast.lib $(HEAD_VIEW_DIR)/hsb_head_typ.lib
 ifeq ($(abspath $(HEAD_VIEW_DIR)),$(abspath $(HEAD_RESULTS)))
 TOP_HEAD_VIEWS := views
+else ifeq ($(abspath $(HEAD_VIEW_DIR)),$(abspath $(HEAD_ROUTED_VIEWS)))
+TOP_HEAD_VIEWS := views-routed
 endif
 
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/hsb_top/config.mk \
@@ -42,6 +45,44 @@ top-place: top-floorplan
 	$(STAGE) $(TOP_STAMPS)/place \
 	  "$(TOP_ORFS) clean_place && $(TOP_ORFS) do-place && $(MAKE) --no-print-directory timing-place-top" \
 	  $(TOP_STAMPS)/floorplan $(TOP_PLACE)
+
+# CLOCK TREE AND ROUTING
+.PHONY: top-cts top-grt top-route top-final
+top-cts: top-place
+	$(STAGE) $(TOP_STAMPS)/cts "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts" \
+	  $(TOP_STAMPS)/place flow/hsb_top/htree.tcl flow/hsb_top/htree_plan.tcl flow/hsb_top/cts.tcl \
+	  $(HEAD_VIEW_DIR)/hsb_head_slow.insertion
+
+top-grt: top-cts
+	$(STAGE) $(TOP_STAMPS)/grt "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-grt" \
+	  $(TOP_STAMPS)/cts flow/hsb_top/global_route.tcl flow/hsb_top/htree_guides.tcl
+
+top-route: top-grt
+	$(STAGE) $(TOP_STAMPS)/route "$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(TOP_STAMPS)/grt
+
+top-final: top-route
+	$(STAGE) $(TOP_STAMPS)/final "$(TOP_ORFS) clean_finish && $(TOP_ORFS) do-finish do-gds" \
+	  $(TOP_STAMPS)/route
+
+# ROUTED ECO
+# As for the partition: repair on sign-off's extraction of the routed top, then report and
+# stream the eco variant, which sign-off takes.
+TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/hsb_top/eco
+TOP_ECO_RUN := signoff run signoff/hsb_top.toml -j $(THREADS) -D variant=base --only parasitics \
+    --out $(TOP_WORK)/eco_parasitics > $(TOP_WORK)/eco_parasitics.log && \
+  mkdir -p $(TOP_ECO) $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/eco && \
+  ECO_DESIGN=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/flow/sdc/hsb_top_flow.sdc \
+  ECO_PARASITICS=$(TOP_WORK)/eco_parasitics/parasitics ECO_RESULTS=$(TOP_ECO) ECO_SCAN_OUTPUTS='scan_out*' \
+  ECO_LIBS_SLOW='$(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(abspath $(HEAD_VIEW_DIR))/hsb_head_slow.lib' \
+  ECO_LIBS_FAST='$(KIT_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(abspath $(HEAD_VIEW_DIR))/hsb_head_fast.lib' \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' HSB_SDC_DIR=$(CURDIR)/flow/sdc \
+  openroad -threads $(THREADS) -no_init -exit flow/common/eco.tcl > $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/eco/eco.log 2>&1 && \
+  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+.PHONY: top-eco
+top-eco: top-final
+	$(STAGE) $(TOP_STAMPS)/eco "$(TOP_ECO_RUN)" $(TOP_STAMPS)/final flow/common/eco.tcl $(TOP_SDC)
 
 # Placed timing with ideal clocks at the slow corner.
 .PHONY: timing-place-top

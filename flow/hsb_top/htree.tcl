@@ -1,0 +1,94 @@
+# The H-tree carries clk from the west pin along the spine to a branch point above head 2's
+# column, where four branches of equal wire and buffers leave for the partitions' clock pins
+# and a fifth starts the top's own tree. htree_guides.tcl draws the routes of the same nets again
+# before detailed routing, from the positions that this script leaves.
+source [file join [file dirname [info script]] htree_plan.tcl]
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $::htree_buffer]
+
+proc htree_buffer { name x y input_net } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::htree_buffer] $name]
+  set output_net [odb::dbNet_create $block "${name}_clk"]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output_net
+  htree_place $inst $x $y
+  return $inst
+}
+
+# FENCES
+# The fences served placement. The tree builder's buffers belong to none of them and would
+# be kept out of the boxes around their own sinks, so the fences go before the tree.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# SINKS
+# Everything on clk but the partitions moves to the top's own branch.
+set clock_net [$block findNet clk]
+set top_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if { [[$iterm getInst] getMaster] != [[ord::get_db] findMaster hsb_head] } {
+    lappend top_sinks $iterm
+  }
+}
+foreach iterm $top_sinks {
+  $iterm disconnect
+}
+
+# TRUNK
+# Two buffers carry the pin to the branch point, the second halfway along the spine.
+set plan [htree_plan]
+set pin_x [dict get $plan pin_x]
+set spine_y [dict get $plan spine_y]
+set branch_x [dict get $plan branch_x]
+set root [htree_buffer htree_root [expr { $pin_x + [to_dbu 12.0] }] $spine_y $clock_net]
+set middle [htree_buffer htree_trunk [expr { ($pin_x + $branch_x) / 2 }] $spine_y \
+  [[$root findITerm X] getNet]]
+set branch_net [[$middle findITerm X] getNet]
+
+# BRANCHES
+# Each branch buffer stands where its distance to the partition pin makes every branch
+# equally long, and its corner buffer sits in the spine above the branch's column.
+dict for {index branch} [dict get $plan branches] {
+  set start [htree_buffer htree_branch$index [dict get $branch start_x] $spine_y $branch_net]
+  set corner [htree_buffer htree_corner$index [dict get $branch column_x] $spine_y \
+    [[$start findITerm X] getNet]]
+  set tap_net [[$corner findITerm X] getNet]
+  [[$block findInst u_head$index] findITerm clk] connect $tap_net
+  puts [format "H-tree branch %d: %.2f um in the spine, %.2f um down or up, %.2f um into the pin" \
+    $index [expr { [dict get $branch spine] / 1000.0 }] [expr { [dict get $branch drop] / 1000.0 }] \
+    [expr { [dict get $branch reach] / 1000.0 }]]
+}
+
+# TOP BRANCH
+# The top's own tree starts at the branch point. The clock tree builder grows it below
+# this net, and cts.tcl then delays its root to the partitions' flops.
+set top_start [htree_buffer htree_top [dict get $plan top_x] $spine_y $branch_net]
+set top_net [[$top_start findITerm X] getNet]
+foreach iterm $top_sinks {
+  $iterm connect $top_net
+}
+
+# TREE BUILDER NETS
+# Given these nets alone, the tree builder leaves the trunk and branches as they are. A
+# gated clock net gets a tree only when it is named.
+set tree_nets [list [$top_net getName] ring_clk]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "sg13g2_slgcp_1" } {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+# Clock net repair is left out, since it would buffer the trunk and branches unevenly.
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "]]
+puts "H-tree: [llength $top_sinks] sinks on the top's branch, [llength $tree_nets] nets for the tree builder"

@@ -1,0 +1,100 @@
+set ::htree_buffer sg13g2_buf_16
+
+proc to_dbu { um } {
+  return [expr { round($um * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+}
+
+proc box_center { box } {
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# BRANCH GEOMETRY
+# Each partition's clock pin is on its west edge at mid-height, so every branch comes down
+# the channel or margin west of its partition: head 2 and head 3 through the channels
+# between the heads, heads 0 and 1 through the west margin, as far from their edge as a
+# channel's middle. The branch point sits midway between the outer columns, above head 2's
+# column, and each branch runs along the spine, turns into its column and enters its pin.
+proc htree_plan {} {
+  set block [ord::get_db_block]
+  foreach index {0 1 2 3} {
+    set head($index) [$block findInst u_head$index]
+    set head_box($index) [$head($index) getBBox]
+    set tap($index) [box_center [[$head($index) findITerm clk] getBBox]]
+  }
+  set spine_y [expr { ([$head_box(1) yMax] + [$head_box(0) yMin]) / 2 }]
+  set half_channel [expr { ([$head_box(2) xMin] - [$head_box(1) xMax]) / 2 }]
+  foreach index {0 1 2 3} {
+    set column($index) [expr { [$head_box($index) xMin] - $half_channel }]
+  }
+  set branch_x [expr { ($column(1) + $column(3)) / 2 }]
+
+  # Every branch gets the length of the longest; a shorter one starts further from its
+  # column.
+  set longest 0
+  foreach index {0 1 2 3} {
+    lassign $tap($index) tap_x tap_y
+    set drop($index) [expr { abs($tap_y - $spine_y) }]
+    set reach($index) [expr { abs($tap_x - $column($index)) }]
+    set length [expr { abs($branch_x - $column($index)) + $drop($index) + $reach($index) }]
+    set longest [expr { max($longest, $length) }]
+  }
+  set branches [dict create]
+  foreach index {0 1 2 3} {
+    set spine [expr { $longest - $drop($index) - $reach($index) }]
+    set side [expr { $branch_x < $column($index) ? -1 : 1 }]
+    dict set branches $index [dict create \
+      column_x $column($index) start_x [expr { $column($index) + $side * $spine }] \
+      spine $spine drop $drop($index) reach $reach($index) \
+      tap_x [lindex $tap($index) 0] tap_y [lindex $tap($index) 1]]
+  }
+
+  set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+  set pin_x [lindex [box_center [$clock_pin getBBox]] 0]
+  return [dict create pin_x $pin_x spine_y $spine_y branch_x $branch_x \
+    top_x [expr { $branch_x + [to_dbu 20.0] }] branches $branches]
+}
+
+# PLACEMENT
+# A buffer goes on the free site nearest to its spot, searching rows outward from it, and
+# stays there as FIRM.
+proc htree_place { inst x y } {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { $x < [$box xMin] || $x + $width > [$box xMax] } {
+      continue
+    }
+    lappend rows [list [expr { abs([$box yMin] - $y) }] $row]
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set site_x [expr { [$box xMin] + round(($x - [$box xMin]) / double($site)) * $site }]
+    set free 1
+    foreach other [$block getInsts] {
+      if { $other == $inst || ![[$other getMaster] isCore] } {
+        continue
+      }
+      if { [$other getPlacementStatus] ni {FIRM LOCKED} } {
+        continue
+      }
+      set other_box [$other getBBox]
+      if { [$other_box yMin] == [$box yMin] && [$other_box xMin] < $site_x + $width && \
+        [$other_box xMax] > $site_x } {
+        set free 0
+        break
+      }
+    }
+    if { $free } {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $site_x [$box yMin]
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "no row for [$inst getName] at $x $y"
+}
