@@ -27,10 +27,18 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # SNAPSHOT
-# Cells that keep their place and master keep their wires.
+# Cells that keep their place, master and connections keep their wires.
+proc signature { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins "[[$iterm getMTerm] getName]:[expr { $net eq "NULL" ? "" : [$net getName] }]"
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] [lsort $pins]]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [signature $inst]
 }
 
 remove_fillers
@@ -43,14 +51,15 @@ foreach term [$block getBTerms] {
     continue
   }
   set net [$term getNet]
-  set drivers 0
+  set buffered 0
   foreach iterm [$net getITerms] {
-    if { [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] } {
-      incr drivers
+    if { [$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] } {
+      set buffered 1
     }
   }
-  if { $drivers == 0 } {
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name eco_[$term getName]_buffer
+  if { !$buffered } {
+    regsub -all {[^A-Za-z0-9]+} [$term getName] _ label
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name eco_${label}buffer
   }
 }
 
@@ -61,7 +70,7 @@ repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] && \
+  if { [dict exists $before $name] && [dict get $before $name] eq [signature $inst] && \
     [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
   }
@@ -78,8 +87,7 @@ set changed_insts 0
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+  if { [dict exists $before $name] && [dict get $before $name] eq [signature $inst] } {
     continue
   }
   incr changed_insts
@@ -107,6 +115,14 @@ puts "ECO: $changed_insts cells new, moved or resized, [dict size $changed_nets]
 # ROUTING
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_RESULTS)/eco_drc.rpt
+
+# ANTENNAS
+# Rerouted nets can break antenna rules again, so diodes and routing alternate until none is
+# left, three rounds at most.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_RESULTS)/eco_drc.rpt
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

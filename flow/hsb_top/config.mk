@@ -73,6 +73,7 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export HEAD_VIEW_DIR
+export HEAD_INSERTION
 
 # ROUTING
 # Timing is repaired after detailed routing on extracted parasitics, since the global

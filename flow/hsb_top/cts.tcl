@@ -17,28 +17,29 @@ estimate_parasitics -placement
 # views state. Buffers of the H-tree's type go in front of the top's tree, or into every
 # branch alike when the top's tree is the later one, until the two means come within half
 # a buffer of each other.
-set file [open $::env(HEAD_VIEW_DIR)/hsb_head_slow.insertion]
-set head_insertion [string trim [read $file]]
+# The hook runs inside a procedure, so what the procedures below share is global.
+set file [open $::env(HEAD_INSERTION)]
+set ::head_insertion [string trim [read $file]]
 close $file
-set block [ord::get_db_block]
+set ::block [ord::get_db_block]
 set plan [htree_plan]
-set spine_y [dict get $plan spine_y]
+set ::spine_y [dict get $plan spine_y]
 report_worst_slack -max
 
 proc head_flops {} {
-  global head_insertion
   set taps {}
   foreach index {0 1 2 3} {
     set vertex [lindex [[get_pins u_head$index/clk] vertices] 0]
     lappend taps [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
   }
   puts [format "Tap arrivals %s ns" [lmap tap $taps { format %.3f $tap }]]
-  return [expr { [tcl::mathop::+ {*}$taps] / 4.0 + $head_insertion }]
+  return [expr { [tcl::mathop::+ {*}$taps] / 4.0 + $::head_insertion }]
 }
 
 # Each new buffer goes right after the driver that it names, on the spine beside it.
 proc delay_after { driver count } {
-  global block spine_y
+  set block $::block
+  set spine_y $::spine_y
   set inst [$block findInst $driver]
   set net [[$inst findITerm X] getNet]
   lassign [$inst getLocation] x y

@@ -16,8 +16,12 @@ else ifeq ($(abspath $(HEAD_VIEW_DIR)),$(abspath $(HEAD_ROUTED_VIEWS)))
 TOP_HEAD_VIEWS := views-routed
 endif
 
+# The partition's mean clock insertion comes with its routed views; another file can stand
+# in for it while the top is built against the placed partition's views.
+HEAD_INSERTION ?= $(HEAD_VIEW_DIR)/hsb_head_slow.insertion
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/hsb_top/config.mk \
-  WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) HEAD_VIEW_DIR=$(abspath $(HEAD_VIEW_DIR))
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) HEAD_VIEW_DIR=$(abspath $(HEAD_VIEW_DIR)) \
+  HEAD_INSERTION=$(abspath $(HEAD_INSERTION))
 
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 TOP_SDC := flow/sdc/hsb_top_base.sdc flow/sdc/hsb_top_flow.sdc
@@ -51,7 +55,7 @@ top-place: top-floorplan
 top-cts: top-place
 	$(STAGE) $(TOP_STAMPS)/cts "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts" \
 	  $(TOP_STAMPS)/place flow/hsb_top/htree.tcl flow/hsb_top/htree_plan.tcl flow/hsb_top/cts.tcl \
-	  $(HEAD_VIEW_DIR)/hsb_head_slow.insertion
+	  $(HEAD_INSERTION)
 
 top-grt: top-cts
 	$(STAGE) $(TOP_STAMPS)/grt "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-grt" \
