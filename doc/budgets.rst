@@ -59,8 +59,9 @@ A clock-tree run on this placement, with the tree held to 4x and 8x buffers, add
 clock buffers (40,000 um2) and 462 hold buffers (7,500 um2). The block then stands at 58%
 of its rows, which leaves room for the repairs of routing.
 
-We redo this table at RTL freeze. The outline then stays fixed, since the four placements
-at the top are built on it.
+At RTL freeze the frozen RTL gave 17,216 cells at synthesis and placed at 53.0% of the rows
+of this outline, so the outline stands. It stays fixed from here on, since the four
+placements at the top are built on it.
 
 Pin plan
 --------

@@ -195,8 +195,8 @@ TopMetal1 and Metal1 in the top's regions.
 
 The pitch of 50.4 um per net, with VDD and VSS 25.2 um apart, puts a full pair in every
 horizontal band of the top's region, the spine and the south band included. A pair blocks about 5
-of the 12.6 TopMetal2 tracks in each pitch, so more than half stay free for the H-tree and
-the top's signals over the partitions.
+of the 12.6 TopMetal2 tracks in each pitch, so more than half stay free for the H-tree's
+spine segments and the top's signals over the partitions.
 
 These figures are estimates. The sign-off ``ir`` check at the workload's power replaces
 them.

@@ -471,6 +471,15 @@ been written yet.
 RTL freeze
 ----------
 
-RTL freeze has not been declared. At freeze the partition's shape and orientation are fixed
-from 53% utilization, the outline joins the locked limits, and coverage joins the checks run
-on every landing.
+RTL freeze is declared at the commit that moved the registers with a reset off gated clocks
+(row L-2 of *Medick-HSB design review*). Later RTL changes need a reason from a report, a
+review or a failing test. At freeze the flow's first synthesis gives 17,216 cells for
+``hsb_head`` and 7,118 for ``hsb_top`` (SRAMs included, head instances left out), 75,982
+for four heads and the top.
+
+The partition's shape and orientation are fixed at freeze: 1,150.08 x 1,239.84 um, placed
+four times R0, with the frozen RTL placed at 53.0% of its rows (``make check-clock-targets``,
+item utilization). The L outline follows from that size by the chains of *Medick-HSB
+floorplan*, section Outline: a rectangle of 3,833.28 x 2,948.40 um (11.30 mm2 bounding box)
+without its north-east quarter, 8.48 mm2 of die. Coverage joins the checks run on every
+landing.

@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something. Figures are at the slow corner
 (1.08 V, 125 C) in mode ``func`` unless the row says otherwise. Placement timing has ideal
 clocks, placement parasitics, 5% derates, 250 ps setup uncertainty, scan flops and clock
-gates. Overflow is the global router's after five rounds (``make route-probe-top``). Runs on
-a working tree name the commit that holds the same files.
+gates. Overflow is the global router's after five rounds (``make route-probe-top``) up to
+top-place-5, and after 30 rounds from then on. Runs on a working tree name the commit that
+holds the same files.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +66,50 @@ a working tree name the commit that holds the same files.
      - 0 (router)
      - 27,368
      - 534,510
+   * - head-route-2
+     - hsb_head
+     - working tree after 4166711 (SRAM clock branches and the first ECO stage)
+     - routed, ECO, GDS; sign-off run stopped during drc
+     - sign-off slack passes
+     - 0
+     - sign-off slack passes
+     - 0
+     - 0 (router)
+     - not counted
+     - not measured
+   * - head-route-3
+     - hsb_head
+     - e8dfd74 (frozen RTL, clock pin on the west edge, ECO with antenna repair)
+     - routed, ECO, GDS, views; whole sign-off run (head-full-3)
+     - +0.037 (fast +0.999)
+     - 0
+     - +0.138 (fast +0.025)
+     - 0
+     - drc: see head-full-3
+     - 27,044
+     - 532,364
+   * - top-route-1
+     - hsb_top
+     - working tree after d6407ae (partition clock pin at its center)
+     - clock tree; global route stopped at pin access (DRT-0073)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - about 14,500
+     - not measured
+   * - top-route-2
+     - hsb_top
+     - working tree after 0ae55e3 (stand-in partition views, tree nets with the tree builder's wider rule)
+     - clock tree; global route stopped by hand after 25 rounds
+     - 0 at placement
+     - 0 at placement
+     - -0.225 at placement
+     - about 11,300 (round 25)
+     - not run
+     - 12,509 placed
+     - not measured
    * - top-place-1
      - hsb_top
      - working tree after 01321bf (stand-in partition views; flow files changed before their first commit)
@@ -93,6 +138,8 @@ Records
 
 - `Partition placement <head_place.rst>`_: head-place-1 and head-place-2.
 - `Top placement <top_place.rst>`_: top-place-1 to top-place-5.
-- `Partition clock tree and routing <head_route.rst>`_: head-route-1.
+- `Partition clock tree and routing <head_route.rst>`_: head-route-1 to head-route-3.
+- `Top clock tree and routing <top_route.rst>`_: the global-route probes, top-route-1 and
+  top-route-2.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

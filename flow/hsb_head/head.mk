@@ -148,3 +148,10 @@ check-plan-fails: place
 early-head: place
 	signoff run signoff/hsb_head.toml -j $(THREADS) --early $(HEAD_RESULTS)/3_place.odb --out build/flow/so_early_head
 
+
+# PICTURE
+# The routed partition's wiring, from the ECO's GDS.
+.PHONY: picture-head
+picture-head: eco
+	klayout -b -r flow/common/layout_picture.py -rd gds=$(HEAD_ECO)/6_final.gds \
+	  -rd picture=$(HEAD_WORK)/hsb_head_routed.png -rd width=600 -rd height=647

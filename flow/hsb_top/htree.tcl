@@ -87,8 +87,10 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-# Clock net repair is left out, since it would buffer the trunk and branches unevenly.
-set ::env(CTS_ARGS) [list -sink_clustering_enable \
+# Clock net repair is left out, since it would buffer the trunk and branches unevenly. The
+# tree's nets get no wider rule: with it on some 1,500 clock nets the global route of the
+# top overflowed about 11,000 times after 25 rounds, against 1,617 for the placed top alone.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "]]
 puts "H-tree: [llength $top_sinks] sinks on the top's branch, [llength $tree_nets] nets for the tree builder"

@@ -123,3 +123,9 @@ picture-top: top-place
 .PHONY: early-top
 early-top: top-place
 	signoff run signoff/hsb_top.toml -j $(THREADS) --early $(TOP_RESULTS)/3_place.odb --out build/flow/so_early_top
+
+# The routed top's wiring, from the ECO's GDS, partitions included.
+.PHONY: picture-top-routed
+picture-top-routed: top-eco
+	klayout -b -r flow/common/layout_picture.py -rd gds=$(TOP_ECO)/6_final.gds \
+	  -rd picture=$(TOP_WORK)/hsb_top_routed.png -rd width=1000 -rd height=770
