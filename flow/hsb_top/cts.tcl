@@ -46,7 +46,7 @@ proc delay_after { driver count } {
   set x [expr { $x + ($count + 1) * [to_dbu 12.0] }]
   insert_buffer -net [$net getName] -buffer_cell $::htree_buffer -buffer_name ${driver}_delay$count \
     -location [list [expr { $x / 1000.0 }] [expr { $spine_y / 1000.0 }]]
-  foreach iterm [[[$block findInst $driver] findITerm X] getNet] getITerms] {
+  foreach iterm [[[[$block findInst $driver] findITerm X] getNet] getITerms] {
     if { [[$iterm getInst] getName] ne $driver } {
       htree_place [$iterm getInst] $x $spine_y
     }
