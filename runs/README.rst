@@ -110,6 +110,17 @@ holds the same files.
      - not run
      - 12,509 placed
      - not measured
+   * - top-route-3
+     - hsb_top
+     - f1c5cdc (stand-in partition views, tree nets without a wider rule)
+     - clock tree; global route failed after 30 rounds
+     - 0 at placement
+     - 0 at placement
+     - -0.225 at placement
+     - 6,057
+     - not run
+     - 12,509 placed
+     - not measured
    * - top-place-1
      - hsb_top
      - working tree after 01321bf (stand-in partition views; flow files changed before their first commit)
@@ -139,7 +150,7 @@ Records
 - `Partition placement <head_place.rst>`_: head-place-1 and head-place-2.
 - `Top placement <top_place.rst>`_: top-place-1 to top-place-5.
 - `Partition clock tree and routing <head_route.rst>`_: head-route-1 to head-route-3.
-- `Top clock tree and routing <top_route.rst>`_: the global-route probes, top-route-1 and
-  top-route-2.
+- `Top clock tree and routing <top_route.rst>`_: the global-route probes and top-route-1 to
+  top-route-3.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

@@ -128,7 +128,16 @@ gatesim                          16 of 18: the workload run failed from random s
                                  a mask word that it read back without having written it
 grid, routing, power, ir, rtl    pass
 lvs, clocks, constrained, sdc    pass
+drc                              pass (the kit's decks, 3,566 s)
+record                           error: ``runs/signoff.csv`` had no row for ``hsb_head``; a
+                                 later run with ``--record`` wrote it
+levels, goals, faults, frozen    not applicable
 ================================ ============================================================
+
+The run's figures: worst setup slack +0.037 ns and worst hold slack +0.007 ns over both modes
+and the three corners, 17,212 cells at synthesis, 532,370 um2 of cells, 1,434,500 um of
+wire, 11.44 mW on the workload at the typical corner. Its verdict was FAIL on gatesim,
+electrical and record.
 
 The gatesim miss was the bench's: it expected words that no write had reached to read 0,
 which holds only from a start of zeros. The bench now checks only written words (commit

@@ -23,11 +23,11 @@ it has no routing, GDS or sign-off run yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition: sign-off `slack` passes all 36 items (setup, hold, recovery, removal, both modes, slow, typical and fast corners); flat timing of the partition alone +0.037 ns setup, +0.138 / +0.025 ns hold (slow / fast). Top: placed WNS 0, TNS 0 (ideal clocks) | head-full-3; top-route-2 |
+| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition: sign-off `slack` passes all 36 items (setup, hold, recovery, removal, both modes, slow, typical and fast corners); flat timing of the partition alone +0.037 ns setup, +0.138 / +0.025 ns hold (slow / fast). Top: placed WNS 0, TNS 0 (ideal clocks) | head-full-3; top-route-3 |
 | Row time | at most 116 input cycles (goal `bench_row_cycles`) | 116 (workload run) | ci-e8dfd74 |
-| Cells | about 76,000 as placed, 17 SRAM macros | 75,982 at the frozen first synthesis (4 x 17,216 + 7,118); as built, 27,044 a routed partition (4,674 tie cells) and 12,509 in the placed top, about 120,700 | synthesis: top-route-2 and head-route-3; routed: head-route-3 |
+| Cells | about 76,000 as placed, 17 SRAM macros | 75,982 at the frozen first synthesis (4 x 17,216 + 7,118); as built, 27,044 a routed partition (4,674 tie cells) and 12,509 in the placed top, about 120,700 | synthesis: top-route-3 and head-route-3; routed: head-route-3 |
 | Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; sign-off `sdc` passes on the partition, early sign-off on both levels | head-full-3, ci-e8dfd74 |
-| Tap arrival spread | 100 ps at both corners | 2 ps at the slow corner with placement parasitics (estimate); not measured with extracted parasitics | top-route-2 |
+| Tap arrival spread | 100 ps at both corners | 2 ps at the slow corner with placement parasitics (estimate); not measured with extracted parasitics | top-route-3 |
 | Insertion delay | 5.1 ns, clock pin to any flop | partition alone 2.188 ns slow, 0.890 ns fast; across both levels not measured | head-full-3 (`check-clock-targets`) |
 | Skew across the hierarchy | 0.8 ns | partition alone 0.437 ns slow, 0.160 ns fast (`clk`); across both levels not measured | head-full-3 |
 | Hold buffers | under 10% of cell area | partition 1.47% (478 cells); top not routed | head-full-3 |
@@ -51,8 +51,9 @@ Closed:
   for the neighbor-link faults, and coverage in CI.
 - The partition from RTL to GDS: scan, clock tree with the SRAMs on the register tree,
   routing, a routed ECO stage (`make eco`) and its timing views, each corner in a session of
-  its own (`make views-routed`). Its whole sign-off run passes every check but `electrical`
-  (see Open); `gatesim` passes all 18 runs with the fixed bench (gatesim-head).
+  its own (`make views-routed`). Its whole sign-off run (head-full-3, 3,566 s of DRC
+  included) passes 26 checks; of the rest, `gatesim` passes all 18 runs with the fixed bench
+  (gatesim-head), `record` had no row yet and now has one, and `electrical` stays open.
 - The H-tree as a script (`flow/hsb_top/htree.tcl`) that reads the partition placements and
   pins and places every buffer, with equal buffers and wire on every branch, and guides that
   keep each branch on its layers; the top's own tree delayed to the partitions' flops.
@@ -60,11 +61,10 @@ Closed:
   (`flow/check/README.rst`), four-state reset simulation, scan shift simulation, plan check.
 
 Open:
-- The top's global route overflows (1,617 after 30 rounds on the placed top; about 11,000
-  after the clock tree, when the tree's nets had a wider rule). The run with that rule
-  removed is recorded in `runs/top_route.rst`. The top has no detailed routing, GDS or
-  sign-off run, so flat timing, tap spread, insertion and skew across both levels are not
-  measured.
+- The top's global route overflows: 1,617 after 30 rounds on the placed top, and 6,057 after
+  the clock tree (run top-route-3, `runs/top_route.rst`), mostly in the notch and over head
+  2. The top has no detailed routing, GDS or sign-off run, so flat timing, tap spread,
+  insertion and skew across both levels are not measured.
 - The partition's `electrical` check: the mask SRAM's `A_MEN` sees 0.634 ns of slew against
   its 0.595 ns limit (listed in `signoff/pending`). The whole run after the bench fix has not
   been repeated; only its `gatesim` check was.
