@@ -66,6 +66,45 @@ foreach term [$block getBTerms] {
 # REPAIR
 # The cells that were there stay put while the new and resized ones are legalized between them.
 repair_design -slew_margin 10 -cap_margin 10
+
+# MACRO INPUT SLEW
+# repair_design counted the mask SRAM's A_MEN (0.634 ns at the slow corner against its
+# 0.595 ns) and changed nothing, so the driver of any SRAM input over 0.5 ns is sized up.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" } {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+    if { $slew <= 0.5 } {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if { ![regexp {^(.*)_([0-9]+)$} $master -> family size] } {
+        continue
+      }
+      foreach bigger {2 4 8 16} {
+        set stronger [$db findMaster ${family}_$bigger]
+        if { $bigger > $size && $stronger ne "NULL" } {
+          $cell swapMaster $stronger
+          puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] at $slew ns, [$cell getName] $master to ${family}_$bigger"
+          break
+        }
+      }
+    }
+  }
+}
+
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 foreach inst [$block getInsts] {

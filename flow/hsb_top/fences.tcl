@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
 # it and legalized into a triangle, so the cells are dealt out afresh: in columns by their
 # global x, and within a column by their global y. The block keeps the global placer's
 # order and no more of its shape.
-set link_density 0.6
+set pack_density 0.6
 
 proc cell_area { insts } {
   set area 0.0
@@ -144,7 +144,7 @@ proc link_pins_center { index } {
 set band_top [expr { $south_row - $head_halo }]
 foreach index {0 1 2 3} {
   set members [fence_members u_link$index]
-  set area [expr { [cell_area $members] / $link_density }]
+  set area [expr { [cell_area $members] / $pack_density }]
   if { $index == 0 } {
     set right [expr { $west_margin - $head_halo }]
     set top [expr { $core_y + ceil($area / ($right - $core_x) / $row_height) * $row_height }]
@@ -177,15 +177,29 @@ foreach index {1 2 3} {
     [expr { min($pin_x + $stage_box / 2, $die_width - $core_x) }] [expr { $half_height - $core_y }]]
 }
 
+# INPUT ALIGNER
+# The aligner is packed into a square at the inner corner, between the two rows of
+# rasterizer pins and north of the spine. Left free, it was spread along the spine, and the
+# detailed placer pushed it out of the broadcast and control regions into two wedges beside
+# the corner at full density, where the beat bus and the row broadcast overflowed.
+set members [fence_members u_aligner]
+set side [expr { sqrt([cell_area $members] / $pack_density) }]
+set aligner_east [expr { $half_width - $core_x }]
+set aligner_box [list [expr { $aligner_east - $side }] [expr { $half_height + $core_y }] \
+  $aligner_east [expr { $half_height + $core_y + $side }]]
+fence_region aligner $members $aligner_box
+pack $members $aligner_box
+utl::info FLW 947 [format "aligner: %d instances in %.1f um square" [llength $members] $side]
+
 # SEQUENCER, REGISTERS AND RING NODE
 # Head 0's row pins on its north edge and the seed SRAM in the corner pull these into the
 # north margin above head 0, and their wires to the spine then cross head 0, where no
-# vertical layer is free. They are held in the top's region east of head 0, below the
-# broadcast stage's box and in one region, since the detailed placer cannot serve
-# overlapping regions.
+# vertical layer is free. They are held in the top's region between head 0 and the
+# aligner, below the broadcast stage's box and in one region, since the detailed placer
+# cannot serve overlapping regions.
 lassign [pin_center [dict get $heads 0] in_data*] pin_x pin_y
 set region_box [list $region_west [expr { $half_height + $core_y }] \
-  [expr { $half_width - $core_x }] [expr { $pin_y - $stage_box / 2 }]]
+  [lindex $aligner_box 0] [expr { $pin_y - $stage_box / 2 }]]
 set control {}
 foreach prefix {u_sequencer u_regs u_node} {
   set members [fence_members $prefix]

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] partition_diodes.tcl]
+
 # LAYER ADJUSTMENTS
 # The top keeps a third of the tracks back on every layer, as at floorplan. The partition's
 # split (0.65 on Metal2, 0.5 on Metal3, 0.15 above) suits a dense block, but the top's

@@ -5,6 +5,8 @@
 # of vias at each buffer.
 source [file join [file dirname [info script]] htree_plan.tcl]
 
+# The flow sources this file inside a procedure, and the procedures below share these.
+global spine_y spine_band stack pin_margin
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set plan [htree_plan]

@@ -59,7 +59,8 @@ top-cts: top-place
 
 top-grt: top-cts
 	$(STAGE) $(TOP_STAMPS)/grt "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-grt" \
-	  $(TOP_STAMPS)/cts flow/hsb_top/global_route.tcl flow/hsb_top/htree_guides.tcl
+	  $(TOP_STAMPS)/cts flow/hsb_top/global_route.tcl flow/hsb_top/partition_diodes.tcl \
+	  flow/hsb_top/htree_guides.tcl
 
 top-route: top-grt
 	$(STAGE) $(TOP_STAMPS)/route "$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
