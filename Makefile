@@ -58,8 +58,8 @@ ci:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, ECO included, then the command on each level and
-# the project's own checks. Each part runs even when an earlier one fails, and the target
-# fails if any did.
+# the project's own checks, with the scan shift on the routed netlists. Each part runs even
+# when an earlier one fails, and the target fails if any did.
 .PHONY: signoff signoff-head signoff-top
 signoff-head: views-routed
 	$(SIGNOFF) signoff/hsb_head.toml --out build/signoff/head_full
@@ -71,6 +71,7 @@ signoff:
 	status=0; \
 	for target in signoff-head signoff-top check-flat check-clock-targets check-fourstate \
 	  check-scan-head check-scan-top; do \
-	  $(MAKE) $$target || { echo "$$target FAILED"; status=1; }; \
+	  $(MAKE) $$target SCAN_HEAD_DB=$(HEAD_ECO)/6_final.odb SCAN_TOP_DB=$(TOP_ECO)/6_final.odb || \
+	    { echo "$$target FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -81,7 +81,7 @@ def follow(cells, loads, blocks, net, inverted):
                 reached.append(("flop", name, parity))
             elif master in blocks and pin.startswith("scan_in["):
                 reached.append(("block", name, parity, pin))
-            elif master.startswith("sg13g2_buf_") and pin == "A":
+            elif master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
                 pending.append((pins["X"], parity))
             elif master.startswith("sg13g2_inv_") and pin == "A":
                 pending.append((pins["Y"], not parity))
