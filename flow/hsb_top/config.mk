@@ -62,12 +62,15 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 800}
 
 # CLOCK TREE
-# htree.tcl builds the trunk and branches to the partitions and hands the tree builder the
-# top's own nets; cts.tcl then delays the top's tree to the partitions' flops.
+# htree.tcl builds the trunk and branches to the partitions and a tap for each group of the
+# top's own sinks, and hands the tree builder the top's nets; cts.tcl then delays each group
+# and the partitions to the latest of them. The tree from the branch point to the taps
+# crosses the die: with a buffer every 100 um the groups and partitions met at 4.16 ns after
+# the pin, every 300 um at 3.82 ns (estimates).
 export CORNERS = slow fast
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl

@@ -1,22 +1,29 @@
 source [file join [file dirname [info script]] htree_plan.tcl]
 
-# H-TREE WIRES
+# CLOCK WIRES
 # The H-tree runs on TopMetal1 and TopMetal2, whose resistance is about 300 times below the
-# estimate's clock wire. Clock nets are estimated with those layers until routing, which makes
-# the short nets of the top's own tree look a little faster than they are.
-set_wire_rc -clock -resistance 1.0e-5 -capacitance 1.0e-4
+# estimate's clock wire, and the top's own tree runs on Metal2 to Metal5, which the global
+# router of top-route-5 gave it at about 1.7 ohm/um. The two are estimated apart.
+proc estimate_clock { wires } {
+  if { $wires eq "htree" } {
+    set_wire_rc -clock -resistance 1.0e-5 -capacitance 1.0e-4
+  } else {
+    set_wire_rc -clock -resistance 1.7e-3 -capacitance 1.7e-4
+  }
+  estimate_parasitics -placement
+}
 
 # Port budgets count from the mean clock arrival, which exists only once the tree is built,
 # so the constraints are read again before the delay and the repair.
 set ::clock_tree_built 1
 read_sdc $::env(HSB_SDC_DIR)/hsb_top_flow.sdc
-estimate_parasitics -placement
+estimate_clock htree
 
 # TOP TREE DELAY
 # The partitions' flops see a tap's arrival plus the partition's own insertion, which its
-# views state. Buffers of the H-tree's type go in front of the top's tree, or into every
-# branch alike when the top's tree is the later one, until the two means come within half
-# a buffer of each other.
+# views state. Each group of the top's flops is delayed by buffers of the H-tree's type
+# after its tap, and every partition branch alike, until each group's mean and the
+# partitions' come within half a buffer of the latest of them.
 # The hook runs inside a procedure, so what the procedures below share is global.
 set file [open $::env(HEAD_INSERTION)]
 set ::head_insertion [string trim [read $file]]
@@ -26,56 +33,123 @@ set plan [htree_plan]
 set ::spine_y [dict get $plan spine_y]
 report_worst_slack -max
 
+proc arrival { pin } {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
 proc head_flops {} {
   set taps {}
   foreach index {0 1 2 3} {
-    set vertex [lindex [[get_pins u_head$index/clk] vertices] 0]
-    lappend taps [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
+    lappend taps [arrival u_head$index/clk]
   }
   puts [format "Tap arrivals %s ns" [lmap tap $taps { format %.3f $tap }]]
   return [expr { [tcl::mathop::+ {*}$taps] / 4.0 + $::head_insertion }]
 }
 
-# Each new buffer goes right after the driver that it names, on the spine beside it.
+# The clock pins below a tap, through the tree's buffers and the clock gates.
+proc tap_sinks { tap } {
+  set sinks {}
+  set nets [list [[$tap findITerm X] getNet]]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] } {
+        set output [$inst findITerm X]
+        if { $output eq "NULL" } {
+          set output [$inst findITerm Y]
+        }
+        lappend nets [$output getNet]
+      } elseif { [string match sg13g2_slgcp_* $master] } {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property [get_pins $pin] arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# Each new buffer goes right after the driver that it names, beside it, on the spine for a
+# branch.
 proc delay_after { driver count } {
   set block $::block
-  set spine_y $::spine_y
   set inst [$block findInst $driver]
   set net [[$inst findITerm X] getNet]
   lassign [$inst getLocation] x y
+  if { [string match htree_branch* $driver] } {
+    set y $::spine_y
+  }
   set x [expr { $x + ($count + 1) * [to_dbu 12.0] }]
   insert_buffer -net [$net getName] -buffer_cell $::htree_buffer -buffer_name ${driver}_delay$count \
-    -location [list [expr { $x / 1000.0 }] [expr { $spine_y / 1000.0 }]]
+    -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
   foreach iterm [[[[$block findInst $driver] findITerm X] getNet] getITerms] {
     if { [[$iterm getInst] getName] ne $driver } {
-      htree_place [$iterm getInst] $x $spine_y
+      htree_place [$iterm getInst] $x $y
     }
   }
-  estimate_parasitics -placement
 }
 
-set step 0.0
-for {set count 0} {$count < 24} {incr count} {
-  set target [head_flops]
-  set top_mean [mean_clock_arrival clk slow]
-  puts [format "Partition flops %.3f ns, top flops %.3f ns after %d delay stages" $target $top_mean $count]
-  if { abs($top_mean - $target) <= $step / 2 + 0.005 } {
-    break
+set taps {}
+foreach inst [$::block getInsts] {
+  if { [string match htree_tap_* [$inst getName]] } {
+    dict set taps [$inst getName] [tap_sinks $inst]
   }
-  if { $top_mean < $target } {
-    delay_after htree_top $count
-  } else {
+}
+# The partitions' flops are estimated with the H-tree's wires, the groups with the top's,
+# less what those add on the H-tree's trunk ahead of the groups' taps.
+# The target is the latest mean before any delay, so that a group that overshoots by less
+# than half a buffer does not pull the others after it.
+set half_step 0.05
+set target ""
+for {set count 0} {$count < 40} {incr count} {
+  estimate_clock top
+  set means [dict map {tap sinks} $taps { mean_arrival $sinks }]
+  set trunk [arrival htree_top/A]
+  estimate_clock htree
+  set partitions [head_flops]
+  set trunk [expr { $trunk - [arrival htree_top/A] }]
+  set means [dict map {tap mean} $means { expr { $mean - $trunk } }]
+  if { $target eq "" } {
+    set target [tcl::mathfunc::max $partitions {*}[dict values $means]]
+  }
+  puts [format "Partition flops %.3f ns, top groups %s ns after %d delay stages" $partitions \
+    [join [lmap {tap mean} $means { format "%s %.3f" [regsub htree_tap_ $tap {}] $mean }] ", "] $count]
+  set late 0
+  dict for {tap mean} $means {
+    if { $target - $mean > $half_step } {
+      delay_after $tap $count
+      incr late
+    }
+  }
+  if { $target - $partitions > $half_step } {
     foreach index {0 1 2 3} {
       delay_after htree_branch$index $count
     }
+    incr late
   }
-  set step [expr { abs([mean_clock_arrival clk slow] - $top_mean) }]
-  if { $step == 0.0 } {
-    set step [expr { abs([head_flops] - $target) }]
+  if { !$late } {
+    break
   }
 }
-if { $count == 24 } {
-  utl::error FLW 950 "the top's tree and the partitions' flops are still apart after 24 delay stages"
+if { $count == 40 } {
+  utl::error FLW 950 "the top's groups and the partitions' flops are still apart after 40 delay stages"
 }
 
 # REPAIR

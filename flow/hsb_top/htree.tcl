@@ -70,18 +70,68 @@ dict for {index branch} [dict get $plan branches] {
 }
 
 # TOP BRANCH
-# The top's own tree starts at the branch point. The clock tree builder grows it below
-# this net, and cts.tcl then delays its root to the partitions' flops.
+# The top's own tree starts at the branch point. One tree for all of the top's sinks wound
+# along the spine, since the tree builder's buffers over a partition legalize into the
+# spine, and its flops arrived 1.4 to 4.8 ns after the pin. So each group of sinks (a link
+# FIFO, a broadcast stage, the aligner, the control region) gets a tap buffer at its
+# center, the tree builder grows a local tree below each tap and one tree from the branch
+# point to the taps, and cts.tcl delays each tap to the latest group or partition.
 set top_start [htree_buffer htree_top [dict get $plan top_x] $spine_y $branch_net]
 set top_net [[$top_start findITerm X] getNet]
+set groups {}
 foreach iterm $top_sinks {
-  $iterm connect $top_net
+  set module [lindex [split [[$iterm getInst] getName] /] 0]
+  if { $module in {u_sequencer u_regs u_node} } {
+    set module control
+  }
+  dict lappend groups [regsub {^u_} $module {}] $iterm
+}
+
+proc sink_center { iterms } {
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+}
+
+# A group of one or two sinks, such as the reset synchronizer, joins the nearest group.
+dict for {name iterms} $groups {
+  if { [llength $iterms] > 2 } {
+    continue
+  }
+  lassign [sink_center $iterms] x y
+  set nearest ""
+  set best 0
+  dict for {other members} $groups {
+    if { $other eq $name || [llength $members] <= 2 } {
+      continue
+    }
+    lassign [sink_center $members] other_x other_y
+    set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+    if { $nearest eq "" || $distance < $best } {
+      set nearest $other
+      set best $distance
+    }
+  }
+  dict lappend groups $nearest {*}$iterms
+  dict unset groups $name
+}
+
+set tap_nets {}
+dict for {name iterms} $groups {
+  lassign [sink_center $iterms] x y
+  set tap [htree_buffer htree_tap_$name $x $y $top_net]
+  set tap_net [[$tap findITerm X] getNet]
+  foreach iterm $iterms {
+    $iterm connect $tap_net
+  }
+  lappend tap_nets [$tap_net getName]
+  puts "H-tree tap $name: [llength $iterms] sinks"
 }
 
 # TREE BUILDER NETS
 # Given these nets alone, the tree builder leaves the trunk and branches as they are. A
 # gated clock net gets a tree only when it is named.
-set tree_nets [list [$top_net getName] ring_clk]
+set tree_nets [list [$top_net getName] {*}$tap_nets ring_clk]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "sg13g2_slgcp_1" } {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
