@@ -66,9 +66,12 @@ top-route: top-grt
 	$(STAGE) $(TOP_STAMPS)/route "$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
 	  $(TOP_STAMPS)/grt
 
+# The final report's hook is given here, so that it leaves the earlier stages as they are.
+TOP_FINAL_HOOK := PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/hsb_top/final_report.tcl
+
 top-final: top-route
-	$(STAGE) $(TOP_STAMPS)/final "$(TOP_ORFS) clean_finish && $(TOP_ORFS) do-finish do-gds" \
-	  $(TOP_STAMPS)/route
+	$(STAGE) $(TOP_STAMPS)/final "$(TOP_ORFS) clean_finish && $(TOP_ORFS) $(TOP_FINAL_HOOK) do-finish do-gds" \
+	  $(TOP_STAMPS)/route flow/hsb_top/final_report.tcl
 
 # ROUTED ECO
 # As for the partition: repair on sign-off's extraction of the routed top, then report and
@@ -83,11 +86,12 @@ TOP_ECO_RUN := signoff run signoff/hsb_top.toml -j $(THREADS) -D variant=base --
   ECO_LIBS_FAST='$(KIT_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(abspath $(HEAD_VIEW_DIR))/hsb_head_fast.lib' \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' HSB_SDC_DIR=$(CURDIR)/flow/sdc \
   openroad -threads $(THREADS) -no_init -exit flow/common/eco.tcl > $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/eco/eco.log 2>&1 && \
-  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+  $(TOP_ORFS) $(TOP_FINAL_HOOK) FLOW_VARIANT=eco do-6_report do-gds
 
 .PHONY: top-eco
 top-eco: top-final
-	$(STAGE) $(TOP_STAMPS)/eco "$(TOP_ECO_RUN)" $(TOP_STAMPS)/final flow/common/eco.tcl $(TOP_SDC)
+	$(STAGE) $(TOP_STAMPS)/eco "$(TOP_ECO_RUN)" $(TOP_STAMPS)/final flow/common/eco.tcl $(TOP_SDC) \
+	  flow/hsb_top/final_report.tcl
 
 # Placed timing with ideal clocks at the slow corner.
 .PHONY: timing-place-top
