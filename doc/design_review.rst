@@ -226,6 +226,17 @@ their own yet.
        both resets just after time zero, as at power-up.
      - ``gatesim`` in sign-off, from random starts and from all ones
      - not yet run
+   * - L-3
+     - One conventional tree for every flop of the top, grown from the branch point, cannot
+       reach the link FIFOs under the partitions by the partitions' insertion. The tree
+       builder's buffers over a partition are legalized into the spine, and the top's flops
+       arrived from 1.45 to 4.79 ns, against about 2.5 ns for the partitions' flops.
+     - high
+     - A tap buffer at each group of the top's flops, with its own tree, fed by a tree from
+       the branch point, and delay buffers after the taps and in every partition branch
+       alike until the means meet (specification, Clocking plan).
+     - ``check-clock-targets`` at the top
+     - not yet run
 
 Raised and not a fault
 ----------------------

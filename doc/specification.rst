@@ -339,9 +339,14 @@ from the database and places every buffer and route from them.
   the pin on Metal5. The H-tree does not cross a partition. The plan had it reach an area
   pin at each partition's center on TopMetal2, but the top's detailed router finds no access
   point on such a pin (DRT-0073), so the pins moved to the west edge.
-- The top's own flops get a conventional tree from a fifth buffer at the branch point. Buffers
-  of the H-tree's type go in front of it until its mean arrival matches the tap's arrival
-  plus the partition's own mean insertion, which the partition's views state.
+- The top's own flops get their tree from a fifth buffer at the branch point. Each group of
+  them (a link FIFO, a broadcast stage, the aligner, the control region) has a tap buffer at
+  its center with a conventional tree below it, and a conventional tree runs from the fifth
+  buffer to the taps. Buffers of the H-tree's type go after each tap, and into every
+  partition branch alike after its start buffer, until each group's mean arrival and the
+  partitions' (the tap's arrival plus the partition's own mean insertion, which its views
+  state) match the latest of them. The far link FIFOs set that latency, so the partition
+  branches carry the delay.
 - ``ring_clk`` gets an ordinary tree in the top and in each partition.
 
 ============================================== ==================

@@ -108,14 +108,116 @@ and its repair buffers and two H-tree branches, which the global router moves no
 the crowded spine under the notch; the H-tree's guides are only redrawn after global
 routing.
 
-What is left for the top's route:
+What was left for the top's route after top-route-3: the placement itself overflowed
+1,617 times, the clock tree's nets added about 4,400 more, and the aligner fence that had
+cleared the inner corner was not in the flow.
 
-- The placement itself overflows 1,617 times. The beat bus to heads 2 and 3 and its repair
-  buffers crowd the spine under the notch, and the router moves nets into the notch and
-  across head 2 on TopMetal2, where only one or two tracks a gcell are free between the
-  straps.
-- The clock tree's 1,500 nets add about 4,400 more. The top's tree needs fewer, longer nets
-  (a larger buffer distance) or its own layers, and the H-tree's guides should be drawn
-  before global routing, so that its branches leave the spine's tracks to the data.
-- The aligner fence that cleared the inner corner, and the Metal4 pile-up it caused east of
-  head 0, remain to be looked at together.
+The input aligner in the spine
+------------------------------
+
+The congestion report of top-route-3 after 20 rounds (1,808 overflow) put every gcell over
+capacity in the spine between x = 1,580 and 2,600 um, under the notch's west end, and
+nowhere else. Its nets were the beat bus (``beat_data``, 2,483 gcell counts), the aligner's
+two register stages (``a_data_q``, ``b_data_q``) and its own nets. The placement showed why:
+the aligner's 1,142 cells lay in the spine from x = 1,638 to 2,505 um, pulled there by the
+rasterizer pins at the inner corner and by three of the four broadcast stages. The beat bus
+leaves the aligner both ways, west to stages 0 and 1 and east to stages 2 and 3, so in that
+stretch the spine carried the bus twice, the aligner's own 256 stage bits and head 2's
+broadcast stage, on 113 um of height. The notch and head 2 overflowed only after round 20,
+when the router pushed that surplus out of the spine.
+
+``fences.tcl`` now packs the aligner into a square of 233.8 um at the inner corner, north of
+the spine, between the two rows of rasterizer pins, and the control region (sequencer,
+registers and ring node) ends at the square's west edge. The bus then runs west or east of
+the aligner, never both in one place.
+
+The Metal4 pile-up east of head 0 that a first trial of this fence showed did not come
+back. That trial had been run on an older placement; its cause was not found.
+
+============================================ ========== ============ ==================
+Global route, 30 rounds                      Placed     After tree   Run
+============================================ ========== ============ ==================
+aligner in the spine                         1,617      6,057        top-route-3
+aligner at the inner corner                  3          0            top-route-4
+aligner at the inner corner, routed views    not run    0            top-route-5
+============================================ ========== ============ ==================
+
+Runs top-route-4 (stand-in partition views, as top-route-3) and top-route-5 (the routed
+partition views of head-full-4, flow of 0f500f3) both ended with no overflow, the second with
+18.7% of the resources in use:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          478502         93583           19.56%             0 /  0 /  0
+   Metal3          574496        152529           26.55%             0 /  0 /  0
+   Metal4          478310         72470           15.15%             0 /  0 /  0
+   Metal5          566649         96723           17.07%             0 /  0 /  0
+   TopMetal1          92963          2494            2.68%             0 /  0 /  0
+   TopMetal2          55762          3330            5.97%             0 /  0 /  0
+   Total          2246682        421129           18.74%             0 /  0 /  0
+
+The global route takes about 4 minutes once the spine is clear, against 40 minutes of
+rip-up before.
+
+Two hooks had never run, because global routing had always stopped first.
+``htree_guides.tcl`` read its settings as globals in procedures, which the flow's hook,
+sourced inside a procedure, does not give; they are declared global now. The new
+``partition_diodes.tcl`` had the same fault in its first run.
+
+Partition diodes
+----------------
+
+The partition's abstract has no antenna gate area, so neither the global router's antenna
+repair nor the detailed router sees a gate behind a partition pin. Before global routing,
+``partition_diodes.tcl`` puts an ``sg13g2_antennanp`` beside each partition input (1,008)
+and beside each gate that a partition drives (392), and legalizes them. The clock pins have
+none: each H-tree branch reaches its driving buffer on TopMetal1, above the Metal5 step
+into the pin. Most diodes sit within 12 um of their pin; 54 were legalized 60 to 95 um
+away, in the packed link FIFOs and beside head 2's beat pins.
+
+The top's own clock tree
+------------------------
+
+Top-route-5 went on into detailed routing, which reached no violations after the fourth
+round, but its clock tree was unusable. Timed with the layer mix that the global router gave
+the tree's nets, the top's flops arrived from 1.45 to 4.79 ns after the clock pin, against
+about 2.5 ns for the partitions' flops. The tree builder had grown one tree for all of the
+top's sinks from the branch point. Its buffers over the partitions had been legalized into
+the spine, so the path to link FIFO 2 ran east along the spine to x = 2,640 um and back west
+to x = 990 um through 20 buffers before it turned south. ``cts.tcl`` had not seen this,
+because it estimated every clock net with the H-tree's TopMetal resistance (0.01 ohm/um)
+and so put the top's flops at 2.50 ns. The run was stopped before its final stage.
+
+============ ======= ======= ======= ======= ======= =========
+Layer        Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1
+============ ======= ======= ======= ======= ======= =========
+Guides (um)  4,478   37,613  34,582  15,235  9,598   65
+============ ======= ======= ======= ======= ======= =========
+
+The guides of the top's 195 tree nets in top-route-5 (above) average about 1.7 ohm/um with
+the platform's layer resistances.
+
+``htree.tcl`` now gives each group of the top's sinks a tap buffer at the group's center:
+the four link FIFOs, the four broadcast stages, the aligner and the control region
+(sequencer, registers and ring node). A group of one or two sinks joins the nearest group,
+which puts the core reset synchronizer with broadcast stage 1. The tree builder grows a
+local tree under each tap and one tree from the branch point to the ten taps. ``cts.tcl``
+estimates the partitions' flops with the H-tree's wires and the groups with 1.7 ohm/um, less
+what that adds on the H-tree's trunk, and delays each group after its tap and the four
+partition branches alike until every mean is within half a buffer of the latest mean before
+any delay.
+
+Trial runs on top-route-5's placement (``make do-cts`` in a scratch folder):
+
+======================== ================ ================= ============ ==================
+Buffer distance          Before delays    Groups after      Partitions   Delay stages
+                         (groups)                           after        a branch
+======================== ================ ================= ============ ==================
+100 um                   not kept         4.065 to 4.162    4.115        20
+300 um                   2.674 to 3.809   3.774 to 3.853    3.818        17
+======================== ================ ================= ============ ==================
+
+The feed from the branch point to the farthest taps, link FIFOs 0 and 3, sets the latency,
+and every partition branch carries 17 delay buffers to meet it. These are estimates with
+placement parasitics. The flow now uses a buffer every 300 um (top-route-6).
