@@ -121,6 +121,61 @@ holds the same files.
      - not run
      - 12,509 placed
      - not measured
+   * - head-full-5
+     - hsb_head
+     - 77c3991 (head-route-3's routed database with the ECO of 0f500f3, which sizes up SRAM input drivers)
+     - whole sign-off run: SIGNOFF PASS, drc 3,384 s (head-full-4 before it failed only on a stale pending row)
+     - +0.037 (sign-off)
+     - 0
+     - +0.007 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 16,200 as sign-off counts them (buffers and ties aside)
+     - 532,380
+   * - top-route-4
+     - hsb_top
+     - working tree of 0f500f3 (stand-in partition views, aligner at the inner corner); scratch folder
+     - clock tree, global route; stopped in the H-tree guide hook
+     - not timed
+     - not timed
+     - not timed
+     - 3 placed, 0 after the tree
+     - not run
+     - 12,516 placed
+     - not measured
+   * - top-route-5
+     - hsb_top
+     - 0f500f3 (routed partition views of head-full-4)
+     - detailed route reached 0 violations; stopped for the new clock tree
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - not counted
+     - not measured
+   * - top-route-6, top-full-1
+     - hsb_top
+     - 59b736a (group taps in the top's clock tree)
+     - routed, ECO, GDS; sign-off run of every check but drc (top-full-1)
+     - -0.051 (recovery -1.099)
+     - -0.051 setup and -10.470 recovery, in all
+     - sign-off hold passes; flat -0.393 (fast -0.253)
+     - 0
+     - 0 (router); sign-off drc not run
+     - 17,239 routed, partitions aside (1,931 diodes, 3,555 ties)
+     - 364,961
+   * - top-eco2-1
+     - hsb_top
+     - 4bd41bb (a second ECO round, since taken out)
+     - ECO round on top-full-1's extraction; stopped at the placement check (DPL-0033)
+     - -1.099 before the round
+     - not read
+     - +0.019 before the round
+     - 0
+     - not written
+     - not written
+     - not written
    * - top-place-1
      - hsb_top
      - working tree after 01321bf (stand-in partition views; flow files changed before their first commit)
@@ -149,8 +204,9 @@ Records
 
 - `Partition placement <head_place.rst>`_: head-place-1 and head-place-2.
 - `Top placement <top_place.rst>`_: top-place-1 to top-place-5.
-- `Partition clock tree and routing <head_route.rst>`_: head-route-1 to head-route-3.
-- `Top clock tree and routing <top_route.rst>`_: the global-route probes and top-route-1 to
-  top-route-3.
+- `Partition clock tree and routing <head_route.rst>`_: head-route-1 to head-route-3, and
+  the signed-off run head-full-5.
+- `Top clock tree and routing <top_route.rst>`_: the global-route probes, top-route-1 to
+  top-route-6, the top's sign-off run top-full-1 and the second ECO round top-eco2-1.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

@@ -156,3 +156,31 @@ check-clock-targets FLAT_LEVEL=head``):
    PASS skew/clk: head slow, 0.437 ns over 4859 flops of the partition alone, limit 0.8 ns
    PASS hold_buffers/head: head slow, 1.47% of cell area (478 hold buffers, 7806 of 532364 um2), limit under 10%
    PARTITION UTILIZATION PASS: 53.0% of the rows (24474 cells, 478151 um2 in 902493 um2), target 53% within one point
+
+The SRAM pin slew and the signed-off partition
+----------------------------------------------
+
+The electrical miss was one pin: the mask SRAM's ``A_MEN``, driven by an ``sg13g2_nand2_1``
+158 um away, at 0.634 ns against its 0.595 ns limit at the slow corner. The ECO's
+``repair_design`` counted it and changed nothing; in the ECO's own session, on sign-off's
+extraction, the slew read 0.511 ns, under the margin it repairs to. The ECO now sizes up the
+driver of every SRAM input whose slew is over 0.5 ns (``flow/common/eco.tcl``, commit
+0f500f3). Rerun from head-route-3's routed database:
+
+.. code-block:: text
+
+   ECO: u_stitch_blender/u_mask/u_macro/A_MEN at 0.511029 ns, u_stitch_blender/_1682_ sg13g2_nand2_1 to sg13g2_nand2_2
+   ECO: 228 cells new, moved or resized, 392 nets to route again
+
+The whole sign-off run on the result, head-full-4, failed only because the pending row of
+the fixed slew was still there. With the row gone, head-full-5 (``--record``) passed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 468 s
+   PASS  drc          3 of 3 items passed, 3384 s
+   SIGNOFF PASS hsb_head: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The worst SRAM input slew is now 0.4225 ns (``A_ADDR[2]`` of the grid SRAM). Setup and hold
+stayed at +0.037 and +0.007 ns. The routed partition has 27,257 cells, fill aside (5,141 tie
+cells, 217 diodes).

@@ -221,3 +221,125 @@ Buffer distance          Before delays    Groups after      Partitions   Delay s
 The feed from the branch point to the farthest taps, link FIFOs 0 and 3, sets the latency,
 and every partition branch carries 17 delay buffers to meet it. These are estimates with
 placement parasitics. The flow now uses a buffer every 300 um (top-route-6).
+
+Routed top and its sign-off
+---------------------------
+
+Top-route-6 (59b736a) routed with the group taps. The clock tree step met at 3.818 ns for
+the partitions' flops and 3.774 to 3.853 ns for the ten groups, with 17 delay buffers in
+every partition branch (estimates). Global routing ended with no overflow in about 3
+minutes, and detailed routing reached no violations in 19 minutes, then ran the flow's five
+antenna rounds (82, 35, 26, 11 diodes and one more round), which left three nets. The final
+report first stopped on the notch's reserved obstructions (ODB-1111); ``final_report.tcl``
+now leaves them in place.
+
+The ECO read sign-off's extraction of the routed top: worst setup -0.382 ns, hold -0.154 ns.
+It resized or added 649 cells (139 repair buffers, 52 hold buffers), routed 2,603 nets again
+and ran three antenna rounds (112, 9 and 4 nets).
+
+Run top-full-1 is ``signoff run`` on that ECO's result with every check but ``drc``
+(21 minutes, ``lvs`` the longest at 1,266 s). 25 checks pass, ``lvs``, ``crossings``,
+``gatesim``, ``ir``, ``power``, ``routing`` and ``mutants`` among them:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 267 s
+         fail nets: 9 nets break an antenna rule: beat_data[124] on Metal3 at u_aligner/beat_data[126]$_DFF_P_/SCD (ratio 778.01, at most 200.00), beat_data[64] on Metal3 at u_broadcast3/place6614/A (ratio 948.01, at most 200.00), ...
+   FAIL  electrical   1 of 19 items passed, 280 s
+         fail slew/func/slow_1p08V_125C: 97 pins over; worst diode_u_head3_ring_rst_n/A 6.134 ns (at most 2.507), ...
+         fail capacitance/func/slow_1p08V_125C: 50 pins over; worst wire9000/X 879.4 fF (at most 300), ...
+         fail fanout/func/slow_1p08V_125C: 40 pins over; worst clkbuf_0_u_aligner/a_data_clk/X 32 (at most 8), ...
+   FAIL  slack        34 of 36 items passed, 284 s
+         fail recovery/func/slow_1p08V_125C: -1.0992 ns (at least 0), u_core_reset/second_stage$_DFF_PN0_/Q to u_link0/read_wrap_q$_DFFE_PN0P_/RESET_B; 14 of 238 endpoints miss, by 10.47 ns in all
+         fail setup/func/slow_1p08V_125C: -0.051296 ns (at least 0), hd2_ready to u_link2/link_last$_DFFE_PN0P_/D; 1 of 8255 endpoints miss, by 0.0513 ns in all
+   FAIL  clocks       12 of 16 items passed, 461 s
+         fail port_skew/func/slow_1p08V_125C/clk: 0.90698 ns (at most 0.5), u_link3/hd_credit$_DFF_PN0_/CLK at 2.494, mean 3.401; 36 of 433 port registers over
+         fail slew/func/typ_1p20V_25C: 1002.6 ps (at most 150), u_node/u_core_ready_sync/q$_DFF_PN0_/CLK; 30 of 3610 pins over
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL hsb_top (not signed off): 25 passed; failed: antenna, slack, clocks, electrical, record; not applicable: frozen, rebuilt, faults; not run: drc
+
+What we read in them:
+
+- The worst slew is on a net that the ECO made: ``wire9000``, an ``sg13g2_buf_1`` in the west
+  margin, drives the ring reset pins of heads 2 and 3 at mid-height, 1.2 and 2.4 mm away.
+  The ECO sized it from the extraction before it, in which the net was still one wire.
+- The fanout misses are the first level of the gated trees under the aligner and the
+  broadcast stages: one ``clkbuf_0`` drives 32 ``clkbuf_5_*`` buffers. The tree builder ran
+  with the top's own arguments, which leave out ``-repair_clock_nets`` so as not to buffer
+  the H-tree. Not yet changed.
+- Each link FIFO's ungated flops (``hd_credit``, ``link_valid``, the slot pointers) hang a
+  tree level above its gated slots under the same tap, so they arrive about 0.9 ns early.
+  That gives the port skew miss and the flat hold misses at the ``hd3`` outputs below.
+- The ``ring_clk`` tree at the top is still one conventional tree for the whole die: a leaf
+  buffer in the west margin drives flops of the ring node 1.3 mm away (1.0 ns of slew).
+- The core reset reaches link FIFO 0, at the die's south-west corner, 1.1 ns late.
+- ``record`` wants a first ``--record`` run of the top.
+
+Flat timing and clock targets across both levels on top-full-1 and head-full-5
+(``make check-flat check-clock-targets FLAT_LEVEL=top``):
+
+============================== ================== ==================
+Item                           Slow               Fast
+============================== ================== ==================
+Flat setup                     -1.099 ns          +2.054 ns
+Flat hold                      -0.393 ns          -0.253 ns
+Tap spread (100 ps)            114 ps             78 ps
+Insertion (5.1 ns)             4.803 ns           2.103 ns
+Skew, ``clk`` (0.8 ns)         2.184 ns           0.956 ns
+Skew, ``ring_clk`` (0.8 ns)    1.030 ns           0.572 ns
+Hold buffers (10%)             top 4.03%          the same
+                               partition 1.47%
+============================== ================== ==================
+
+The flat hold misses lie at the ``hd3`` outputs. The port budgets count from the mean
+arrival of every register. Flat timing counts the partitions' 22,000 flops in that mean and
+sign-off, with the partitions' views, does not, so the same paths pass sign-off's
+``output_hold`` by 0.047 ns at the fast corner.
+
+A second ECO round
+------------------
+
+A second round of the same ECO script on sign-off's extraction of the first (a stage
+``top-eco2``, since taken out again) found the first round's result at -1.099 ns of setup
+(the recovery above) and +0.019 ns of hold, and 45 slew and 45 capacitance misses. It
+resized 32 cells, added 54 buffers and 5 hold buffers, routed 1,666 nets again and brought
+the antenna nets down from 27 to one, but the placement check after the fill stopped it:
+
+.. code-block:: text
+
+   [INFO DPL-0001] Placed 570451 filler instances.
+   [WARNING DPL-0005] Overlap check failed (3).
+   [WARNING DPL-0011] Padding check failed (3).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The round wrote no database, and we did not find which three cells overlap. The ECO script
+is shared with the partition, whose routed database a change to it would redo, so the
+flow keeps one round and sign-off reads its result.
+
+The stricter antenna check
+--------------------------
+
+``make check-antenna-top`` on the ECO's GDS (32 minutes):
+
+.. code-block:: text
+
+   ANTENNA FAIL: 132 over 1.1 times the limit or without a ratio; 242 markers at 49 places on hsb_top (Ant.b_Metal2 16, Ant.b_Metal3 30, Ant.b_Metal4 49, Ant.b_Metal5 49, Ant.b_TopMetal1 49, Ant.b_TopMetal2 49), worst Ant.b_Metal4 ratio 995.7 against 200 at (1463.055, 2575.140)
+
+The worst gate lies in broadcast stage 0's box, beside head 0's beat pins. Which of the 49
+gates sit behind partition pins and which are the beat-bus nets that sign-off's
+``antenna`` also reports has not been sorted out.
+
+Not run or not checked
+----------------------
+
+- Sign-off ``drc`` of the top. It reads the die flat, and the partition's run alone took 56
+  minutes, so it was left for a session of its own.
+- The scan shift simulation on the routed netlists (``check-scan-top`` with ``SCAN_TOP_DB``
+  on the ECO database) passes all four chains in Verilator, and fails chains 0 and 3 in
+  Icarus with the kit's zero-delay cell models (124 and 138 of 256 bits wrong). The routed
+  partition alone passes in both. We take it for a race of the zero-delay models behind
+  clock paths of very different depth (a partition branch has 17 delay buffers and the
+  partition's own tree, the top's groups their taps' trees), of the kind that the sign-off
+  command's notes on scan describe, but we have not shown it: the miss stays listed.
+- The top has no recorded figures in ``runs/signoff.csv``; they come from its first whole
+  run.
