@@ -76,14 +76,15 @@ Open (all in `signoff/pending`, run top-full-1 unless named):
 - Top `electrical`: slew on 97 pins (worst 6.13 ns on the ring reset into heads 2 and 3),
   capacitance on 50 and fanout on 40 clock buffers (32 against 8 at the first level of the
   gated trees). The ECO repaired on the extraction before it, and the buffers it added were
-  then routed longer than it had assumed. A second ECO round on its own extraction is next.
+  then routed longer than it had assumed.
 - Top `slack`: recovery -1.099 ns from the core reset synchronizer to link FIFO 0 at the
   die's far corner, and setup -0.051 ns from `hd2_ready`.
 - Top `clocks`: port skew 0.907 ns against 0.5, because each link FIFO's ungated flops hang
   directly under its tap while the gated ones are one tree deeper; and 1.0 ns of clock slew
-  on 30 `ring_clk` pins, whose leaf buffer was legalized 1.3 mm away. The same two causes
-  give the flat hold misses at the `hd3` outputs and the skew across both levels
-  (`clk` 2.184 ns slow). The `ring_clk` tree at the top is still one tree for the whole die.
+  on 30 `ring_clk` pins, whose leaf buffer was legalized 1.3 mm away. The early ungated
+  flops also give most of the skew across both levels (`clk` 2.184 ns slow), and the flat
+  hold misses at the `hd3` outputs, whose port budgets count from the mean arrival of all
+  registers. The `ring_clk` tree at the top is still one tree for the whole die.
 - Tap spread 114 ps at the slow corner, against 100 ps.
 - Top `drc`: not run. The deck reads the die flat; the partition's run alone took 56
   minutes. So no whole `signoff run` of the top has completed.
@@ -95,8 +96,8 @@ Open (all in `signoff/pending`, run top-full-1 unless named):
 - Scan shift on the routed top: Icarus with the kit's zero-delay models loses bits on chains
   0 and 3, while Verilator passes all four. A race behind clock paths of very different depth
   is suspected and not shown.
-- A second ECO round on the first round's extraction, which would answer most of the
-  electrical misses, stopped at the placement check after its fill (three overlaps,
+- A second ECO round on the first round's extraction, meant for the electrical misses,
+  stopped at the placement check after its fill (three overlaps,
   DPL-0033) and is not in the flow (`runs/top_route.rst`).
 - The top has no recorded figures in `runs/signoff.csv`; they come from its first whole run.
 
