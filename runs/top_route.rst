@@ -312,9 +312,17 @@ the antenna nets down from 27 to one, but the placement check after the fill sto
    [WARNING DPL-0011] Padding check failed (3).
    [ERROR DPL-0033] detailed placement checks failed.
 
-The round wrote no database, and we did not find which three cells overlap. The ECO script
-is shared with the partition, whose routed database a change to it would redo, so the
-flow keeps one round and sign-off reads its result.
+The round wrote no database. Run again in a scratch folder with the check caught, it showed
+three pairs of flops in the ring node and the sequencer, such as
+``u_node/access_wdata[15]``, resized from ``sg13g2_sdfrbpq_1`` to ``_2`` in place and
+overlapping its neighbor by 0.48 um. The cause is in ``eco.tcl``: it locks the unchanged
+cells around its detailed placement and then sets back to PLACED only those for which
+``isFixed`` is false, which is never the case for a LOCKED cell. The first round's result
+therefore keeps 16,161 cells LOCKED, and in the second round a LOCKED cell that the repair
+resizes cannot be moved. The partition's and the top's ECO results carry the same locks,
+which the placement check accepts. The fix is to unlock exactly the cells that the script
+locked. The script is shared with the partition, whose routed database a change to it
+would redo, so the flow keeps one round for now and sign-off reads its result.
 
 The stricter antenna check
 --------------------------

@@ -97,8 +97,10 @@ Open (all in `signoff/pending`, run top-full-1 unless named):
   0 and 3, while Verilator passes all four. A race behind clock paths of very different depth
   is suspected and not shown.
 - A second ECO round on the first round's extraction, meant for the electrical misses,
-  stopped at the placement check after its fill (three overlaps,
-  DPL-0033) and is not in the flow (`runs/top_route.rst`).
+  stopped at the placement check after its fill (three overlaps, DPL-0033) and is not in the
+  flow. `eco.tcl` never unlocks the cells that it locks around its detailed placement
+  (`isFixed` is true for LOCKED), so 16,161 cells of the first round's result stay LOCKED,
+  and the second round resized three of them in place (`runs/top_route.rst`).
 - The top has no recorded figures in `runs/signoff.csv`; they come from its first whole run.
 
 ## Commands
