@@ -1,5 +1,6 @@
 include = "signoff/hsb_top.limits.toml"
 design = "designs/hsb_top.json"
+patience = 4         # the top is read flat: 8 times the partition's area, whose drc alone took 56 min
 
 [vars]
 head_views = "build/flow/hsb_head/views"
