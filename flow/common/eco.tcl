@@ -44,6 +44,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# LEVEL'S OWN EDITS
+# ECO_CLOCK_TCL, when given, is sourced here, on the extraction and before any repair: the
+# top balances its clock groups and partition branches in it.
+if { [info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne "" } {
+  source $::env(ECO_CLOCK_TCL)
+}
+
 # SCAN OUTPUTS
 # The chains end on a flop's output at the port, which stitching leaves without a buffer.
 foreach term [$block getBTerms] {
@@ -107,34 +114,96 @@ foreach inst [$block getInsts] {
 
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
+
+# BUFFERS OVER PARTITIONS
+# At the top, repair puts a buffer where the net's tree wants it, often over a partition,
+# and legalization then moves it up to 400 um to the nearest free row: in top-full-1 such an
+# sg13g2_buf_1 drove 593 fF at 3.7 ns of slew. A new buffer of the kit's family that stands
+# over an instance of a master in ECO_OVER_MASTERS (empty in the partition) becomes
+# sg13g2_buf_8, so that the longer wires it will drive stay within the limits.
+set over_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in [split [expr { [info exists ::env(ECO_OVER_MASTERS)] ? $::env(ECO_OVER_MASTERS) : "" }]] } {
+    lappend over_boxes [$inst getBBox]
+  }
+}
+set over_sized 0
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] || \
+    ![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] || $size >= 8 } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach box $over_boxes {
+    if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+      $inst swapMaster [$db findMaster sg13g2_buf_8]
+      incr over_sized
+      break
+    }
+  }
+}
+puts "ECO: $over_sized new buffers over partitions sized to sg13g2_buf_8"
+
+# Only new and resized cells move. The cells locked here are placed again afterwards, and
+# only those: a LOCKED cell reports isFixed, so a test on it would leave every one locked.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [dict get $before $name] eq [signature $inst] && \
     [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" && ![$inst isFixed] } {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+puts "ECO: [llength $locked] cells held in place during legalization"
 
 # CHANGED NETS
+# By default every net of a new, moved, resized or reconnected cell is routed again, as the
+# partition was signed off. With ECO_REROUTE=pins (the top), a cell that kept its place and
+# master has only the nets at its reconnected pins routed again, before and after: a delay
+# buffer on the H-tree then leaves the trunk's wires as they were.
+set by_pins [expr { [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "pins" }]
 set changed_insts 0
 set changed_nets [dict create]
+proc add_net { net } {
+  upvar changed_nets changed_nets
+  if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+    dict set changed_nets [$net getName] $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [dict get $before $name] eq [signature $inst] } {
     continue
   }
   incr changed_insts
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set changed_nets [$net getName] $net
+  if { $by_pins && [dict exists $before $name] && \
+    [lrange [dict get $before $name] 0 1] eq [lrange [signature $inst] 0 1] } {
+    set old_pins [dict create]
+    foreach pin [lindex [dict get $before $name] 2] {
+      regexp {^([^:]*):(.*)$} $pin -> mterm net_name
+      dict set old_pins $mterm $net_name
     }
+    foreach iterm [$inst getITerms] {
+      set mterm [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set net_name [expr { $net eq "NULL" ? "" : [$net getName] }]
+      set old_name [expr { [dict exists $old_pins $mterm] ? [dict get $old_pins $mterm] : "" }]
+      if { $net_name ne $old_name } {
+        add_net $net
+        if { $old_name ne "" } {
+          add_net [$block findNet $old_name]
+        }
+      }
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    add_net [$iterm getNet]
   }
 }
 foreach term [$block getBTerms] {

@@ -103,9 +103,13 @@ HEAD_VIEWS := for corner in slow fast typ; do \
 
 # The routed views go to a folder of their own, which the top takes as HEAD_VIEW_DIR.
 HEAD_ROUTED_VIEWS := $(HEAD_WORK)/views
-HEAD_VIEWS_ROUTED := mkdir -p $(HEAD_ROUTED_VIEWS) && for corner in slow fast typ; do \
+# They are timed on sign-off's own extraction of the eco variant.
+HEAD_VIEWS_ROUTED := mkdir -p $(HEAD_ROUTED_VIEWS) && \
+  signoff run signoff/hsb_head.toml -j $(THREADS) -D variant=eco --only parasitics \
+    --out $(HEAD_WORK)/views_parasitics > $(HEAD_WORK)/views_parasitics.log && \
+  for corner in slow fast typ; do \
   VIEW_CORNER=\$$corner VIEW_SOURCE=$(HEAD_ECO)/6_final.odb VIEW_DIR=$(HEAD_ROUTED_VIEWS) \
-  VIEW_CLOCK_TREE=1 VIEW_EXTRACT=1 HSB_SDC_DIR=$(CURDIR)/flow/sdc \
+  VIEW_CLOCK_TREE=1 VIEW_SPEF_DIR=$(HEAD_WORK)/views_parasitics/parasitics HSB_SDC_DIR=$(CURDIR)/flow/sdc \
   openroad -threads $(THREADS) -no_init -exit flow/hsb_head/views.tcl \
   > $(HEAD_LOGS)/views_routed_\$$corner.log 2>&1 || { tail -20 $(HEAD_LOGS)/views_routed_\$$corner.log; exit 1; }; done
 

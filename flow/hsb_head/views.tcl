@@ -19,7 +19,12 @@ set clock_tree [expr {[info exists ::env(VIEW_CLOCK_TREE)] && $::env(VIEW_CLOCK_
 set ::clock_tree_built $clock_tree
 read_sdc $::env(HSB_SDC_DIR)/hsb_head_views.sdc
 source $kit/setRC.tcl
-if {[info exists ::env(VIEW_EXTRACT)] && $::env(VIEW_EXTRACT)} {
+# The routed views read sign-off's own extraction of the routed partition. OpenRCX with the
+# platform's rules read the clock tree lighter: the flops' mean arrival came out 1.401 ns at
+# the slow corner against 1.741 ns on sign-off's parasitics of the same database.
+if {[info exists ::env(VIEW_SPEF_DIR)]} {
+  read_spef $::env(VIEW_SPEF_DIR)/$cell_corner.spef
+} elseif {[info exists ::env(VIEW_EXTRACT)] && $::env(VIEW_EXTRACT)} {
   extract_parasitics -ext_model_file $kit/IHP_rcx_patterns.rules
 } else {
   estimate_parasitics -placement
@@ -28,11 +33,25 @@ if {$clock_tree} { set_propagated_clock [all_clocks] }
 
 # INSERTION
 # The top delays its own tree to the mean arrival at the partition's flops, so that figure
-# goes along with the views.
+# goes along with the views. It counts flops only: the clock gates sit early in the tree and
+# pulled the mean of all registers 0.06 ns below that of the flops.
 if {$clock_tree} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if { [string match sg13g2_slgcp* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  if { $count == 0 } {
+    error "views: no flop on clk"
+  }
   set file [open $::env(VIEW_DIR)/hsb_head_$corner.insertion w]
-  puts $file [format %.4f [mean_clock_arrival clk]]
+  puts $file [format %.4f [expr { $sum / $count }]]
   close $file
+  puts [format "views: %d flops on clk, mean arrival %.4f ns" $count [expr { $sum / $count }]]
 }
 
 # TIMING MODEL

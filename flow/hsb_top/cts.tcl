@@ -2,13 +2,16 @@ source [file join [file dirname [info script]] htree_plan.tcl]
 
 # CLOCK WIRES
 # The H-tree runs on TopMetal1 and TopMetal2, whose resistance is about 300 times below the
-# estimate's clock wire, and the top's own tree runs on Metal2 to Metal5, which the global
-# router of top-route-5 gave it at about 1.7 ohm/um. The two are estimated apart.
+# estimate's clock wire, and the top's own tree runs on Metal2 to Metal5. The two are
+# estimated apart. For the top's tree, 1.1 ohm/um and 0.16 fF/um came nearest to sign-off's
+# extraction of top-full-1 (group means from 0.19 ns early to 0.27 ns late, against up to
+# 0.77 ns late with the 1.7 ohm/um that the router's layer mix had suggested); the routed
+# ECO balances the rest on the extraction.
 proc estimate_clock { wires } {
   if { $wires eq "htree" } {
     set_wire_rc -clock -resistance 1.0e-5 -capacitance 1.0e-4
   } else {
-    set_wire_rc -clock -resistance 1.7e-3 -capacitance 1.7e-4
+    set_wire_rc -clock -resistance 1.1e-3 -capacitance 1.6e-4
   }
   estimate_parasitics -placement
 }
@@ -30,6 +33,56 @@ set ::head_insertion [string trim [read $file]]
 close $file
 set ::block [ord::get_db_block]
 set plan [htree_plan]
+
+# CLOCK FANOUT
+# Behind a clock gate, the tree builder's buffers stand every 300 um, more than any gate's
+# flops span, so the root buffer drove all 16 to 32 leaf buffers itself (top-full-1, fanout
+# 32 against 8). Every tree buffer that drives more than 8 gets its loads split into groups
+# of 8 at most, by halving along the longer side, each behind a new buffer of its type.
+proc split_by_place { iterms limit } {
+  if { [llength $iterms] <= $limit } {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr { [lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis] }
+  }} $axis] $iterms]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_by_place [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [split_by_place [lrange $sorted $half end] $limit]]
+}
+set split 0
+foreach inst [$::block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] <= 8 } {
+    continue
+  }
+  set part 0
+  foreach group [split_by_place $loads 8] {
+    set pins [lmap iterm $group { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    set xs [lmap iterm $group { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $group { lindex [[$iterm getInst] getLocation] 1 }]
+    insert_buffer -load_pins $pins -buffer_cell [[$inst getMaster] getName] \
+      -buffer_name [$inst getName]_split$part \
+      -location [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0 }] \
+        [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0 }]]
+    incr part
+    incr split
+  }
+}
+puts "Clock fanout: $split buffers added behind tree buffers over 8 loads"
 set ::spine_y [dict get $plan spine_y]
 report_worst_slack -max
 
@@ -44,38 +97,6 @@ proc head_flops {} {
   }
   puts [format "Tap arrivals %s ns" [lmap tap $taps { format %.3f $tap }]]
   return [expr { [tcl::mathop::+ {*}$taps] / 4.0 + $::head_insertion }]
-}
-
-# The clock pins below a tap, through the tree's buffers and the clock gates.
-proc tap_sinks { tap } {
-  set sinks {}
-  set nets [list [[$tap findITerm X] getNet]]
-  while { [llength $nets] } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if { $net eq "NULL" } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] } {
-        set output [$inst findITerm X]
-        if { $output eq "NULL" } {
-          set output [$inst findITerm Y]
-        }
-        lappend nets [$output getNet]
-      } elseif { [string match sg13g2_slgcp_* $master] } {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      } else {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
 }
 
 proc mean_arrival { pins } {

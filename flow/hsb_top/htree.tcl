@@ -78,13 +78,22 @@ dict for {index branch} [dict get $plan branches] {
 # point to the taps, and cts.tcl delays each tap to the latest group or partition.
 set top_start [htree_buffer htree_top [dict get $plan top_x] $spine_y $branch_net]
 set top_net [[$top_start findITerm X] getNet]
+# The clock gates of a group get a tap of their own: behind a gate and its tree, a group's
+# gated flops came about 0.5 ns after its free ones (top-full-1, port skew 0.907 ns), and
+# with two taps the delay stages set each apart.
 set groups {}
+set gate_groups {}
 foreach iterm $top_sinks {
   set module [lindex [split [[$iterm getInst] getName] /] 0]
   if { $module in {u_sequencer u_regs u_node} } {
     set module control
   }
-  dict lappend groups [regsub {^u_} $module {}] $iterm
+  set name [regsub {^u_} $module {}]
+  if { [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]] } {
+    set name ${name}_gates
+    dict set gate_groups $name 1
+  }
+  dict lappend groups $name $iterm
 }
 
 proc sink_center { iterms } {
@@ -93,16 +102,17 @@ proc sink_center { iterms } {
   return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
 }
 
-# A group of one or two sinks, such as the reset synchronizer, joins the nearest group.
+# A group of one or two flops, such as the reset synchronizer, joins the nearest group of
+# flops. A group of gates stands however small.
 dict for {name iterms} $groups {
-  if { [llength $iterms] > 2 } {
+  if { [llength $iterms] > 2 || [dict exists $gate_groups $name] } {
     continue
   }
   lassign [sink_center $iterms] x y
   set nearest ""
   set best 0
   dict for {other members} $groups {
-    if { $other eq $name || [llength $members] <= 2 } {
+    if { $other eq $name || [llength $members] <= 2 || [dict exists $gate_groups $other] } {
       continue
     }
     lassign [sink_center $members] other_x other_y
@@ -128,10 +138,32 @@ dict for {name iterms} $groups {
   puts "H-tree tap $name: [llength $iterms] sinks"
 }
 
+# RING CLOCK
+# The top node's ring flops and gates get a tap at their center, and the tree builder's
+# ring_clk tree reaches it and the partitions' pins. As one die-wide tree, ring_clk had a
+# leaf buffer 1.3 mm from the node's flops, with 1.0 ns of clock slew at them (top-full-1).
+set ring_net [$block findNet ring_clk]
+set ring_sinks {}
+foreach iterm [$ring_net getITerms] {
+  if { [$iterm isInputSignal] && [[$iterm getInst] getMaster] != [[ord::get_db] findMaster hsb_head] } {
+    lappend ring_sinks $iterm
+  }
+}
+foreach iterm $ring_sinks {
+  $iterm disconnect
+}
+lassign [sink_center $ring_sinks] x y
+set ring_tap [htree_buffer ring_tap $x $y $ring_net]
+set ring_tap_net [[$ring_tap findITerm X] getNet]
+foreach iterm $ring_sinks {
+  $iterm connect $ring_tap_net
+}
+puts "Ring tap: [llength $ring_sinks] sinks"
+
 # TREE BUILDER NETS
 # Given these nets alone, the tree builder leaves the trunk and branches as they are. A
 # gated clock net gets a tree only when it is named.
-set tree_nets [list [$top_net getName] {*}$tap_nets ring_clk]
+set tree_nets [list [$top_net getName] {*}$tap_nets ring_clk [$ring_tap_net getName]]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "sg13g2_slgcp_1" } {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]

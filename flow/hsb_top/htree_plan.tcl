@@ -98,3 +98,35 @@ proc htree_place { inst x y } {
   }
   error "no row for [$inst getName] at $x $y"
 }
+
+# The clock pins below a tap, through the tree's buffers and the clock gates.
+proc tap_sinks { tap } {
+  set sinks {}
+  set nets [list [[$tap findITerm X] getNet]]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] } {
+        set output [$inst findITerm X]
+        if { $output eq "NULL" } {
+          set output [$inst findITerm Y]
+        }
+        lappend nets [$output getNet]
+      } elseif { [string match sg13g2_slgcp_* $master] } {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}

@@ -75,23 +75,38 @@ top-final: top-route
 
 # ROUTED ECO
 # As for the partition: repair on sign-off's extraction of the routed top, then report and
-# stream the eco variant, which sign-off takes.
+# stream the result. A second round repairs on the extraction of the first, whose new
+# buffers were routed longer than it had estimated: one sg13g2_buf_1 drove the ring reset of
+# heads 2 and 3 over 2.4 mm, with 6.1 ns of slew at sign-off (top-full-1). New buffers over a
+# partition are made sg13g2_buf_8 (ECO_OVER_MASTERS), since legalization moves them off it.
+# Sign-off takes the second round.
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/hsb_top/eco
-TOP_ECO_RUN := signoff run signoff/hsb_top.toml -j $(THREADS) -D variant=base --only parasitics \
-    --out $(TOP_WORK)/eco_parasitics > $(TOP_WORK)/eco_parasitics.log && \
-  mkdir -p $(TOP_ECO) $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/eco && \
-  ECO_DESIGN=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/flow/sdc/hsb_top_flow.sdc \
-  ECO_PARASITICS=$(TOP_WORK)/eco_parasitics/parasitics ECO_RESULTS=$(TOP_ECO) ECO_SCAN_OUTPUTS='scan_out*' \
+TOP_ECO2 := $(TOP_WORK)/results/ihp-sg13g2/hsb_top/eco2
+
+# $(1) variant read, $(2) its database, $(3) variant written, $(4) round
+TOP_ECO_ROUND = signoff run signoff/hsb_top.toml -j $(THREADS) -D variant=$(1) --only parasitics \
+    --out $(TOP_WORK)/$(3)_parasitics > $(TOP_WORK)/$(3)_parasitics.log && \
+  mkdir -p $(TOP_WORK)/results/ihp-sg13g2/hsb_top/$(3) $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/$(3) && \
+  ECO_DESIGN=$(2) ECO_SDC=$(CURDIR)/flow/sdc/hsb_top_flow.sdc \
+  ECO_PARASITICS=$(TOP_WORK)/$(3)_parasitics/parasitics ECO_RESULTS=$(TOP_WORK)/results/ihp-sg13g2/hsb_top/$(3) \
+  ECO_SCAN_OUTPUTS='scan_out*' ECO_OVER_MASTERS=hsb_head ECO_REROUTE=pins ECO_ROUND=$(4) \
+  ECO_CLOCK_TCL=$(CURDIR)/flow/hsb_top/clock_eco.tcl ECO_HEAD_INSERTION=$(abspath $(HEAD_INSERTION)) \
   ECO_LIBS_SLOW='$(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(abspath $(HEAD_VIEW_DIR))/hsb_head_slow.lib' \
   ECO_LIBS_FAST='$(KIT_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(abspath $(HEAD_VIEW_DIR))/hsb_head_fast.lib' \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' HSB_SDC_DIR=$(CURDIR)/flow/sdc \
-  openroad -threads $(THREADS) -no_init -exit flow/common/eco.tcl > $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/eco/eco.log 2>&1 && \
-  $(TOP_ORFS) $(TOP_FINAL_HOOK) FLOW_VARIANT=eco do-6_report do-gds
+  openroad -threads $(THREADS) -no_init -exit flow/common/eco.tcl > $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/$(3)/eco.log 2>&1 && \
+  $(TOP_ORFS) $(TOP_FINAL_HOOK) FLOW_VARIANT=$(3) do-6_report do-gds
 
-.PHONY: top-eco
+TOP_ECO_INPUTS := flow/hsb_top/clock_eco.tcl flow/hsb_top/htree_plan.tcl $(HEAD_INSERTION)
+
+.PHONY: top-eco top-eco2
 top-eco: top-final
-	$(STAGE) $(TOP_STAMPS)/eco "$(TOP_ECO_RUN)" $(TOP_STAMPS)/final flow/common/eco.tcl $(TOP_SDC) \
-	  flow/hsb_top/final_report.tcl
+	$(STAGE) $(TOP_STAMPS)/eco "$(call TOP_ECO_ROUND,base,$(TOP_RESULTS)/6_final.odb,eco,1)" $(TOP_STAMPS)/final \
+	  flow/common/eco.tcl $(TOP_SDC) flow/hsb_top/final_report.tcl $(TOP_ECO_INPUTS)
+
+top-eco2: top-eco
+	$(STAGE) $(TOP_STAMPS)/eco2 "$(call TOP_ECO_ROUND,eco,$(TOP_ECO)/6_final.odb,eco2,2)" $(TOP_STAMPS)/eco \
+	  flow/common/eco.tcl $(TOP_SDC) flow/hsb_top/final_report.tcl $(TOP_ECO_INPUTS)
 
 # Placed timing with ideal clocks at the slow corner.
 .PHONY: timing-place-top
@@ -131,6 +146,6 @@ early-top: top-place
 
 # The routed top's wiring, from the ECO's GDS, partitions included.
 .PHONY: picture-top-routed
-picture-top-routed: top-eco
-	klayout -b -r flow/common/layout_picture.py -rd gds=$(TOP_ECO)/6_final.gds \
+picture-top-routed: top-eco2
+	klayout -b -r flow/common/layout_picture.py -rd gds=$(TOP_ECO2)/6_final.gds \
 	  -rd picture=$(TOP_WORK)/hsb_top_routed.png -rd width=1000 -rd height=770

@@ -1,0 +1,97 @@
+# CLOCK BALANCE ON THE EXTRACTION
+# Sourced by the ECO script (ECO_CLOCK_TCL) with sign-off's extraction of the routed top
+# loaded at both corners, before any repair. The tree stage balanced the top's groups and the
+# partition branches on estimates, which missed sign-off's extraction of top-full-1 by up
+# to 0.77 ns a group and left the four partition pins 114 ps apart. Here each group's mean
+# arrival at its flops, and each partition's pin arrival plus the partition's own mean flop
+# insertion (ECO_HEAD_INSERTION, from its routed views), is brought within half a delay
+# stage of the latest of them, by sg13g2_buf_16 stages after the group's tap or after the
+# branch's first buffer on the spine. Delays only ever grow here.
+source [file join [file dirname [info script]] htree_plan.tcl]
+
+set file [open $::env(ECO_HEAD_INSERTION)]
+set head_insertion [string trim [read $file]]
+close $file
+set block [ord::get_db_block]
+set plan [htree_plan]
+set spine_y [dict get $plan spine_y]
+
+proc latest { pin } {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc mean_of { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [latest $pin] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# The new stage takes the driver's output pin, and the driver drives the stage alone, so
+# that the loads keep their net and its wires.
+proc eco_delay_after { driver name x y } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $driver]
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $::htree_buffer] $name]
+  set link [odb::dbNet_create $block ${name}_in]
+  $link setSigType CLOCK
+  $output disconnect
+  $output connect $link
+  [$stage findITerm A] connect $link
+  [$stage findITerm X] connect $net
+  $stage setOrient R0
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [regexp {^htree_tap_[A-Za-z0-9_]+$} $name] && ![regexp {_(delay[0-9]+|eco[0-9]+_[0-9]+)$} $name] } {
+    dict set taps $name [tap_sinks $inst]
+  }
+}
+set half_step 0.05
+set stages 0
+for {set round 0} {$round < 30} {incr round} {
+  set means [dict map {tap sinks} $taps { mean_of $sinks }]
+  set heads {}
+  foreach index {0 1 2 3} {
+    lappend heads [expr { [latest u_head$index/clk] + $head_insertion }]
+  }
+  # The target is the latest before any stage, so that an item that overshoots by less
+  # than half a stage does not pull the others after it.
+  if { $round == 0 } {
+    set target [tcl::mathfunc::max {*}$heads {*}[dict values $means]]
+  }
+  puts [format "Clock ECO round %d: target %.3f ns, partitions %s, groups %s" $round $target \
+    [join [lmap head $heads { format %.3f $head }] " "] \
+    [join [lmap {tap mean} $means { format "%s %.3f" [regsub htree_tap_ $tap {}] $mean }] ", "]]
+  set late 0
+  dict for {tap mean} $means {
+    if { $target - $mean > $half_step } {
+      lassign [[$block findInst $tap] getLocation] x y
+      eco_delay_after $tap ${tap}_eco$::env(ECO_ROUND)_$round [expr { $x + [to_dbu 6.0] }] $y
+      incr late
+    }
+  }
+  foreach index {0 1 2 3} {
+    if { $target - [lindex $heads $index] > $half_step } {
+      lassign [[$block findInst htree_branch$index] getLocation] x y
+      eco_delay_after htree_branch$index htree_branch${index}_eco$::env(ECO_ROUND)_$round \
+        [expr { $x + [to_dbu 6.0] * ($round + 1) }] $spine_y
+      incr late
+    }
+  }
+  incr stages $late
+  if { !$late } {
+    break
+  }
+}
+if { $round == 30 } {
+  utl::error FLW 951 "clock ECO: groups and partitions still apart after 30 rounds"
+}
+puts "Clock ECO: $stages delay stages in $round rounds"
