@@ -144,8 +144,10 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $over_sized new buffers over partitions sized to sg13g2_buf_8"
 
-# Only new and resized cells move. The cells locked here are placed again afterwards, and
-# only those: a LOCKED cell reports isFixed, so a test on it would leave every one locked.
+# Only new and resized cells move, in this legalization and in the antenna rounds' below.
+# The cells locked here are placed again before the database is written, and only those:
+# a test on isFixed, which a LOCKED cell reports, had left all of them locked, and a second
+# round then resized three in place (DPL-0033).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -156,9 +158,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 puts "ECO: [llength $locked] cells held in place during legalization"
 
 # CHANGED NETS
@@ -226,14 +225,19 @@ detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_RESULTS)/ec
 
 # ANTENNAS
 # Rerouted nets can break antenna rules again, so diodes and routing alternate until none is
-# left, three rounds at most.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# left, six rounds at most. The partition's ECO needs two; the top's first round still had
+# four nets after three (top-full-1 then read nine beat-bus nets on Metal3 over the rule).
+for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_RESULTS)/eco_drc.rpt
 }
+puts "ECO: [check_antennas] nets over an antenna rule after $round rounds of repair"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc

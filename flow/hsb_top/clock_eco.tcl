@@ -54,7 +54,11 @@ foreach inst [$block getInsts] {
     dict set taps $name [tap_sinks $inst]
   }
 }
+# A stage adds about 0.1 ns after a tap and 0.07 ns on a branch (both measured on
+# top-full-1's extraction); the partitions' pins are held to 100 ps of spread, so a branch
+# stops within half of its own stage.
 set half_step 0.05
+set branch_half_step 0.035
 set stages 0
 for {set round 0} {$round < 30} {incr round} {
   set means [dict map {tap sinks} $taps { mean_of $sinks }]
@@ -79,7 +83,7 @@ for {set round 0} {$round < 30} {incr round} {
     }
   }
   foreach index {0 1 2 3} {
-    if { $target - [lindex $heads $index] > $half_step } {
+    if { $target - [lindex $heads $index] > $branch_half_step } {
       lassign [[$block findInst htree_branch$index] getLocation] x y
       eco_delay_after htree_branch$index htree_branch${index}_eco$::env(ECO_ROUND)_$round \
         [expr { $x + [to_dbu 6.0] * ($round + 1) }] $spine_y
