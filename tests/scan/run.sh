@@ -45,9 +45,22 @@ echo "Verilator, Liberty cells:"
 grep -v '^- ' "$folder/verilator.log"
 
 # ICARUS
-# The kit's own cell models, its clock gate included.
+# The kit's own cell models, its clock gate included. They give every cell zero delay, so
+# where the clock reaches a flop through more buffers than its neighbour on the chain, the
+# flop takes the neighbour's new Q in the same time step: a race that the cells' clock-to-
+# output delay rules out. The routed top, with clock paths of very different depth, lost
+# bits on chains 0 and 3 that way. The run therefore reads a copy of the kit's model file,
+# written here at run time, in which the Q output of each of its 14 flop and latch models
+# has 0.1 ns of delay; nothing else in it changes.
+models=$folder/sg13g2_stdcell_q_delay.v
+sed 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #(0.1) (Q, int_fwire_IQ);/' \
+  $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v > "$models"
+if [ "$(grep -c 'buf #(0.1) (Q, int_fwire_IQ);' "$models")" != 14 ]; then
+  echo "$label FAIL: the Q delay did not go into the 14 sequential models of the kit's file"
+  exit 1
+fi
 if ! iverilog -g2012 -DFUNCTIONAL $defines -s hsb_scan_tb -o "$folder/icarus.vvp" tests/scan/hsb_scan_tb.sv \
-    $netlists $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $srams \
+    $netlists "$models" $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $srams \
     > "$folder/icarus_build.log" 2>&1; then
   grep -v 'sorry:' "$folder/icarus_build.log" | tail -n 20
   echo "$label FAIL: Icarus did not compile the testbench"
