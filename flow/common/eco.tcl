@@ -42,7 +42,14 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+# ECO_GLOBAL_ROUTE=full (the top) routes every net globally again after the edits, with the
+# flow's layers and adjustment, instead of the incremental mode: on the top's first round of
+# top-route-7 the incremental mode stayed over 55 minutes in its maze routing of 1,562 nets.
+# Only the nets whose wires are destroyed below are routed again in detail either way.
+set full_global_route [expr { [info exists ::env(ECO_GLOBAL_ROUTE)] && $::env(ECO_GLOBAL_ROUTE) eq "full" }]
+if { !$full_global_route } {
+  global_route -start_incremental
+}
 
 # LEVEL'S OWN EDITS
 # ECO_CLOCK_TCL, when given, is sourced here, on the extraction and before any repair: the
@@ -220,7 +227,18 @@ dict for {name net} $changed_nets {
 puts "ECO: $changed_insts cells new, moved or resized, [dict size $changed_nets] nets to route again"
 
 # ROUTING
-global_route -end_incremental
+if { $full_global_route } {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ECO_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -congestion_iterations 30 -verbose
+} else {
+  global_route -end_incremental
+}
+# ECO_GUIDES_TCL, when given, draws guides of the level's own again (the top's H-tree).
+if { [info exists ::env(ECO_GUIDES_TCL)] && $::env(ECO_GUIDES_TCL) ne "" } {
+  source $::env(ECO_GUIDES_TCL)
+}
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_RESULTS)/eco_drc.rpt
 
 # ANTENNAS

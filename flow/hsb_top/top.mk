@@ -91,13 +91,16 @@ TOP_ECO_ROUND = signoff run signoff/hsb_top.toml -j $(THREADS) -D variant=$(1) -
   ECO_PARASITICS=$(TOP_WORK)/$(3)_parasitics/parasitics ECO_RESULTS=$(TOP_WORK)/results/ihp-sg13g2/hsb_top/$(3) \
   ECO_SCAN_OUTPUTS='scan_out*' ECO_OVER_MASTERS=hsb_head ECO_REROUTE=pins ECO_ROUND=$(4) \
   ECO_CLOCK_TCL=$(CURDIR)/flow/hsb_top/clock_eco.tcl ECO_HEAD_INSERTION=$(abspath $(HEAD_INSERTION)) \
+  ECO_GLOBAL_ROUTE=full MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 ECO_LAYER_ADJUSTMENT=0.3 \
+  ECO_GUIDES_TCL=$(CURDIR)/flow/hsb_top/htree_guides.tcl \
   ECO_LIBS_SLOW='$(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(abspath $(HEAD_VIEW_DIR))/hsb_head_slow.lib' \
   ECO_LIBS_FAST='$(KIT_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(abspath $(HEAD_VIEW_DIR))/hsb_head_fast.lib' \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' HSB_SDC_DIR=$(CURDIR)/flow/sdc \
   openroad -threads $(THREADS) -no_init -exit flow/common/eco.tcl > $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/$(3)/eco.log 2>&1 && \
   $(TOP_ORFS) $(TOP_FINAL_HOOK) FLOW_VARIANT=$(3) do-6_report do-gds
 
-TOP_ECO_INPUTS := flow/hsb_top/clock_eco.tcl flow/hsb_top/htree_plan.tcl $(HEAD_INSERTION)
+TOP_ECO_INPUTS := flow/hsb_top/clock_eco.tcl flow/hsb_top/htree_plan.tcl flow/hsb_top/htree_guides.tcl \
+  $(HEAD_INSERTION)
 
 .PHONY: top-eco top-eco2
 top-eco: top-final
