@@ -65,7 +65,7 @@ ci:
 signoff-head: views-routed
 	$(SIGNOFF) signoff/hsb_head.toml --out build/signoff/head_full
 
-signoff-top: top-eco2
+signoff-top: top-eco
 	$(SIGNOFF) signoff/hsb_top.toml --out build/signoff/top_full
 
 signoff:
@@ -73,7 +73,7 @@ signoff:
 	for target in signoff-head signoff-top check-flat check-clock-targets check-fourstate \
 	  check-antenna-head check-antenna-top \
 	  check-scan-head check-scan-top; do \
-	  $(MAKE) $$target SCAN_HEAD_DB=$(HEAD_ECO)/6_final.odb SCAN_TOP_DB=$(TOP_ECO2)/6_final.odb || \
+	  $(MAKE) $$target SCAN_HEAD_DB=$(HEAD_ECO)/6_final.odb SCAN_TOP_DB=$(TOP_ECO)/6_final.odb || \
 	    { echo "$$target FAILED"; status=1; }; \
 	done; \
 	exit $$status

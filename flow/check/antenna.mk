@@ -6,7 +6,7 @@ ANTENNA_WORK := build/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_TIMEOUT ?= 3h
 ANTENNA_HEAD_GDS ?= build/flow/hsb_head/results/ihp-sg13g2/hsb_head/eco/6_final.gds
-ANTENNA_TOP_GDS ?= build/flow/hsb_top/results/ihp-sg13g2/hsb_top/eco2/6_final.gds
+ANTENNA_TOP_GDS ?= build/flow/hsb_top/results/ihp-sg13g2/hsb_top/eco/6_final.gds
 
 # A deck on which an edit did not take would quietly judge by the kit's rule, so every edit
 # is looked for before the run.

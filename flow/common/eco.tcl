@@ -218,13 +218,25 @@ foreach term [$block getBTerms] {
     dict set changed_nets [$net getName] $net
   }
 }
+puts "ECO: $changed_insts cells new, moved or resized, [dict size $changed_nets] nets changed"
+# ECO_DETAIL_ROUTE=all (the top) routes every signal net again in detail, on the new global
+# route: with only the changed nets routed again, the top's first round of top-route-7 stopped
+# in detailed routing on a partition pin of an untouched net without an access point
+# (DRT-1231, u_head1/in_data[68]), as sign-off's notes on ECOs describe.
+if { [info exists ::env(ECO_DETAIL_ROUTE)] && $::env(ECO_DETAIL_ROUTE) eq "all" } {
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: $changed_insts cells new, moved or resized, [dict size $changed_nets] nets to route again"
+puts "ECO: [dict size $changed_nets] nets to route again"
 
 # ROUTING
 if { $full_global_route } {

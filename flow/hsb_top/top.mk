@@ -79,7 +79,7 @@ top-final: top-route
 # buffers were routed longer than it had estimated: one sg13g2_buf_1 drove the ring reset of
 # heads 2 and 3 over 2.4 mm, with 6.1 ns of slew at sign-off (top-full-1). New buffers over a
 # partition are made sg13g2_buf_8 (ECO_OVER_MASTERS), since legalization moves them off it.
-# Sign-off takes the second round.
+# Sign-off takes the first round; the second (make top-eco2) has not been signed off.
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/hsb_top/eco
 TOP_ECO2 := $(TOP_WORK)/results/ihp-sg13g2/hsb_top/eco2
 
@@ -91,7 +91,8 @@ TOP_ECO_ROUND = signoff run signoff/hsb_top.toml -j $(THREADS) -D variant=$(1) -
   ECO_PARASITICS=$(TOP_WORK)/$(3)_parasitics/parasitics ECO_RESULTS=$(TOP_WORK)/results/ihp-sg13g2/hsb_top/$(3) \
   ECO_SCAN_OUTPUTS='scan_out*' ECO_OVER_MASTERS=hsb_head ECO_REROUTE=pins ECO_ROUND=$(4) \
   ECO_CLOCK_TCL=$(CURDIR)/flow/hsb_top/clock_eco.tcl ECO_HEAD_INSERTION=$(abspath $(HEAD_INSERTION)) \
-  ECO_GLOBAL_ROUTE=full MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 ECO_LAYER_ADJUSTMENT=0.3 \
+  ECO_GLOBAL_ROUTE=full ECO_DETAIL_ROUTE=all MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
+  ECO_LAYER_ADJUSTMENT=0.3 \
   ECO_GUIDES_TCL=$(CURDIR)/flow/hsb_top/htree_guides.tcl \
   ECO_LIBS_SLOW='$(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(abspath $(HEAD_VIEW_DIR))/hsb_head_slow.lib' \
   ECO_LIBS_FAST='$(KIT_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(abspath $(HEAD_VIEW_DIR))/hsb_head_fast.lib' \
@@ -149,6 +150,6 @@ early-top: top-place
 
 # The routed top's wiring, from the ECO's GDS, partitions included.
 .PHONY: picture-top-routed
-picture-top-routed: top-eco2
-	klayout -b -r flow/common/layout_picture.py -rd gds=$(TOP_ECO2)/6_final.gds \
+picture-top-routed: top-eco
+	klayout -b -r flow/common/layout_picture.py -rd gds=$(TOP_ECO)/6_final.gds \
 	  -rd picture=$(TOP_WORK)/hsb_top_routed.png -rd width=1000 -rd height=770
