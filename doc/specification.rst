@@ -341,13 +341,16 @@ from the database and places every buffer and route from them.
   point on such a pin (DRT-0073), so the pins moved to the west edge.
 - The top's own flops get their tree from a fifth buffer at the branch point. Each group of
   them (a link FIFO, a broadcast stage, the aligner, the control region) has a tap buffer at
-  its center with a conventional tree below it, and a conventional tree runs from the fifth
-  buffer to the taps. Buffers of the H-tree's type go after each tap, and into every
+  its center with a conventional tree below it, and the group's clock gates have a tap of
+  their own; a conventional tree runs from the fifth buffer to the taps, with no tree buffer
+  driving more than 8 loads. Buffers of the H-tree's type go after each tap, and into every
   partition branch alike after its start buffer, until each group's mean arrival and the
-  partitions' (the tap's arrival plus the partition's own mean insertion, which its views
-  state) match the latest of them. The far link FIFOs set that latency, so the partition
-  branches carry the delay.
-- ``ring_clk`` gets an ordinary tree in the top and in each partition.
+  partitions' (the tap's arrival plus the partition's own mean flop insertion, which its
+  views state from sign-off's extraction) match the latest of them: first on estimates at
+  the tree stage, then on sign-off's extraction of the routed top in its ECO, which adds
+  stages to each group and each branch separately.
+- ``ring_clk`` gets an ordinary tree in each partition. In the top, the ring node's flops
+  and gates have a tap at their center under an ordinary ``ring_clk`` tree.
 
 ============================================== ==================
 Target                                         Limit

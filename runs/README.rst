@@ -176,6 +176,39 @@ holds the same files.
      - not written
      - not written
      - not written
+   * - top-whole-1
+     - hsb_top
+     - 7c5191f (worktree with copies of top-route-6's result)
+     - whole sign-off run with --record; stopped after 75 minutes (lvs error for want of the partition's report in the worktree, a drc deck killed out of memory)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not finished
+     - not read
+     - not read
+   * - top-drc-1
+     - hsb_top
+     - 7c5191f (the same worktree, with the partition's sign-off output)
+     - sign-off drc alone on top-route-6's ECO layout; 7 of 9 decks ended, 2 still running after 3 h at landing
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers in the 7 decks that ended
+     - not run
+     - not run
+   * - top-route-7, top-full-2
+     - hsb_top
+     - d4245c7 (gate taps, ring tap, fanout split, clock balance on the extraction; routed views on sign-off's extraction)
+     - routed, ECO round 1 (the whole top routed again), GDS; sign-off run of every check but drc (top-full-2)
+     - -1.671 (recovery); setup repaired
+     - -60.48 recovery, in all
+     - -0.058 fast (4 endpoints in the ring node); flat the same
+     - 0
+     - 0 (router); sign-off drc not run
+     - 17,842 as sign-off places them, partitions aside
+     - 371,439
    * - top-place-1
      - hsb_top
      - working tree after 01321bf (stand-in partition views; flow files changed before their first commit)
@@ -207,6 +240,7 @@ Records
 - `Partition clock tree and routing <head_route.rst>`_: head-route-1 to head-route-3, and
   the signed-off run head-full-5.
 - `Top clock tree and routing <top_route.rst>`_: the global-route probes, top-route-1 to
-  top-route-6, the top's sign-off run top-full-1 and the second ECO round top-eco2-1.
+  top-route-7, the top's sign-off runs top-full-1 and top-full-2, the second ECO round
+  top-eco2-1, the stopped whole run top-whole-1 and the drc run top-drc-1.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

@@ -12,39 +12,40 @@ once and placed four times, with 17 SRAM macros in all.
 
 ![Routed partition hsb_head: four SRAMs along the north and south edges, logic between](doc/images/hsb_head_routed.png)
 
-The pictures are the routed top of run top-route-6 (`make picture-top-routed`, flow of
-59b736a) and the routed partition of head-full-5 (`make picture-head`, head-route-3 with the
-ECO of 0f500f3). Figures below come from commit 77c3991 for the partition and 59b736a for
-the top, and name their runs.
+The pictures are the routed top of run top-route-7 (`make picture-top-routed`, flow of
+d4245c7, first ECO round) and the routed partition of head-full-5 (`make picture-head`,
+head-route-3 with the ECO of 0f500f3). Figures below come from commit 77c3991 for the
+partition and d4245c7 for the top, and name their runs.
 
 **Status: not signed off.** The RTL is frozen. The partition is signed off: its whole
 `signoff run` (head-full-5) ends in SIGNOFF PASS. The top is routed to GDS with the real
-partition views and has been through every sign-off check but DRC (top-full-1). Its
-antenna, electrical, slack and clocks checks fail, and so do flat timing, tap spread at the
-slow corner, skew across both levels, the stricter antenna check and the top's scan shift
-in Icarus. Every miss is listed in `signoff/pending`.
+partition views and has been through every sign-off check but DRC (top-full-2). Its
+electrical, slack and clocks checks fail; so do flat timing (the same reset recovery) and
+the tap spread at the slow corner among the project's own checks, and the stricter antenna
+check. Sign-off's drc on the top has not finished in any run, so no whole run of the top
+has completed. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition: sign-off `slack` passes all 36 items, worst setup +0.037 ns, worst hold +0.007 ns. Top: setup -0.051 ns (one input path) and recovery -1.099 ns (core reset to link FIFO 0); hold passes. Flat across both levels: setup -1.099 ns (the same recovery), hold -0.393 ns slow and -0.253 ns fast | head-full-5 (77c3991); top-full-1, `check-flat` (59b736a) |
-| Row time | at most 116 input cycles (goal `bench_row_cycles`) | 116 (workload run) | head-full-5 |
-| Cells | about 76,000 as placed, 17 SRAM macros | 75,982 at the frozen first synthesis (4 x 17,216 + 7,118); as built, 27,257 a routed partition (5,141 tie cells) and 17,239 in the routed top (1,931 antenna diodes, 3,555 tie cells), 126,267 in all, fill aside | synthesis: head-route-3, top-route-6; routed: head-full-5, top-route-6 |
-| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; sign-off `sdc` passes on both levels | head-full-5, top-full-1 |
-| Tap arrival spread | 100 ps at both corners | 114 ps slow, 78 ps fast, with extracted parasitics | top-full-1 (`check-clock-targets`) |
-| Insertion delay | 5.1 ns, clock pin to any flop | 4.803 ns slow, 2.103 ns fast, across both levels | top-full-1 |
-| Skew across the hierarchy | 0.8 ns | `clk` 2.184 ns slow, 0.956 ns fast; `ring_clk` 1.030 ns slow, 0.572 ns fast | top-full-1 |
-| Hold buffers | under 10% of cell area | partition 1.47% (478 cells); top 4.03% (904 cells) | top-full-1 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | sign-off `ir` passes on both levels: partition 0.052% VSS, 0.036% VDD; top 0.333% VSS, 0.366% VDD (55.1 mW on the workload at typical) | head-full-5, top-full-1 |
-| Mutants | 85% of 30, 70% of 20 | sign-off `mutants` passes on both levels | head-full-5, top-full-1 |
-| Coverage | 90% of lines and branches | sign-off `coverage` passes on both levels; CI: top 99.75% and 99.29%, head 99.65% and 99.07% | head-full-5, top-full-1, ci-e8dfd74 |
+| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition: sign-off `slack` passes all 36 items, worst setup +0.037 ns, worst hold +0.007 ns. Top: setup met; recovery -1.671 ns (core reset to the ring node's request synchronizer, 103 endpoints); hold -0.058 ns at fast (4 endpoints in the ring node). Flat across both levels: the same recovery; hold +0.096 ns slow, -0.058 ns fast | head-full-5 (77c3991); top-full-2, `check-flat` (d4245c7) |
+| Row time | at most 116 input cycles (goal `bench_row_cycles`) | 116 (workload run) | head-full-5, top-full-2 |
+| Cells | about 76,000 as placed, 17 SRAM macros | 75,982 at the frozen first synthesis (4 x 17,216 + 7,118); as built, 27,257 a routed partition (5,141 tie cells) and 17,842 placed in the routed top as sign-off counts them, 126,870 in all, fill aside | synthesis: head-route-3, top-route-7; routed: head-full-5, top-full-2 |
+| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; sign-off `sdc` passes on both levels | head-full-5, top-full-2 |
+| Tap arrival spread | 100 ps at both corners | 129 ps slow, 56 ps fast, with extracted parasitics | top-full-2 (`check-clock-targets`) |
+| Insertion delay | 5.1 ns, clock pin to any flop | 4.528 ns slow, 1.957 ns fast, across both levels | top-full-2 |
+| Skew across the hierarchy | 0.8 ns | `clk` 0.641 ns slow, 0.299 ns fast; `ring_clk` 0.790 ns slow, 0.535 ns fast | top-full-2 |
+| Hold buffers | under 10% of cell area | partition 1.47% (478 cells); top 2.40% (551 cells) | top-full-2 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | sign-off `ir` passes on both levels: partition 0.052% VSS, 0.036% VDD; top 0.356% (57.5 mW on the workload at typical) | head-full-5, top-full-2 |
+| Mutants | 85% of 30, 70% of 20 | sign-off `mutants` passes on both levels | head-full-5, top-full-2 |
+| Coverage | 90% of lines and branches | sign-off `coverage` passes on both levels; top 99.75% and 99.29%, head 99.65% and 99.07% | head-full-5, top-full-2, ci-e8dfd74 |
 
 head-full-5 is `signoff run signoff/hsb_head.toml --record --out build/signoff/head_full`
-(58 minutes); runs/signoff.csv holds its figures. top-full-1 is `signoff run
-signoff/hsb_top.toml --only` every check but `drc`, `--out build/signoff/top_full`, on the
-top's ECO database. The own checks ran on those two runs' outputs. The other runs are
-recorded in `runs/`.
+(58 minutes); runs/signoff.csv holds its figures. top-full-2 is `signoff run
+signoff/hsb_top.toml -D variant=eco --only` every check but `drc`, `--out
+build/signoff/top_full`, on the top's first ECO round of top-route-7 (28 minutes). The own
+checks ran on those two runs' outputs. The other runs are recorded in `runs/`.
 
 ## Closed and open
 
@@ -56,52 +57,44 @@ Closed:
   for the neighbor-link faults, and coverage in CI.
 - The partition from RTL to GDS and sign-off: scan, clock tree with the SRAMs on the register
   tree, routing, a routed ECO stage (`make eco`) that also sizes up slow SRAM input drivers,
-  and its timing views, each corner in a session of its own (`make views-routed`). Its whole
-  sign-off run passes (head-full-5).
+  and its timing views on sign-off's own extraction, each corner in a session of its own
+  (`make views-routed`). Its whole sign-off run passes (head-full-5).
 - The top from RTL to GDS (`make top-eco`): the input aligner packed at the inner corner,
-  which took the global route from 6,057 overflow to none (`runs/top_route.rst`), antenna
-  diodes beside every partition pin, the H-tree with equal branches and guides, a tap for
-  each group of the top's flops, and the routed ECO.
+  antenna diodes beside every partition pin, the H-tree with equal branches and guides, a tap
+  for each group of the top's flops and another for each group's clock gates, a ring tap,
+  clock fanout held to 8, and a routed ECO that balances the clock groups and partition
+  branches on sign-off's extraction before it repairs (`runs/top_route.rst`).
+- Top `antenna` (sign-off) and port skew now pass; skew across both levels, insertion and
+  hold buffers pass at both corners.
 - The H-tree as a script (`flow/hsb_top/htree.tcl`) that reads the partition placements and
   pins and places every buffer, with equal buffers and wire on every branch.
 - The project's own checks, each shown failing on a bad input: flat timing and clock targets
   (`flow/check/README.rst`), an antenna check with a stricter copy of the kit's deck,
   four-state reset simulation, scan shift simulation (on the routed netlists of both levels
-  in `make signoff`), plan check. Scan shift passes on the routed partition in both
-  simulators and on the routed top in Verilator.
+  in `make signoff`), plan check. Scan shift passes on the routed partition and the routed
+  top in both simulators; Icarus reads the kit's models with 0.1 ns on each flop's Q
+  (`tests/scan/README.rst`).
 
-Open (all in `signoff/pending`, run top-full-1 unless named):
-- Top `antenna`: 9 beat-bus nets break the Metal3 rule (worst ratio 948 against 200) after
-  eight rounds of diode repair.
-- Top `electrical`: slew on 97 pins (worst 6.13 ns on the ring reset into heads 2 and 3),
-  capacitance on 50 and fanout on 40 clock buffers (32 against 8 at the first level of the
-  gated trees). The ECO repaired on the extraction before it, and the buffers it added were
-  then routed longer than it had assumed.
-- Top `slack`: recovery -1.099 ns from the core reset synchronizer to link FIFO 0 at the
-  die's far corner, and setup -0.051 ns from `hd2_ready`.
-- Top `clocks`: port skew 0.907 ns against 0.5, because each link FIFO's ungated flops hang
-  directly under its tap while the gated ones are one tree deeper; and 1.0 ns of clock slew
-  on 30 `ring_clk` pins, whose leaf buffer was legalized 1.3 mm away. The early ungated
-  flops also give most of the skew across both levels (`clk` 2.184 ns slow), and the flat
-  hold misses at the `hd3` outputs, whose port budgets count from the mean arrival of all
-  registers. The `ring_clk` tree at the top is still one tree for the whole die.
-- Tap spread 114 ps at the slow corner, against 100 ps.
-- Top `drc`: not run. The deck reads the die flat; the partition's run alone took 56
-  minutes. So no whole `signoff run` of the top has completed.
+Open (all in `signoff/pending`, run top-full-2 unless named):
+- Top `electrical`: slew on 128 pins (worst 4.509 ns) and capacitance on 42 (worst 713.8 fF),
+  on repair buffers of nets across the partitions that the ECO placed on the extraction
+  before it. A second round on its own extraction (`make top-eco2`) is written, and was
+  started and stopped for lack of time; it is not signed off.
+- Top `slack`: recovery -1.671 ns from the core reset synchronizer (103 endpoints), on the
+  same kind of net; hold -0.058 ns inside the ring node at the fast corner.
+- Top `clocks`: clock slew 1.1 ns at typical on 55 `ring_clk` pins of the ring node, whose
+  flops the ring tap's tree reaches from a leaf buffer far from them.
+- Tap spread 129 ps at the slow corner, against 100 ps. The ECO balanced the branches to
+  72 ps on the extraction before it; routing the whole top again moved them.
+- Top `drc`: the drc-only run top-drc-1 on top-route-6's layout had finished 7 of 9 decks
+  with no marker and was still running the other two after three hours at landing. A whole
+  run of the top (top-whole-1) was stopped. So no whole `signoff run` of the top has
+  completed, and `runs/signoff.csv` has no figures of the top.
+- The stricter antenna check fails on the top: 60 of 190 markers over 1.1 times the limit,
+  the worst at a ratio of 301.5 on a gate inside head 3 behind a partition pin (132 and
+  995.7 on top-route-6). It passes on the partition.
 - 5,141 tie cells a partition (one per reset pin of a flop without a reset) keep the cells
   as built well over the 76,000 of the plan.
-- The stricter antenna check passes on the partition, with 96 markers between 200 and 216.5
-  (up to 220 may stand, as sign-off's notes say), and fails on the top: 132 of 242 markers
-  over that, the worst at a ratio of 995.7 beside broadcast stage 0.
-- Scan shift on the routed top: Icarus with the kit's zero-delay models loses bits on chains
-  0 and 3, while Verilator passes all four. A race behind clock paths of very different depth
-  is suspected and not shown.
-- A second ECO round on the first round's extraction, meant for the electrical misses,
-  stopped at the placement check after its fill (three overlaps, DPL-0033) and is not in the
-  flow. `eco.tcl` never unlocks the cells that it locks around its detailed placement
-  (`isFixed` is true for LOCKED), so 16,161 cells of the first round's result stay LOCKED,
-  and the second round resized three of them in place (`runs/top_route.rst`).
-- The top has no recorded figures in `runs/signoff.csv`; they come from its first whole run.
 
 ## Commands
 
@@ -115,7 +108,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make place`, `make final`, `make eco` | partition through placement, to GDS, and the routed ECO |
 | `make views-routed` | the routed partition's LEF and Liberty, one corner a session |
-| `make top-place`, `make top-final`, `make top-eco` | the top through placement, to GDS, and its ECO |
+| `make top-place`, `make top-final`, `make top-eco` | the top through placement, to GDS, and its ECO (`make top-eco2`: a second round, not signed off) |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
 | `make check-flat`, `make check-clock-targets` | flat timing and the clock, hold-buffer and utilization targets |
 | `make check-plan`, `make check-fourstate`, `make check-scan-head`, `make check-scan-top` | plan check, four-state and scan shift simulations |
