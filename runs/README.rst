@@ -190,12 +190,12 @@ holds the same files.
    * - top-drc-1
      - hsb_top
      - 7c5191f (the same worktree, with the partition's sign-off output)
-     - sign-off drc alone on top-route-6's ECO layout; 7 of 9 decks ended, 2 still running after 3 h at landing
+     - sign-off drc alone on top-route-6's ECO layout; 8 of 9 decks ended, extra4 still running after 4 h at landing
      - not run
      - not run
      - not run
      - not run
-     - 0 markers in the 7 decks that ended
+     - 0 markers in the 8 decks that ended
      - not run
      - not run
    * - top-route-7, top-full-2

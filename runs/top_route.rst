@@ -500,12 +500,12 @@ out-of-memory killer ended one of the drc decks (17.9 GB), with four other KLayo
 6 to 9 GB each beside it. Neither says anything about the layout.
 
 Run top-drc-1 is ``signoff run signoff/hsb_top.toml -j 4 --only drc`` on the same layout
-(the worktree now with the partition's sign-off output). At landing, seven of its nine
+(the worktree now with the partition's sign-off output). At landing, eight of its nine
 decks had ended with no marker (``back``, ``front``, ``wells``, ``extra1``, ``extra2``,
-``extra3``, ``extra5``, the longest 55 minutes), and ``extra0`` and ``extra4`` were still
-running after three hours each, at 3.3 and 1.7 GB. The partition's ``extra0`` took 47
-minutes. So the top's drc takes more than three hours, and a whole run of the top more than
-one session's working time beside the flow.
+``extra3``, ``extra5`` within 55 minutes, ``extra0`` after 3 hours 38 minutes at 3.3 GB),
+and ``extra4`` was still running after four hours, at 1.7 GB. The partition's ``extra0``
+took 47 minutes. So the top's drc takes more than four hours, and a whole run of the top
+more than one session's working time beside the flow.
 
 Not run or not checked
 ----------------------

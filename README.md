@@ -86,8 +86,9 @@ Open (all in `signoff/pending`, run top-full-2 unless named):
   flops the ring tap's tree reaches from a leaf buffer far from them.
 - Tap spread 129 ps at the slow corner, against 100 ps. The ECO balanced the branches to
   72 ps on the extraction before it; routing the whole top again moved them.
-- Top `drc`: the drc-only run top-drc-1 on top-route-6's layout had finished 7 of 9 decks
-  with no marker and was still running the other two after three hours at landing. A whole
+- Top `drc`: the drc-only run top-drc-1 on top-route-6's layout had finished 8 of 9 decks
+  with no marker (the longest after 3 h 38 min) and was still running `extra4` after four
+  hours at landing. A whole
   run of the top (top-whole-1) was stopped. So no whole `signoff run` of the top has
   completed, and `runs/signoff.csv` has no figures of the top.
 - The stricter antenna check fails on the top: 60 of 190 markers over 1.1 times the limit,
