@@ -12,6 +12,12 @@ synth = "build/flow/hsb_top/results/ihp-sg13g2/hsb_top/base/1_2_yosys.v"
 odb = "build/flow/hsb_top/results/ihp-sg13g2/hsb_top/$variant/6_final.odb"
 gds = "build/flow/hsb_top/results/ihp-sg13g2/hsb_top/$variant/6_final.gds"
 
+# The kit's extra rules are left out, as at a release of a design over 10,000 cells: on the flat
+# top one of their decks ran over 4 h 20 min on one thread and never ended (top-drc-1, see
+# runs/top_route.rst), while the other eight ended with no marker. The main rules all run.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/hsb_top_func.sdc"]
