@@ -21,6 +21,10 @@ foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
 }
 set block [ord::get_db_block]
 
+proc eco_box_center { box } {
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
 puts "BEFORE"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -79,7 +83,11 @@ foreach term [$block getBTerms] {
 
 # REPAIR
 # The cells that were there stay put while the new and resized ones are legalized between them.
-repair_design -slew_margin 10 -cap_margin 10
+# ECO_DESIGN_MARGIN (percent, 10 by default) is kept below the slew and capacitance limits.
+# The top asks for 50: it routes every net again after this repair, and in top-full-2 nets
+# repaired within 10% of the limit came back at up to 1.8 times the slew limit.
+set design_margin [expr { [info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 10 }]
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 
 # MACRO INPUT SLEW
 # repair_design counted the mask SRAM's A_MEN (0.634 ns at the slow corner against its
@@ -150,6 +158,49 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $over_sized new buffers over partitions sized to sg13g2_buf_8"
+
+# NEW BUFFERS BY SPAN
+# A net made by this repair has no extracted parasitics, so repair sized its driver as if it
+# had no wire: in top-full-2 the new sg13g2_buf_1 fanout8697 drove 713.8 fF over 1.2 mm.
+# With ECO_NEW_BUFFER_SPAN="A B" (um; the top), a new buffer whose output net's pins span a
+# half-perimeter over A becomes sg13g2_buf_4 at least, and over B sg13g2_buf_8.
+if { [info exists ::env(ECO_NEW_BUFFER_SPAN)] && $::env(ECO_NEW_BUFFER_SPAN) ne "" } {
+  lassign $::env(ECO_NEW_BUFFER_SPAN) span_4 span_8
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span_sized 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] || \
+      ![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] || $size >= 8 } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [eco_box_center [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach term [$net getBTerms] {
+      foreach pin [$term getBPins] {
+        lassign [eco_box_center [$pin getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set span [expr { double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu }]
+    set target [expr { $span > $span_8 ? 8 : ($span > $span_4 ? 4 : $size) }]
+    if { $target > $size } {
+      $inst swapMaster [$db findMaster sg13g2_buf_$target]
+      incr span_sized
+    }
+  }
+  puts "ECO: $span_sized new buffers sized up by their net's span"
+}
 
 # Only new and resized cells move, in this legalization and in the antenna rounds' below.
 # The cells locked here are placed again before the database is written, and only those:
@@ -243,7 +294,25 @@ if { $full_global_route } {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     $::env(ECO_LAYER_ADJUSTMENT)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -congestion_iterations 30 -verbose
+  # A few overflowing cells at under 20% usage are left to the detailed router, whose
+  # result sign-off's routing check judges: the top's second round of the first ECO form
+  # ended with 14 of 2.2 million (Metal5 10, Metal3 2, TopMetal2 2) and stopped here. The
+  # report file names each; over ECO_MAX_OVERFLOW (20) cells the run stops.
+  set congestion_report $::env(ECO_RESULTS)/eco_congestion.rpt
+  file delete $congestion_report
+  global_route -congestion_iterations 30 -verbose -allow_congestion \
+    -congestion_report_file $congestion_report
+  set overflow 0
+  if { [file exists $congestion_report] } {
+    set file [open $congestion_report]
+    set overflow [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  set max_overflow [expr { [info exists ::env(ECO_MAX_OVERFLOW)] ? $::env(ECO_MAX_OVERFLOW) : 20 }]
+  puts "ECO: $overflow global routing overflow markers in $congestion_report"
+  if { $overflow > $max_overflow } {
+    utl::error FLW 952 "ECO: $overflow global routing overflow markers, over $max_overflow"
+  }
 } else {
   global_route -end_incremental
 }

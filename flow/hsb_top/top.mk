@@ -83,16 +83,17 @@ top-final: top-route
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/hsb_top/eco
 TOP_ECO2 := $(TOP_WORK)/results/ihp-sg13g2/hsb_top/eco2
 
-# $(1) variant read, $(2) its database, $(3) variant written, $(4) round
+# $(1) variant read, $(2) its database, $(3) variant written, $(4) round, $(5) layer adjustment
 TOP_ECO_ROUND = signoff run signoff/hsb_top.toml -j $(THREADS) -D variant=$(1) --only parasitics \
     --out $(TOP_WORK)/$(3)_parasitics > $(TOP_WORK)/$(3)_parasitics.log && \
   mkdir -p $(TOP_WORK)/results/ihp-sg13g2/hsb_top/$(3) $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/$(3) && \
   ECO_DESIGN=$(2) ECO_SDC=$(CURDIR)/flow/sdc/hsb_top_flow.sdc \
   ECO_PARASITICS=$(TOP_WORK)/$(3)_parasitics/parasitics ECO_RESULTS=$(TOP_WORK)/results/ihp-sg13g2/hsb_top/$(3) \
   ECO_SCAN_OUTPUTS='scan_out*' ECO_OVER_MASTERS=hsb_head ECO_REROUTE=pins ECO_ROUND=$(4) \
+  ECO_DESIGN_MARGIN=50 ECO_NEW_BUFFER_SPAN='200 400' \
   ECO_CLOCK_TCL=$(CURDIR)/flow/hsb_top/clock_eco.tcl ECO_HEAD_INSERTION=$(abspath $(HEAD_INSERTION)) \
   ECO_GLOBAL_ROUTE=full ECO_DETAIL_ROUTE=all MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
-  ECO_LAYER_ADJUSTMENT=0.3 \
+  ECO_LAYER_ADJUSTMENT=$(5) \
   ECO_GUIDES_TCL=$(CURDIR)/flow/hsb_top/htree_guides.tcl \
   ECO_LIBS_SLOW='$(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(abspath $(HEAD_VIEW_DIR))/hsb_head_slow.lib' \
   ECO_LIBS_FAST='$(KIT_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(abspath $(HEAD_VIEW_DIR))/hsb_head_fast.lib' \
@@ -100,16 +101,22 @@ TOP_ECO_ROUND = signoff run signoff/hsb_top.toml -j $(THREADS) -D variant=$(1) -
   openroad -threads $(THREADS) -no_init -exit flow/common/eco.tcl > $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/$(3)/eco.log 2>&1 && \
   $(TOP_ORFS) $(TOP_FINAL_HOOK) FLOW_VARIANT=$(3) do-6_report do-gds
 
-TOP_ECO_INPUTS := flow/hsb_top/clock_eco.tcl flow/hsb_top/htree_plan.tcl flow/hsb_top/htree_guides.tcl \
+TOP_ECO_INPUTS := flow/hsb_top/clock_eco.tcl flow/hsb_top/ring_eco.tcl flow/hsb_top/leaf_eco.tcl \
+  flow/hsb_top/htree_plan.tcl \
+  flow/hsb_top/htree_guides.tcl \
   $(HEAD_INSERTION)
 
 .PHONY: top-eco top-eco2
 top-eco: top-final
-	$(STAGE) $(TOP_STAMPS)/eco "$(call TOP_ECO_ROUND,base,$(TOP_RESULTS)/6_final.odb,eco,1)" $(TOP_STAMPS)/final \
+	$(STAGE) $(TOP_STAMPS)/eco "$(call TOP_ECO_ROUND,base,$(TOP_RESULTS)/6_final.odb,eco,1,0.3)" $(TOP_STAMPS)/final \
 	  flow/common/eco.tcl $(TOP_SDC) flow/hsb_top/final_report.tcl $(TOP_ECO_INPUTS)
 
+# The second round keeps 0.2 of each layer's tracks back in its global route, not 0.3: a
+# second round with 0.3 found 4 cells over by one track each in the south band beside link
+# FIFO 2, where the repair had added buffers, and then stopped in its antenna rounds, whose
+# detailed route refused the guides (DRT-0352).
 top-eco2: top-eco
-	$(STAGE) $(TOP_STAMPS)/eco2 "$(call TOP_ECO_ROUND,eco,$(TOP_ECO)/6_final.odb,eco2,2)" $(TOP_STAMPS)/eco \
+	$(STAGE) $(TOP_STAMPS)/eco2 "$(call TOP_ECO_ROUND,eco,$(TOP_ECO)/6_final.odb,eco2,2,0.2)" $(TOP_STAMPS)/eco \
 	  flow/common/eco.tcl $(TOP_SDC) flow/hsb_top/final_report.tcl $(TOP_ECO_INPUTS)
 
 # Placed timing with ideal clocks at the slow corner.

@@ -1,0 +1,151 @@
+# FAR CLOCK SINKS
+# Sourced by clock_eco.tcl after ring_eco.tcl, whose procedures it uses. The tree builder put
+# some of the top's clock buffers on branch points over a partition, and legalization moved
+# them into a channel up to 1.5 mm from their flops: on top-route-8's first round the link
+# FIFO 3 leaves at (2653, 533) and (2653, 896) drove flops in the south band and the east
+# spine, and an aligner leaf at (1450, 1380) flops 740 um away, with up to 233 ps of clock
+# slew at typical against 150 (19 pins, run top-probe-1).
+# Here every flop or gate clock pin farther than 300 um from the tree buffer that drives it
+# is moved to a buffer of its own group: the far pins are split at every gap of over 300 um,
+# and each group gets sg13g2_buf_16 repeaters every 400 um or less from the driver, along
+# the L path whose repeaters and corner fall less often on a partition or an SRAM, and
+# sg13g2_buf_8 leaves of at most 8 pins at their own centers. A later round finds no far pin
+# where this one put leaves.
+
+proc leaf_blocked { x y boxes } {
+  foreach box $boxes {
+    if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Points at even steps along the L path from (x0, y0) to (x1, y1), x first or y first.
+proc leaf_path { x0 y0 x1 y1 count x_first } {
+  set run_x [expr { abs($x1 - $x0) }]
+  set run_y [expr { abs($y1 - $y0) }]
+  set sx [expr { $x1 >= $x0 ? 1 : -1 }]
+  set sy [expr { $y1 >= $y0 ? 1 : -1 }]
+  set length [expr { $run_x + $run_y }]
+  set points {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr { $length * $k / ($count + 1) }]
+    if { $x_first } {
+      if { $along <= $run_x } {
+        lappend points [list [expr { $x0 + $sx * $along }] $y0]
+      } else {
+        lappend points [list $x1 [expr { $y0 + $sy * ($along - $run_x) }]]
+      }
+    } else {
+      if { $along <= $run_y } {
+        lappend points [list $x0 [expr { $y0 + $sy * $along }]]
+      } else {
+        lappend points [list [expr { $x0 + $sx * ($along - $run_y) }] $y1]
+      }
+    }
+  }
+  return $points
+}
+
+proc leaf_repair {} {
+  set block [ord::get_db_block]
+  set round $::env(ECO_ROUND)
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set limit [to_dbu 300.0]
+  set step [to_dbu 400.0]
+  set repaired_nets 0
+  set moved 0
+  set new_buffers 0
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if { [string match clkbuf_* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      lappend drivers $inst
+    }
+  }
+  foreach driver $drivers {
+    set net [ring_output $driver]
+    if { $net eq "NULL" } {
+      continue
+    }
+    lassign [box_center [$driver getBBox]] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] || [string match sg13g2_buf_* [$master getName]] || \
+        [string match sg13g2_antenna* [$master getName]] } {
+        continue
+      }
+      lassign [box_center [$inst getBBox]] x y
+      if { abs($x - $dx) + abs($y - $dy) > $limit } {
+        lappend far $iterm
+      }
+    }
+    if { ![llength $far] } {
+      continue
+    }
+    incr repaired_nets
+    set group_index 0
+    foreach group [ring_groups $far] {
+      lassign [ring_center $group] gx gy
+      set length [expr { abs($gx - $dx) + abs($gy - $dy) }]
+      set count [expr { max(0, int(ceil(double($length) / $step)) - 1) }]
+      # The L path with fewer repeaters and corners over a partition or an SRAM.
+      set best ""
+      foreach x_first {1 0} {
+        set points [leaf_path $dx $dy $gx $gy $count $x_first]
+        set corner [expr { $x_first ? [list $gx $dy] : [list $dx $gy] }]
+        set blocked 0
+        foreach point [concat $points [list $corner]] {
+          incr blocked [leaf_blocked {*}$point $boxes]
+        }
+        if { $best eq "" || $blocked < [lindex $best 0] } {
+          set best [list $blocked $points]
+        }
+      }
+      foreach iterm $group {
+        $iterm disconnect
+      }
+      set from $net
+      set name [$driver getName]_far${round}_$group_index
+      set k 0
+      foreach point [lindex $best 1] {
+        set repeater [ring_new_buffer ${name}_r$k $::htree_buffer {*}$point]
+        [$repeater findITerm A] connect $from
+        set from [ring_output $repeater]
+        incr k
+        incr new_buffers
+      }
+      set j 0
+      foreach leaf_sinks [ring_leaves $group] {
+        lassign [ring_center $leaf_sinks] lx ly
+        set leaf [ring_new_buffer ${name}_l$j sg13g2_buf_8 $lx $ly]
+        [$leaf findITerm A] connect $from
+        foreach iterm $leaf_sinks {
+          $iterm connect [ring_output $leaf]
+        }
+        incr j
+        incr new_buffers
+      }
+      if { $j > 8 } {
+        utl::error FLW 965 "leaf ECO: $name needs $j leaves, over 8"
+      }
+      puts [format "Leaf ECO: %s, %d far pins around (%.0f, %.0f), %d repeaters (%d on a macro), %d leaves" \
+        $name [llength $group] [expr { $gx / 1000.0 }] [expr { $gy / 1000.0 }] $k [lindex $best 0] $j]
+      incr moved [llength $group]
+      incr group_index
+    }
+  }
+  puts "Leaf ECO: $moved far clock pins of $repaired_nets tree nets moved to $new_buffers new buffers"
+}
+
+leaf_repair
