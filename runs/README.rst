@@ -209,6 +209,50 @@ holds the same files.
      - 0 (router); sign-off drc not run
      - 17,842 as sign-off places them, partitions aside
      - 371,439
+   * - top-whole-2
+     - hsb_top
+     - faada0c (the kit's extra DRC rules left out, ``[decks] extra_rules = false``)
+     - whole sign-off run with ``--record`` on top-route-7's first ECO round (35 min)
+     - -1.671 (recovery), as top-full-2
+     - -60.48 recovery, in all
+     - -0.058 fast, as top-full-2
+     - 0
+     - 0 markers (main rules; extra rules not run)
+     - 17,842
+     - 371,439
+   * - top-route-8, top-probe-1
+     - hsb_top
+     - working tree between faada0c and ba98854, without ``leaf_eco.tcl`` (ring flops' tree rebuilt, repair at half the limits, new buffers sized by span)
+     - ECO round 1, GDS; sign-off parasitics, slack, clocks, electrical, antenna (top-probe-1)
+     - +0.133 (recovery passes)
+     - 0
+     - +0.017
+     - 0
+     - 0 (router)
+     - not counted
+     - not measured
+   * - top-route-9, top-full-3
+     - hsb_top
+     - ba98854 (far clock pins get their own leaves)
+     - ECO round 1, GDS; whole sign-off run with ``--record``, SIGNOFF OPEN (43 min)
+     - +0.060
+     - 0
+     - -0.021 fast (2 scan inputs); flat -0.050 fast
+     - 0
+     - 0 (router); sign-off drc passes (main rules)
+     - 18,084
+     - 383,965
+   * - top-route-9 round 2, top-probe-3
+     - hsb_top
+     - ba98854 (``make top-eco2``, 0.2 of the tracks held back)
+     - ECO round 2, GDS; sign-off parasitics, slack, clocks, electrical, antenna (top-probe-3)
+     - -0.150 (3 endpoints from ``hd3_ready``)
+     - -0.375
+     - -0.022 fast (1 endpoint)
+     - 0
+     - 0 (router)
+     - not counted
+     - not measured
    * - top-place-1
      - hsb_top
      - working tree after 01321bf (stand-in partition views; flow files changed before their first commit)
@@ -241,6 +285,6 @@ Records
   the signed-off run head-full-5.
 - `Top clock tree and routing <top_route.rst>`_: the global-route probes, top-route-1 to
   top-route-7, the top's sign-off runs top-full-1 and top-full-2, the second ECO round
-  top-eco2-1, the stopped whole run top-whole-1 and the drc run top-drc-1.
+  top-eco2-1, the stopped whole run top-whole-1, the drc run top-drc-1, the whole run top-whole-2, top-route-8 and top-route-9 with the whole run top-full-3.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

@@ -514,3 +514,88 @@ Not run or not checked
 - The second ECO round of top-route-7 (``make top-eco2``): started, stopped, not signed off.
 - The top has no recorded figures in ``runs/signoff.csv``; they come from its first whole
   run.
+
+Whole run top-whole-2
+---------------------
+
+``signoff run signoff/hsb_top.toml -j 4 -D variant=eco --record --out build/signoff/top_whole``
+on top-route-7's first ECO round, with ``[decks] extra_rules = false`` in the top's
+configuration: sign-off runs the kit's extra rules only below 10,000 cells at a release, and
+on the flat top one of their decks (extra4) had run over 4 h 20 min on one thread in top-drc-1
+without ending, while its other eight decks ended with no marker. The run took 35 minutes.
+Its tool lines::
+
+    FAIL  drc          3 of 4 items passed, 1822 s
+            fail pending/*: nothing fails under the pending row hsb_top:drc: remove the row
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row hsb_top:record: remove the row
+            note: 14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL hsb_top (not signed off): 26 passed; failed: drc, record; open: slack, clocks, electrical; not applicable: frozen, rebuilt, faults
+
+Both failures are the pending rows of drc and record, which the run itself made stale: the
+main DRC rules found no marker, and the figures went into runs/signoff.csv. Both rows were
+then removed. Slack, clocks and electrical are open with top-full-2's figures.
+
+Clock leaves and repair margins: top-route-8 and top-route-9
+------------------------------------------------------------
+
+What top-full-2 showed, and what changed in the top's ECO:
+
+- The tree builder's subtree for the ring node's and ring ports' flops had its buffers on
+  branch points over head 0, legalized into the spine and the west margin, up to 1.3 mm
+  from their flops (1.1 ns of clock slew at typical). ``ring_eco.tcl`` replaces it: a root
+  and a delay stage at the ring tap, then for each group of flops (split at gaps over
+  300 um) ``sg13g2_buf_16`` repeaters every 400 um or less along the spine, a hub at the
+  group's center and ``sg13g2_buf_8`` leaves of at most 8 flops (16 buffers removed, 48
+  flops on 2 groups, 4 repeaters, 10 leaves).
+- The recovery miss ran through ``sg13g2_buf_1`` reset buffers at 1.3 to 1.8 ns of slew,
+  under the 2.507 ns limit, and the repair buffers that the ECO adds have no extracted
+  parasitics, so repair had sized them as if they had no wire (``fanout8697``, a
+  ``sg13g2_buf_1``, drove 713.8 fF). The top now repairs at half the slew and capacitance
+  limits (``ECO_DESIGN_MARGIN=50``: 639 buffers in 544 nets, 215 cells resized), and a new
+  buffer whose net spans over 200 um becomes ``sg13g2_buf_4``, over 400 um ``sg13g2_buf_8``
+  (``ECO_NEW_BUFFER_SPAN``, 442 buffers).
+- The full global route of the ECO may keep up to 20 overflowing cells, which its report
+  file names; top-route-8 and top-route-9 had none.
+
+Top-route-8 (the flow of ba98854 without ``leaf_eco.tcl``, never committed) and its probe top-probe-1 (``signoff run ... --only
+parasitics,slack,clocks,electrical,antenna``, 4 minutes): slack passes (setup +0.133 ns,
+hold +0.017 ns), slew passes, capacitance misses on 2 pins (686.8 fF against 600), clock
+slew on 19 pins (232.9 ps at typical), and one net breaks an antenna rule (ratio 699.8 on
+Metal2). The 19 clock pins hang on leaves of the link FIFO 3 and aligner trees that the
+tree builder had also placed up to 1.5 mm from their flops. The stricter antenna check: 36
+over, worst ratio 700.8 (the same net). The scan shift passes in both simulators.
+
+``leaf_eco.tcl`` (ba98854): every flop or gate clock pin farther than 300 um from its tree
+buffer moves to a leaf of its own group, with repeaters every 400 um along the L path with
+fewer points over a macro (57 pins of 16 nets, 39 buffers). Top-route-9's first round:
+antenna rounds end with no net; its whole run top-full-3
+(``signoff run signoff/hsb_top.toml -j 4 --record --out build/signoff/top_full``, 43 min)::
+
+    OPEN  electrical   17 of 19 items passed, 740 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place6567/X 665.3 fF (at most 600)
+    OPEN  slack        34 of 36 items passed, 744 s
+            fail hold/func/fast_1p32V_m40C: -0.021279 ns (at least 0), u_regs/access_rdata[14]$_DFFE_PN0P_/Q to u_aligner/slot_q[0]$_DFF_PN0_/SCD; 2 of 8156 endpoints miss, by 0.04069 ns in all
+    PASS  clocks       16 of 16 items passed, 789 s
+    PASS  drc          3 of 3 items passed, 2350 s
+    SIGNOFF OPEN hsb_top (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+Own checks on top-full-3: tap spread 92 ps slow and 35 ps fast (pass), insertion 4.717 ns,
+hold buffers 2.40%; skew ``clk`` 0.853 ns slow (fails; 0.406 fast), ``ring_clk`` 1.218 ns
+slow and 0.870 ns fast (fail). The ring miss is head 2's ring pin: its flops arrive at 3.39
+to 3.58 ns against 2.36 to 2.74 ns for the top's, because the tree builder's buffer drives
+heads 2 and 3's ring pins 1.8 to 1.9 mm away (1.5 ns of slew at head 2's pin). Before the
+rebuild the top's ring flops were as late and hid it. Flat timing: setup -0.018 ns slow,
+hold -0.050 ns fast. The stricter antenna check: 32 over of 276 markers, worst ratio 222.9.
+Scan shift on the routed top passes in both simulators.
+
+A second round on top-route-8 with 0.3 of the tracks held back stopped in its antenna
+rounds: the global route left 4 cells over by one track beside link FIFO 2 and the detailed
+route then refused the guides (DRT-0352). ``make top-eco2`` now holds back 0.2 and its
+round on top-route-9 ended with no overflow and no antenna net; its probe top-probe-3 has
+electrical, clocks and antenna passing, but setup -0.150 ns on 3 endpoints from
+``hd3_ready`` and hold -0.022 ns at fast on one. Sign-off stays on the first round.
+
+Not run: a whole run of the second round; the own checks on it; repeaters on the ring
+branches to heads 2 and 3.

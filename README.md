@@ -12,40 +12,43 @@ once and placed four times, with 17 SRAM macros in all.
 
 ![Routed partition hsb_head: four SRAMs along the north and south edges, logic between](doc/images/hsb_head_routed.png)
 
-The pictures are the routed top of run top-route-7 (`make picture-top-routed`, flow of
-d4245c7, first ECO round) and the routed partition of head-full-5 (`make picture-head`,
+The pictures are the routed top of run top-route-9 (`make picture-top-routed`, flow of
+ba98854, first ECO round) and the routed partition of head-full-5 (`make picture-head`,
 head-route-3 with the ECO of 0f500f3). Figures below come from commit 77c3991 for the
-partition and d4245c7 for the top, and name their runs.
+partition and ba98854 for the top, and name their runs.
 
 **Status: not signed off.** The RTL is frozen. The partition is signed off: its whole
 `signoff run` (head-full-5) ends in SIGNOFF PASS. The top is routed to GDS with the real
-partition views and has been through every sign-off check but DRC (top-full-2). Its
-electrical, slack and clocks checks fail; so do flat timing (the same reset recovery) and
-the tap spread at the slow corner among the project's own checks, and the stricter antenna
-check. Sign-off's drc on the top has not finished in any run, so no whole run of the top
-has completed. Every miss is listed in `signoff/pending`.
+partition views, and its whole `signoff run --record` (top-full-3, 43 minutes) ends in
+SIGNOFF OPEN: 28 checks pass, drc, lvs, antenna and clocks among them; slack (a 21 ps hold
+miss on two scan inputs at the fast corner) and electrical (one output at 665.3 fF against
+600) are open. The kit's extra DRC rules are left out at the top, as at a release of a
+design over 10,000 cells: one of their decks ran over 4 h 20 min on the flat top without
+ending (top-drc-1). Among the project's own checks, skew across the hierarchy (clk 0.853 ns
+and ring_clk 1.218 ns at the slow corner), flat timing and the stricter antenna check fail
+on the top. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition: sign-off `slack` passes all 36 items, worst setup +0.037 ns, worst hold +0.007 ns. Top: setup met; recovery -1.671 ns (core reset to the ring node's request synchronizer, 103 endpoints); hold -0.058 ns at fast (4 endpoints in the ring node). Flat across both levels: the same recovery; hold +0.096 ns slow, -0.058 ns fast | head-full-5 (77c3991); top-full-2, `check-flat` (d4245c7) |
-| Row time | at most 116 input cycles (goal `bench_row_cycles`) | 116 (workload run) | head-full-5, top-full-2 |
-| Cells | about 76,000 as placed, 17 SRAM macros | 75,982 at the frozen first synthesis (4 x 17,216 + 7,118); as built, 27,257 a routed partition (5,141 tie cells) and 17,842 placed in the routed top as sign-off counts them, 126,870 in all, fill aside | synthesis: head-route-3, top-route-7; routed: head-full-5, top-full-2 |
-| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; sign-off `sdc` passes on both levels | head-full-5, top-full-2 |
-| Tap arrival spread | 100 ps at both corners | 129 ps slow, 56 ps fast, with extracted parasitics | top-full-2 (`check-clock-targets`) |
-| Insertion delay | 5.1 ns, clock pin to any flop | 4.528 ns slow, 1.957 ns fast, across both levels | top-full-2 |
-| Skew across the hierarchy | 0.8 ns | `clk` 0.641 ns slow, 0.299 ns fast; `ring_clk` 0.790 ns slow, 0.535 ns fast | top-full-2 |
-| Hold buffers | under 10% of cell area | partition 1.47% (478 cells); top 2.40% (551 cells) | top-full-2 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | sign-off `ir` passes on both levels: partition 0.052% VSS, 0.036% VDD; top 0.356% (57.5 mW on the workload at typical) | head-full-5, top-full-2 |
-| Mutants | 85% of 30, 70% of 20 | sign-off `mutants` passes on both levels | head-full-5, top-full-2 |
-| Coverage | 90% of lines and branches | sign-off `coverage` passes on both levels; top 99.75% and 99.29%, head 99.65% and 99.07% | head-full-5, top-full-2, ci-e8dfd74 |
+| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition: sign-off `slack` passes all 36 items, worst setup +0.037 ns, worst hold +0.007 ns. Top: sign-off setup +0.060 ns; recovery passes; hold -0.021 ns at fast on 2 scan inputs. Flat across both levels: setup -0.018 ns slow, hold -0.050 ns fast | head-full-5 (77c3991); top-full-3, `check-flat` (ba98854) |
+| Row time | at most 116 input cycles (goal `bench_row_cycles`) | 116 (workload run) | head-full-5, top-full-3 |
+| Cells | about 76,000 as placed, 17 SRAM macros | 75,982 at the frozen first synthesis (4 x 17,216 + 7,118); as built, 27,257 a routed partition (5,141 tie cells) and 18,084 placed in the routed top as sign-off counts them, 127,112 in all, fill aside | synthesis: head-route-3, top-route-9; routed: head-full-5, top-full-3 |
+| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; sign-off `sdc` passes on both levels | head-full-5, top-full-3 |
+| Tap arrival spread | 100 ps at both corners | 92 ps slow, 35 ps fast, with extracted parasitics | top-full-3 (`check-clock-targets`) |
+| Insertion delay | 5.1 ns, clock pin to any flop | 4.717 ns slow, 2.023 ns fast, across both levels | top-full-3 |
+| Skew across the hierarchy | 0.8 ns | `clk` 0.853 ns slow (miss), 0.406 ns fast; `ring_clk` 1.218 ns slow, 0.870 ns fast (both miss) | top-full-3 |
+| Hold buffers | under 10% of cell area | partition 1.47% (478 cells); top 2.40% (570 cells) | top-full-3 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | sign-off `ir` passes on both levels (top: 57.9 mW on the workload at typical) | head-full-5, top-full-3 |
+| Mutants | 85% of 30, 70% of 20 | sign-off `mutants` passes on both levels | head-full-5, top-full-3 |
+| Coverage | 90% of lines and branches | sign-off `coverage` passes on both levels; top 99.75% and 99.29%, head 99.65% and 99.07% | head-full-5, top-full-3, ci-e8dfd74 |
 
 head-full-5 is `signoff run signoff/hsb_head.toml --record --out build/signoff/head_full`
-(58 minutes); runs/signoff.csv holds its figures. top-full-2 is `signoff run
-signoff/hsb_top.toml -D variant=eco --only` every check but `drc`, `--out
-build/signoff/top_full`, on the top's first ECO round of top-route-7 (28 minutes). The own
-checks ran on those two runs' outputs. The other runs are recorded in `runs/`.
+(58 minutes). top-full-3 is `signoff run signoff/hsb_top.toml -j 4 --record --out
+build/signoff/top_full` on top-route-9's first ECO round (variant `eco`, 43 minutes); both
+runs' figures are in runs/signoff.csv. The own checks ran on those two runs' outputs. The
+other runs are recorded in `runs/`.
 
 ## Closed and open
 
@@ -64,8 +67,8 @@ Closed:
   for each group of the top's flops and another for each group's clock gates, a ring tap,
   clock fanout held to 8, and a routed ECO that balances the clock groups and partition
   branches on sign-off's extraction before it repairs (`runs/top_route.rst`).
-- Top `antenna` (sign-off) and port skew now pass; skew across both levels, insertion and
-  hold buffers pass at both corners.
+- Top `antenna` (sign-off) and port skew pass; insertion and hold buffers pass at both
+  corners.
 - The H-tree as a script (`flow/hsb_top/htree.tcl`) that reads the partition placements and
   pins and places every buffer, with equal buffers and wire on every branch.
 - The project's own checks, each shown failing on a bad input: flat timing and clock targets
@@ -75,25 +78,27 @@ Closed:
   top in both simulators; Icarus reads the kit's models with 0.1 ns on each flop's Q
   (`tests/scan/README.rst`).
 
-Open (all in `signoff/pending`, run top-full-2 unless named):
-- Top `electrical`: slew on 128 pins (worst 4.509 ns) and capacitance on 42 (worst 713.8 fF),
-  on repair buffers of nets across the partitions that the ECO placed on the extraction
-  before it. A second round on its own extraction (`make top-eco2`) is written, and was
-  started and stopped for lack of time; it is not signed off.
-- Top `slack`: recovery -1.671 ns from the core reset synchronizer (103 endpoints), on the
-  same kind of net; hold -0.058 ns inside the ring node at the fast corner.
-- Top `clocks`: clock slew 1.1 ns at typical on 55 `ring_clk` pins of the ring node, whose
-  flops the ring tap's tree reaches from a leaf buffer far from them.
-- Tap spread 129 ps at the slow corner, against 100 ps. The ECO balanced the branches to
-  72 ps on the extraction before it; routing the whole top again moved them.
-- Top `drc`: the drc-only run top-drc-1 on top-route-6's layout had finished 8 of 9 decks
-  with no marker (the longest after 3 h 38 min) and was still running `extra4` after four
-  hours at landing. A whole
-  run of the top (top-whole-1) was stopped. So no whole `signoff run` of the top has
-  completed, and `runs/signoff.csv` has no figures of the top.
-- The stricter antenna check fails on the top: 60 of 190 markers over 1.1 times the limit,
-  the worst at a ratio of 301.5 on a gate inside head 3 behind a partition pin (132 and
-  995.7 on top-route-6). It passes on the partition.
+- The top's whole sign-off run completes (top-full-3, SIGNOFF OPEN). Its ECO rebuilds the
+  ring flops' clock tree and gives far clock pins buffers near them (clocks pass), repairs
+  at half the slew and capacitance limits and sizes new buffers by their net's span
+  (recovery, slew and antenna pass). Tap spread passes at both corners.
+
+Open (all in `signoff/pending`, run top-full-3 unless named):
+- Top `slack`: hold -0.021 ns at the fast corner on two scan inputs
+  (`u_regs/access_rdata[14]` to `u_aligner/slot_q[0]`); the ECO's hold repair times its
+  new nets without wire.
+- Top `electrical`: `place6567/X` drives 665.3 fF against 600 at the slow corner.
+- A second ECO round (`make top-eco2`, top-probe-3) fixes both of these but leaves setup
+  at -0.150 ns on 3 endpoints from `hd3_ready` and a new 21 ps hold miss; it is not signed
+  off and was not run through a whole sign-off run.
+- Skew across the hierarchy: `clk` 0.853 ns at slow (the far-pin leaves add a stage to
+  some flops), `ring_clk` 1.218 ns slow and 0.870 ns fast: head 2's ring pin, 1.8 mm from its
+  tree buffer, sees 1.5 ns of slew and its flops arrive about 1 ns after the top's.
+- Flat timing: setup -0.018 ns slow, hold -0.050 ns fast.
+- The stricter antenna check fails on the top: 32 of 276 markers over 1.1 times the limit,
+  worst ratio 222.9. It passes on the partition.
+- The kit's extra DRC rules have not run to the end on the top (top-drc-1, on an older
+  layout, ended 8 of 9 decks with no marker).
 - 5,141 tie cells a partition (one per reset pin of a flop without a reset) keep the cells
   as built well over the 76,000 of the plan.
 
