@@ -48,6 +48,50 @@ proc leaf_path { x0 y0 x1 y1 count x_first } {
   return $points
 }
 
+# Repeaters from a tree buffer to a partition's ring_clk pin, and a last buffer just outside
+# the pin, with ECO_RING_PINS=1. In top-full-3 head 2's ring pin hung on a wire 1.8 mm from
+# its tree buffer, with 1.5 ns of slew, and head 2's ring flops arrived about 1 ns after the
+# top's (ring_clk skew 1.218 ns at the slow corner). With the chains the skew fell to 0.510 ns
+# (top-route-11), but the whole top routed again then missed setup and slew elsewhere, so
+# the flow leaves them out until those are repaired.
+proc leaf_pin_chain { driver net iterm boxes round } {
+  lassign [box_center [$iterm getBBox]] px py
+  lassign [box_center [[$iterm getInst] getBBox]] cx cy
+  set out [expr { $px < $cx ? -1 : 1 }]
+  set px [expr { $px + $out * [to_dbu 10.0] }]
+  lassign [box_center [$driver getBBox]] dx dy
+  set length [expr { abs($px - $dx) + abs($py - $dy) }]
+  set count [expr { max(0, int(ceil(double($length) / [to_dbu 400.0])) - 1) }]
+  set best ""
+  foreach x_first {1 0} {
+    set points [leaf_path $dx $dy $px $py $count $x_first]
+    set corner [expr { $x_first ? [list $px $dy] : [list $dx $py] }]
+    set blocked 0
+    foreach point [concat $points [list $corner]] {
+      incr blocked [leaf_blocked {*}$point $boxes]
+    }
+    if { $best eq "" || $blocked < [lindex $best 0] } {
+      set best [list $blocked $points]
+    }
+  }
+  $iterm disconnect
+  set name [$driver getName]_pin${round}_[[$iterm getInst] getName]
+  set from $net
+  set k 0
+  foreach point [lindex $best 1] {
+    set repeater [ring_new_buffer ${name}_r$k $::htree_buffer {*}$point]
+    [$repeater findITerm A] connect $from
+    set from [ring_output $repeater]
+    incr k
+  }
+  set last [ring_new_buffer ${name}_end $::htree_buffer $px $py]
+  [$last findITerm A] connect $from
+  $iterm connect [ring_output $last]
+  puts [format "Leaf ECO: %s, ring_clk pin at (%.0f, %.0f), %d repeaters (%d on a macro)" \
+    $name [expr { $px / 1000.0 }] [expr { $py / 1000.0 }] $k [lindex $best 0]]
+  return [expr { $k + 1 }]
+}
+
 proc leaf_repair {} {
   set block [ord::get_db_block]
   set round $::env(ECO_ROUND)
@@ -59,6 +103,7 @@ proc leaf_repair {} {
   }
   set limit [to_dbu 300.0]
   set step [to_dbu 400.0]
+  set ring_pins [expr { [info exists ::env(ECO_RING_PINS)] && $::env(ECO_RING_PINS) }]
   set repaired_nets 0
   set moved 0
   set new_buffers 0
@@ -75,20 +120,33 @@ proc leaf_repair {} {
     }
     lassign [box_center [$driver getBBox]] dx dy
     set far {}
+    set far_pins {}
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if { [$master isBlock] || [string match sg13g2_buf_* [$master getName]] || \
-        [string match sg13g2_antenna* [$master getName]] } {
+      if { [$master isBlock] } {
+        if { $ring_pins && [[$iterm getMTerm] getName] eq "ring_clk" } {
+          lassign [box_center [$iterm getBBox]] x y
+          if { abs($x - $dx) + abs($y - $dy) > $limit } {
+            lappend far_pins $iterm
+          }
+        }
+        continue
+      }
+      if { [string match sg13g2_buf_* [$master getName]] || [string match sg13g2_antenna* [$master getName]] } {
         continue
       }
       lassign [box_center [$inst getBBox]] x y
       if { abs($x - $dx) + abs($y - $dy) > $limit } {
         lappend far $iterm
       }
+    }
+    foreach iterm $far_pins {
+      incr new_buffers [leaf_pin_chain $driver $net $iterm $boxes $round]
+      incr moved
     }
     if { ![llength $far] } {
       continue
@@ -145,7 +203,7 @@ proc leaf_repair {} {
       incr group_index
     }
   }
-  puts "Leaf ECO: $moved far clock pins of $repaired_nets tree nets moved to $new_buffers new buffers"
+  puts "Leaf ECO: $moved far clock pins, partition ring pins included, moved to $new_buffers new buffers"
 }
 
 leaf_repair

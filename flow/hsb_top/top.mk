@@ -83,6 +83,10 @@ top-final: top-route
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/hsb_top/eco
 TOP_ECO2 := $(TOP_WORK)/results/ihp-sg13g2/hsb_top/eco2
 
+# TOP_RING_PINS=1 gives each partition's ring_clk pin its own repeaters (leaf_eco.tcl). The
+# stages hash their input files, not this setting, so a change needs the eco stamp removed.
+TOP_RING_PINS ?= 0
+
 # $(1) variant read, $(2) its database, $(3) variant written, $(4) round, $(5) layer adjustment
 TOP_ECO_ROUND = signoff run signoff/hsb_top.toml -j $(THREADS) -D variant=$(1) --only parasitics \
     --out $(TOP_WORK)/$(3)_parasitics > $(TOP_WORK)/$(3)_parasitics.log && \
@@ -90,7 +94,7 @@ TOP_ECO_ROUND = signoff run signoff/hsb_top.toml -j $(THREADS) -D variant=$(1) -
   ECO_DESIGN=$(2) ECO_SDC=$(CURDIR)/flow/sdc/hsb_top_flow.sdc \
   ECO_PARASITICS=$(TOP_WORK)/$(3)_parasitics/parasitics ECO_RESULTS=$(TOP_WORK)/results/ihp-sg13g2/hsb_top/$(3) \
   ECO_SCAN_OUTPUTS='scan_out*' ECO_OVER_MASTERS=hsb_head ECO_REROUTE=pins ECO_ROUND=$(4) \
-  ECO_DESIGN_MARGIN=50 ECO_NEW_BUFFER_SPAN='200 400' \
+  ECO_DESIGN_MARGIN=50 ECO_NEW_BUFFER_SPAN='200 400' ECO_RING_PINS=$(TOP_RING_PINS) \
   ECO_CLOCK_TCL=$(CURDIR)/flow/hsb_top/clock_eco.tcl ECO_HEAD_INSERTION=$(abspath $(HEAD_INSERTION)) \
   ECO_GLOBAL_ROUTE=full ECO_DETAIL_ROUTE=all MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
   ECO_LAYER_ADJUSTMENT=$(5) \
