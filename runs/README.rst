@@ -253,6 +253,50 @@ holds the same files.
      - 0 (router)
      - not counted
      - not measured
+   * - head-full-6
+     - hsb_head
+     - ba98854 (the partition's flow unchanged since 77c3991 but for the top's ECO options)
+     - rebuilt on another machine from an empty build folder (``make views-routed THREADS=8``, 35 min); whole sign-off run: SIGNOFF PASS, 29 checks, drc 1,286 s, every recorded figure equal to head-full-5
+     - +0.037 (sign-off)
+     - 0
+     - +0.007 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 16,200 as sign-off counts them (buffers and ties aside)
+     - 532,380
+   * - top-route-10, top-full-4
+     - hsb_top
+     - ba98854
+     - rebuilt from an empty build folder (``make top-eco THREADS=8``, 70 min), the same leaf and ring ECO lines as top-route-9; whole sign-off run on a copy of its ECO results (variant ``eco_r9``, 25 min): SIGNOFF OPEN, 29 passed, every figure equal to top-full-3
+     - +0.060
+     - 0
+     - -0.021 fast (2 scan inputs); flat -0.050 fast
+     - 0
+     - 0 (router); sign-off drc passes (main rules)
+     - 18,084
+     - 383,965
+   * - top-route-11, top-probe-4
+     - hsb_top
+     - 6ceba76 with ``TOP_RING_PINS=1`` (run before the switch was added, with the chains always on)
+     - ECO round 1 with repeaters to every partition ring_clk pin, GDS; sign-off parasitics, slack, clocks, electrical, antenna (top-probe-4)
+     - -0.254 (4 endpoints from ``hd1_ready``)
+     - -0.522
+     - -0.003 fast (1 scan input)
+     - 0
+     - 0 (router)
+     - not counted
+     - not measured
+   * - top-route-11 round 2, top-probe-5
+     - hsb_top
+     - 6ceba76 with ``TOP_RING_PINS=1`` (``make top-eco2``)
+     - ECO round 2, GDS; sign-off parasitics, slack, clocks, electrical, antenna (top-probe-5); every clock target passes
+     - -0.707 (8 endpoints from ``hd2_ready``)
+     - -2.308
+     - passes
+     - 0
+     - 0 (router)
+     - not counted
+     - not measured
    * - top-place-1
      - hsb_top
      - working tree after 01321bf (stand-in partition views; flow files changed before their first commit)

@@ -599,3 +599,118 @@ electrical, clocks and antenna passing, but setup -0.150 ns on 3 endpoints from
 
 Not run: a whole run of the second round; the own checks on it; repeaters on the ring
 branches to heads 2 and 3.
+
+Rebuild from an empty build folder: head-full-6 and top-route-10
+-----------------------------------------------------------------
+
+Both levels were built again at ba98854 on another machine of the same kind, from an empty
+build folder, with 8 threads: ``make views-routed THREADS=8`` (35 minutes) and then
+``make top-eco THREADS=8`` (70 minutes). The top's ECO printed the same lines as
+top-route-9's::
+
+    Clock ECO: 56 delay stages in 6 rounds
+    Ring ECO: 16 buffers and 0 diodes removed, 48 flops on 2 groups, 4 repeaters, 10 leaves
+    Leaf ECO: 57 far clock pins of 16 tree nets moved to 39 new buffers
+
+head-full-6 (``signoff run signoff/hsb_head.toml -j 4 --out build/signoff/head_full``, 22
+minutes) ends in SIGNOFF PASS with 29 checks, and its ``record`` check finds every figure
+equal to head-full-5's. top-full-4 (``signoff run signoff/hsb_top.toml -j 4 -D
+variant=eco_r9 --out build/signoff/top_full_r9``, on a copy of the ECO results, 25 minutes)
+ends in SIGNOFF OPEN with 29 passed and the same two misses as top-full-3, to the last
+digit::
+
+    OPEN  electrical   17 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place6567/X 665.3 fF (at most 600)
+    OPEN  slack        34 of 36 items passed
+            fail hold/func/fast_1p32V_m40C: -0.021279 ns (at least 0), u_regs/access_rdata[14]$_DFFE_PN0P_/Q to u_aligner/slot_q[0]$_DFF_PN0_/SCD
+    PASS  drc          3 of 3 items passed, 1408 s
+    SIGNOFF OPEN hsb_top (not signed off): 29 passed; open: slack, electrical
+
+``make check-flat`` and ``make check-clock-targets`` on top-full-4 give top-full-3's
+figures again: flat setup -0.018 ns slow and hold -0.050 ns fast; tap spread 92 and 35 ps;
+skew ``clk`` 0.853 ns slow; ``ring_clk`` 1.218 and 0.870 ns. The scan shift and the
+stricter antenna check were not run again.
+
+Repeaters to the partitions' ring pins: top-route-11
+----------------------------------------------------
+
+The ``ring_clk`` skew miss comes from the partition pins: the tree builder's buffers drive
+them from 1.2 mm and more, over routes that wind through the channels. ``leaf_eco.tcl`` can
+now give every ``ring_clk`` pin of a partition more than 300 um from its driver a chain of
+``sg13g2_buf_16`` repeaters every 400 um or less, along the L path that crosses fewer
+macros, with a last buffer 10 um outside the pin (``TOP_RING_PINS=1``)::
+
+    Leaf ECO: clkbuf_1_0_1_ring_clk_pin1_u_head0, ring_clk pin at (280, 2116), 3 repeaters (0 on a macro)
+    Leaf ECO: clkbuf_1_0_1_ring_clk_pin1_u_head1, ring_clk pin at (280, 763), 3 repeaters (0 on a macro)
+    Leaf ECO: clkbuf_1_1_1_ring_clk_pin1_u_head2, ring_clk pin at (1470, 763), 2 repeaters (0 on a macro)
+    Leaf ECO: clkbuf_1_1_1_ring_clk_pin1_u_head3, ring_clk pin at (2660, 763), 3 repeaters (0 on a macro)
+
+Before the run, placement estimates of the base layout with and without the chains put the
+four pins within 0.15 ns of each other either way, so the estimates do not show the miss,
+and only the extraction can judge the change.
+
+On top-route-11's first round the ring skew passes, 0.510 ns slow and 0.225 ns fast
+(``make check-clock-targets`` on top-probe-4). But the ECO routes the whole top again, and
+the new route moved timing elsewhere (top-probe-4, ``--only
+parasitics,slack,clocks,electrical,antenna``)::
+
+    OPEN  electrical   11 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 4 pins over; worst wire8775/A 3.04 ns (at most 2.507), u_broadcast0/wire8771/A 2.648 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst place6567/X 819.1 fF (at most 600), place6576/X 729.3 fF (at most 600)
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.25392 ns (at least 0), hd1_ready to u_link1/read_slot_q[2]$_DFFE_PN0P_/D; 4 of 8256 endpoints miss, by 0.5215 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.003142 ns (at least 0), u_broadcast2/in_data[10]$_DFF_P_/Q to u_broadcast2/in_valid$_DFF_PN0_/SCD
+    PASS  clocks       16 of 16 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-full-4 (no chains)
+     - top-probe-4 (chains)
+   * - ``ring_clk`` skew, slow / fast (ns)
+     - 1.218 / 0.870
+     - 0.510 / 0.225
+   * - ``clk`` skew, slow / fast (ns)
+     - 0.853 / 0.406
+     - 0.857 / 0.367
+   * - Tap spread, slow / fast (ps)
+     - 92 / 35
+     - 102 / 56
+   * - Sign-off setup (ns)
+     - +0.060
+     - -0.254
+   * - Flat setup slow / hold fast (ns)
+     - -0.018 / -0.050
+     - -0.395 / -0.003
+
+The chains fix what they were written for, but each ECO round repairs on the extraction of
+the route before it and then routes every net again, so its repairs miss the new wires. The
+flow leaves the chains out (``TOP_RING_PINS ?= 0``), and sign-off stays on the first round
+without them.
+
+A second round on top-route-11 (``make top-eco2``, top-probe-5) repairs the slew,
+capacitance and hold misses of the first, and every clock target passes at both corners:
+tap spread 60 and 39 ps, ``clk`` skew 0.683 and 0.332 ns, ``ring_clk`` skew 0.559 and
+0.253 ns, insertion 4.781 ns, hold buffers 2.39%. One sign-off miss is left, setup on the
+head-driver ready inputs::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.7073 ns (at least 0), hd2_ready to u_link2/read_slot_q[2]$_DFFE_PN0P_/D; 8 of 8256 endpoints miss, by 2.308 ns in all
+    PASS  clocks       16 of 16 items passed
+
+The path report shows why: the round's hold repair put a delay cell on the port, ahead of
+the link FIFO's read logic::
+
+     2  103.2593    0.1775    0.1377    9.1190 ^ hd2_ready (in)
+     1   55.1782    0.3632    0.9300   10.0490 ^ hold9459/X (sg13g2_dlygate4sd3_1)
+     2  147.5619    0.4751    0.5523   10.6013 ^ input3562/X (sg13g2_buf_2)
+
+The ready inputs are timed against the clock arrival at the reference register
+``u_regs/mask_bank`` (4.38 ns at slow in this path), with 4.6 ns of maximum and 0 ns of
+minimum input delay. The capture flop's clock arrives at about 3.96 ns at slow. The hold
+repair at the fast corner added the delay cell, which setup at the slow corner cannot
+afford. We did not trace the fast-corner hold path that asked for it. This round was not
+taken through a whole sign-off run. The next steps are to find that hold path, keep the
+hold repair from spending setup on the ``hd*_ready`` ports, and then take the two-round ECO
+with the ring chains through a whole run.

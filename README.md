@@ -15,7 +15,11 @@ once and placed four times, with 17 SRAM macros in all.
 The pictures are the routed top of run top-route-9 (`make picture-top-routed`, flow of
 ba98854, first ECO round) and the routed partition of head-full-5 (`make picture-head`,
 head-route-3 with the ECO of 0f500f3). Figures below come from commit 77c3991 for the
-partition and ba98854 for the top, and name their runs.
+partition and ba98854 for the top, and name their runs. Both levels were built again at
+ba98854 from an empty build folder on another machine (head-full-6, top-route-10 and its
+whole run top-full-4). Every recorded sign-off figure of both levels, and the flat timing
+and clock target figures of the top, came out equal to those of the runs named below; the
+scan shift and the stricter antenna check were not run again (`runs/top_route.rst`).
 
 **Status: not signed off.** The RTL is frozen. The partition is signed off: its whole
 `signoff run` (head-full-5) ends in SIGNOFF PASS. The top is routed to GDS with the real
@@ -95,6 +99,11 @@ Open (all in `signoff/pending`, run top-full-3 unless named):
   some flops), `ring_clk` 1.218 ns slow and 0.870 ns fast: head 2's ring pin, 1.8 mm from its
   tree buffer, sees 1.5 ns of slew and its flops arrive about 1 ns after the top's.
 - Flat timing: setup -0.018 ns slow, hold -0.050 ns fast.
+- Repeaters to the partitions' ring_clk pins (`make top-eco TOP_RING_PINS=1`, top-route-11)
+  bring `ring_clk` skew to 0.510 ns, and with a second ECO round (top-probe-5) every clock
+  target passes at both corners, but setup then misses by 0.707 ns from `hd2_ready`,
+  behind a hold delay cell that the round put on the port. The flow leaves the chains
+  out until that is solved.
 - The stricter antenna check fails on the top: 32 of 276 markers over 1.1 times the limit,
   worst ratio 222.9. It passes on the partition.
 - The kit's extra DRC rules have not run to the end on the top (top-drc-1, on an older
