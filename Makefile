@@ -9,7 +9,8 @@ all: place check-plan
 
 # SIMULATION AND BENCH
 # Each signoff run empties its own folder, so every run gets one of its own.
-SIGNOFF := signoff run -j $(THREADS)
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
 FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-head bench-top function function-top function-head
@@ -60,19 +61,37 @@ ci:
 # SIGN-OFF
 # Every level from a clean checkout to GDS, ECO included, then the command on each level and
 # the project's own checks, with the scan shift on the routed netlists. Each part runs even
-# when an earlier one fails, and the target fails if any did.
-.PHONY: signoff signoff-head signoff-top
+# when an earlier one fails, and the target fails if any did. The partition's sign-off runs
+# beside the top's flow, and the scan shift beside the top's sign-off, so at most
+# THREADS + 6 threads run at once.
+.PHONY: signoff signoff-head signoff-top signoff-lane-head signoff-lane-top signoff-lane-scan
 signoff-head: views-routed
 	$(SIGNOFF) signoff/hsb_head.toml --out build/signoff/head_full
 
 signoff-top: top-fix
 	$(SIGNOFF) signoff/hsb_top.toml --out build/signoff/top_full
 
+SIGNOFF_SCAN_DBS := SCAN_HEAD_DB=$(HEAD_ECO)/6_final.odb SCAN_TOP_DB=$(TOP_FIX)/6_final.odb
+
 signoff:
+	$(MAKE) -k -j 3 signoff-lane-head signoff-lane-top signoff-lane-scan
+
+signoff-lane-head: views-routed
 	status=0; \
-	for target in signoff-head signoff-top check-flat check-clock-targets check-fourstate \
-	  check-scan-head check-scan-top; do \
-	  $(MAKE) $$target SCAN_HEAD_DB=$(HEAD_ECO)/6_final.odb SCAN_TOP_DB=$(TOP_FIX)/6_final.odb || \
-	    { echo "$$target FAILED"; status=1; }; \
+	$(MAKE) signoff-head SIGNOFF_JOBS=4 || { echo "signoff-head FAILED"; status=1; }; \
+	$(MAKE) check-fourstate || { echo "check-fourstate FAILED"; status=1; }; \
+	exit $$status
+
+signoff-lane-top: top-fix
+	status=0; \
+	for target in signoff-top check-flat check-clock-targets; do \
+	  $(MAKE) $$target || { echo "$$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-lane-scan: top-fix
+	status=0; \
+	for target in check-scan-head check-scan-top; do \
+	  $(MAKE) $$target $(SIGNOFF_SCAN_DBS) || { echo "$$target FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # TopMetal2 spans the whole die, partitions included. The straps are 5 um
 # wide for the top's 2% drop share, and a VDD or VSS strap every 25.2 um
-# puts a full pair in the 80 um south band.
+# puts several pairs in the 120 um south band.
 define_pdn_grid -name top -voltage_domains CORE -pins {}
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
