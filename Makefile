@@ -62,8 +62,7 @@ ci:
 # Every level from a clean checkout to GDS, ECO included, then the command on each level and
 # the project's own checks, with the scan shift on the routed netlists. Each part runs even
 # when an earlier one fails, and the target fails if any did. The partition's sign-off runs
-# beside the top's flow, and the scan shift beside the top's sign-off, so at most
-# THREADS + 6 threads run at once.
+# beside the top's flow, and the scan shift beside the top's sign-off.
 .PHONY: signoff signoff-head signoff-top signoff-lane-head signoff-lane-top signoff-lane-scan
 signoff-head: views-routed
 	$(SIGNOFF) signoff/hsb_head.toml --out build/signoff/head_full
@@ -72,26 +71,27 @@ signoff-top: top-fix
 	$(SIGNOFF) signoff/hsb_top.toml --out build/signoff/top_full
 
 SIGNOFF_SCAN_DBS := SCAN_HEAD_DB=$(HEAD_ECO)/6_final.odb SCAN_TOP_DB=$(TOP_FIX)/6_final.odb
+SIGNOFF_FAILED := build/signoff/failed
 
+# The top's check of levels reads the partition's run, so the top's sign-off waits for it.
 signoff:
-	$(MAKE) -k -j 3 signoff-lane-head signoff-lane-top signoff-lane-scan
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_FAILED)
+	status=0; \
+	$(MAKE) -k -j 3 signoff-lane-top signoff-lane-scan || status=1; \
+	if [ -f $(SIGNOFF_FAILED) ]; then sed 's/$$/ FAILED/' $(SIGNOFF_FAILED); status=1; fi; \
+	exit $$status
 
 signoff-lane-head: views-routed
-	status=0; \
-	$(MAKE) signoff-head SIGNOFF_JOBS=4 || { echo "signoff-head FAILED"; status=1; }; \
-	$(MAKE) check-fourstate || { echo "check-fourstate FAILED"; status=1; }; \
-	exit $$status
+	$(MAKE) signoff-head SIGNOFF_JOBS=4 || echo signoff-head >> $(SIGNOFF_FAILED)
+	$(MAKE) check-fourstate || echo check-fourstate >> $(SIGNOFF_FAILED)
 
-signoff-lane-top: top-fix
-	status=0; \
+signoff-lane-top: top-fix signoff-lane-head
 	for target in signoff-top check-flat check-clock-targets; do \
-	  $(MAKE) $$target || { echo "$$target FAILED"; status=1; }; \
-	done; \
-	exit $$status
+	  $(MAKE) $$target || echo $$target >> $(SIGNOFF_FAILED); \
+	done
 
 signoff-lane-scan: top-fix
-	status=0; \
 	for target in check-scan-head check-scan-top; do \
-	  $(MAKE) $$target $(SIGNOFF_SCAN_DBS) || { echo "$$target FAILED"; status=1; }; \
-	done; \
-	exit $$status
+	  $(MAKE) $$target $(SIGNOFF_SCAN_DBS) || echo $$target >> $(SIGNOFF_FAILED); \
+	done
