@@ -63,7 +63,7 @@ ci:
 # the project's own checks, with the scan shift on the routed netlists. Each part runs even
 # when an earlier one fails, and the target fails if any did. The partition's sign-off runs
 # beside the top's flow, and the scan shift beside the top's sign-off.
-.PHONY: signoff signoff-head signoff-top signoff-lane-head signoff-lane-top signoff-lane-scan
+.PHONY: signoff signoff-head signoff-top
 signoff-head: views-routed
 	$(SIGNOFF) signoff/hsb_head.toml --out build/signoff/head_full
 
@@ -73,25 +73,25 @@ signoff-top: top-fix
 SIGNOFF_SCAN_DBS := SCAN_HEAD_DB=$(HEAD_ECO)/6_final.odb SCAN_TOP_DB=$(TOP_FIX)/6_final.odb
 SIGNOFF_FAILED := build/signoff/failed
 
-# The top's check of levels reads the partition's run, so the top's sign-off waits for it.
+# Sub-makes run side by side as shell jobs, never under make -j, whose job slots would
+# reach the flow's own make and run its steps out of order. The top's check of levels
+# reads the partition's run, so the top's sign-off starts after it. Without the partition's
+# views or the top's fix stage nothing further can run.
 signoff:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) views-routed
+	{ $(MAKE) signoff-head SIGNOFF_JOBS=4 || echo signoff-head >> $(SIGNOFF_FAILED); \
+	  $(MAKE) check-fourstate || echo check-fourstate >> $(SIGNOFF_FAILED); } & \
 	status=0; \
-	$(MAKE) -k -j 3 signoff-lane-top signoff-lane-scan || status=1; \
-	if [ -f $(SIGNOFF_FAILED) ]; then sed 's/$$/ FAILED/' $(SIGNOFF_FAILED); status=1; fi; \
+	$(MAKE) top-fix || status=1; \
+	wait; \
 	exit $$status
-
-signoff-lane-head: views-routed
-	$(MAKE) signoff-head SIGNOFF_JOBS=4 || echo signoff-head >> $(SIGNOFF_FAILED)
-	$(MAKE) check-fourstate || echo check-fourstate >> $(SIGNOFF_FAILED)
-
-signoff-lane-top: top-fix signoff-lane-head
+	{ for target in check-scan-head check-scan-top; do \
+	    $(MAKE) $$target $(SIGNOFF_SCAN_DBS) || echo $$target >> $(SIGNOFF_FAILED); \
+	  done; } & \
 	for target in signoff-top check-flat check-clock-targets; do \
 	  $(MAKE) $$target || echo $$target >> $(SIGNOFF_FAILED); \
-	done
-
-signoff-lane-scan: top-fix
-	for target in check-scan-head check-scan-top; do \
-	  $(MAKE) $$target $(SIGNOFF_SCAN_DBS) || echo $$target >> $(SIGNOFF_FAILED); \
-	done
+	done; \
+	wait
+	if [ -f $(SIGNOFF_FAILED) ]; then sed 's/$$/ FAILED/' $(SIGNOFF_FAILED); exit 1; fi
