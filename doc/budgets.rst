@@ -5,8 +5,8 @@ These notes derive the outline of ``hsb_head`` and the timing budgets at its por
 the margin that each budget keeps in the signed-off partition. The constraints that carry
 them are ``flow/sdc/hsb_head_base.sdc`` (functional timing, read by the ``func`` mode and by
 the flow) and ``flow/sdc/hsb_head_shift.sdc``. The partition was signed off with them in run
-head-full-5 (SIGNOFF PASS), and head-full-6 repeated that run from an empty build folder with
-every recorded figure equal. Times are at the slow corner unless a corner is named, and
+head-full-5 (SIGNOFF PASS), and head-full-6, head-full-7 and release 1.0's run release-1
+repeated that run from an empty build folder with every recorded figure equal. Times are at the slow corner unless a corner is named, and
 ``T`` is the core period of 8.695 ns.
 
 Outline
@@ -263,8 +263,10 @@ We read the table as follows:
 These figures come from the timing reports of a whole sign-off run of the partition at
 commit f816e7d (``make signoff-head``). It ends in SIGNOFF PASS, and its ``record`` check
 finds every recorded figure equal to head-full-5's, among them the worst setup (+0.037 ns,
-slow) and the worst hold (+0.007 ns, typical). The per-port slacks of head-full-5 and
-head-full-6 were not recorded, so the release run's reports replace these.
+slow) and the worst hold (+0.007 ns, typical). Release-1, the ``make signoff`` run of
+release 1.0 (commit 4757224), built the same partition again, and the budget tables of its
+hand-off (``budgets/hsb_head_func_slow.txt`` and ``_fast.txt``) give the same worst margin
+for every port group at the slow and fast corners.
 
 Ports without a clocked budget
 ------------------------------

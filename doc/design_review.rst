@@ -108,7 +108,7 @@ layout rows wait for the routed top and flat timing.
      - A spine of about 110 um at mid height, part of the top's region, with repeaters and
        pipeline stages (specification, Floorplan).
      - global route of the top with no overflow in the spine, and the floorplan check
-     - passes: no overflow in the top's global route (top-route-13); the plan check covers the partition only
+     - passes: no overflow in the top's global route (release-1); the plan check covers the partition only
    * - DR-10
      - Three 1,150 um heads and two channels left 40 um of a 3,570 um die for the west
        margin, where head 0's link and the neighbor link need about 121 vertical wires with
@@ -117,7 +117,7 @@ layout rows wait for the routed top and flat timing.
      - A west margin of about 100 um and a die of about 3,670 x 2,820 um, derived again at
        RTL freeze (specification, Floorplan).
      - global route of the top, and the floorplan check
-     - passes: no overflow in the top's global route (top-route-13); the plan check covers the partition only
+     - passes: no overflow in the top's global route (release-1); the plan check covers the partition only
    * - DR-11
      - The macro rows use 1,102 of the partition's 1,150 um, which leaves about 99 tracks a
        layer on the north edge for about 180 beat and row pins.
@@ -126,7 +126,7 @@ layout rows wait for the routed top and flat timing.
        the top's region (specification, Floorplan).
      - pin placement and global route of the partition, and the floorplan check of pin
        sides
-     - passes: partition routed and signed off (head-full-7)
+     - passes: partition routed and signed off (release-1)
    * - DR-12
      - A neighbor-link hold budget of 0.45 ns covers only the OCV at the slow corner. With
        head 2's tap 100 ps late, flat hold on a head 1 to head 2 link fails by about 0.1 ns.
@@ -134,7 +134,7 @@ layout rows wait for the routed top and flat timing.
      - A hold budget for each corner made of OCV, tap spread and the measured flop offset,
        with the link flops at equal tree depth (specification, Clocking plan).
      - flat timing across both levels at both corners
-     - passes: flat hold +0.008 ns at the fast corner (top-route-13)
+     - passes: flat hold +0.008 ns at the fast corner (release-1)
    * - DR-13
      - The top's stock TopMetal2 straps, fed at their ends over half-spans of 1.8 mm, drop
        about 1.1%, while the partition drops a few tenths of a percent. A split of the 3%
@@ -143,7 +143,7 @@ layout rows wait for the routed top and flat timing.
      - 1% to the partition and 2% to the top, with the strap width sized for it
        (specification, Power grid and IR drop).
      - ``ir`` in the sign-off run of each level
-     - passes: ``ir`` passes on both levels (head-full-7, top-full-6)
+     - passes: ``ir`` passes on both levels (release-1)
    * - R2-1
      - A ring access started while the core is in reset raises a request. After the reset
        the core waits for the request to be low before it takes one, so the request is
@@ -215,7 +215,7 @@ their own yet.
        H-tree branch comes down the column west of its partition (specification, Clocking
        plan).
      - top routing, ``check-clock-targets``
-     - passes: top routed and signed off (top-full-6), tap spread 28 / 43 ps
+     - passes: top routed and signed off (release-1), tap spread 28 / 43 ps
    * - L-2
      - A register with an asynchronous reset behind a clock gate is not cleared in
        simulation when the reset is low from time zero, because no edge reaches it. The
@@ -225,7 +225,7 @@ their own yet.
      - Registers with a reset stay on the free clock with an enable. The testbenches drop
        both resets just after time zero, as at power-up.
      - ``gatesim`` in sign-off, from random starts and from all ones
-     - passes: ``gatesim`` on both levels (head-full-7, top-full-6)
+     - passes: ``gatesim`` on both levels (release-1)
    * - L-3
      - One conventional tree for every flop of the top, grown from the branch point, cannot
        reach the link FIFOs under the partitions by the partitions' insertion. The tree
@@ -236,7 +236,7 @@ their own yet.
        the branch point, and delay buffers after the taps and in every partition branch
        alike until the means meet (specification, Clocking plan).
      - ``check-clock-targets`` at the top
-     - passes: ``clk`` skew 0.597 / 0.324 ns across both levels (top-route-13)
+     - passes: ``clk`` skew 0.597 / 0.324 ns across both levels (release-1)
    * - L-4
      - The tree builder's leaf on the spine drove the taps of link FIFOs 2 and 3 in the
        south band over 1.5 and 2.5 mm of unbuffered wire. Wire delay shrinks less than cell
@@ -246,7 +246,7 @@ their own yet.
      - A tap farther than 300 um from its tree buffer gets repeaters at most 400 um apart,
        along an L path or down a channel (specification, Clocking plan).
      - sign-off ``slack`` at the fast corner, ``check-clock-targets``
-     - passes (top-full-6, top-route-13)
+     - passes (release-1)
    * - L-5
      - The heads' origins lay on the site grid but not on the TopMetal1 pitch, so the
        partitions' TopMetal1 pins stood 0.12 to 0.60 um off the top's tracks. An ECO's
@@ -255,7 +255,7 @@ their own yet.
      - Head origins on multiples of 9.12 um; the rows left east of head 3 are removed
        (floorplan notes, Placements).
      - the top's routing and its final fix stage
-     - passes: routed, final fix stage routed its changed nets (top-route-13)
+     - passes: routed, final fix stage routed its changed nets (release-1)
 
 Raised and not a fault
 ----------------------

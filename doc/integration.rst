@@ -8,11 +8,11 @@ the two inner edges of that notch, the four head drivers on the south edge, and 
 resets, register ring and test pins on the west edge. The supply comes in on TopMetal2 at
 the strap ends on the west and east edges. Nothing of the block lies in the notch.
 
-Both levels pass sign-off, and the block is not released yet. The figures of the top below
-come from run top-route-13 and its whole sign-off run top-full-6 (commit d0fcef5), and those
-of the partition from head-full-5 and head-full-7. The release run's figures will replace
-them. Each table that holds such figures names its run in one place,
-so that the replacement changes only numbers and run names.
+This note describes release 1.0 (commit 4757224). Its figures come from release-1, the
+``make signoff`` run of that commit from a clean checkout, in which both levels end in
+SIGNOFF PASS. That run built again exactly the layouts of the earlier runs top-route-13
+(top) and head-full-5 (partition), so a figure that names one of those runs holds for the
+release as well.
 
 Outline
 -------
@@ -91,7 +91,7 @@ driver pins, and head 0's at the west end. Within a link the order from west to 
 over 63.36 um.
 
 ======== ========================================
-Link     x of the pin centres (um), top-route-13
+Link     x of the pin centres (um), release-1
 ======== ========================================
 ``hd0``  13.84 to 77.20
 ``hd1``  969.60 to 1,032.96
@@ -100,8 +100,8 @@ Link     x of the pin centres (um), top-route-13
 ======== ========================================
 
 The partition origins lie on a 9.12 um grid, so that the partitions' TopMetal1 pins stand on
-the top's tracks. The positions were read from the routed top of top-route-13. The release
-run's LEF of the top is the reference for every position.
+the top's tracks. The positions were read from the routed top of top-route-13, whose
+layout release-1 repeats. The top's LEF in the hand-off is the reference for every position.
 
 The north edge, the east edge and the notch's edges carry no other signal pin.
 
@@ -144,9 +144,9 @@ and setup at the far end) must then fit in the budget, and its minimum delay mus
 least 0 ns. An offset between the chip's port registers and the reference arrival moves
 time between setup and hold, and the chip's timing must count it. Sign-off's clock check
 holds every port register of the top within 0.5 ns of the mean arrival, and it passes in
-top-full-6.
+release-1 (0.209 ns at the slow corner).
 
-In top-full-6 the reference register is ``u_link2/gen_slot[4].entry_q[10]``, with its clock
+In top-full-6, whose layout release-1 repeats, the reference register is ``u_link2/gen_slot[4].entry_q[10]``, with its clock
 at 4.346 ns after the ``clk`` pin at the slow corner and 1.868 ns at the fast one. It
 depends on the top's clock tree as routed and balanced, and sign-off's timing reports it at
 each corner with the register that it picked.
@@ -170,16 +170,15 @@ synchronizer or a handshake through one. In ``shift`` the tester runs both at 25
 fixed phase.
 
 The clock targets were measured across both levels with extracted parasitics
-(``make check-clock-targets`` on the final fix stage's extraction of top-route-13 and on
-head-full-7):
+(``make check-clock-targets`` on the sign-off runs of release-1):
 
 ======================= =========== =========== ========== ==================
 Figure                  Slow        Fast        Limit      Run
 ======================= =========== =========== ========== ==================
-``clk`` insertion       4.645 ns    2.045 ns    5.1 ns     top-route-13
-Tap spread              28 ps       43 ps       100 ps     top-route-13
-``clk`` skew            0.597 ns    0.324 ns    0.8 ns     top-route-13
-``ring_clk`` skew       0.496 ns    0.215 ns    0.8 ns     top-route-13
+``clk`` insertion       4.645 ns    2.045 ns    5.1 ns     release-1   
+Tap spread              28 ps       43 ps       100 ps     release-1   
+``clk`` skew            0.597 ns    0.324 ns    0.8 ns     release-1   
+``ring_clk`` skew       0.496 ns    0.215 ns    0.8 ns     release-1   
 ======================= =========== =========== ========== ==================
 
 Insertion runs from the ``clk`` pin to any flop of either level. The tap spread is the
@@ -238,17 +237,13 @@ TopMetal2 for the top.
 Figure                              Partition              Top                       Run
 =================================== ====================== ========================= ===========
 IR drop limit                       1%                     2%
-IR drop, sign-off ``ir``            passes                 passes                    head-full-7,
-                                                                                     top-full-6
-Power on the workload, typical      11.44 mW               60.3 mW                   head-full-5,
-                                                                                     top-full-6
+IR drop, sign-off ``ir``            0.052% (``VSS``)       0.372% (``VDD``)          release-1
+Power on the workload, typical      11.44 mW               60.3 mW                   release-1
 =================================== ====================== ========================= ===========
 
-Sign-off counts each partition copy at the top with its own run's power. The drops of
-top-full-6 and head-full-5 were not recorded as figures. The last recorded drop of the top is
-0.356% (top-full-2). A whole sign-off run of the partition at f816e7d (``make signoff-head``),
-which passes with every recorded figure equal to head-full-5's, measured 0.04% on ``VDD``
-and 0.05% on ``VSS``.
+Sign-off counts each partition copy at the top with its own run's power. In release-1 the
+partition dropped 0.036% on ``VDD`` and 0.052% on ``VSS``, and the top 0.372% on ``VDD``
+and 0.323% on ``VSS``, each at a clock buffer.
 
 Keep-outs
 ---------
@@ -332,8 +327,8 @@ Chain   Clock        Head flops   Top segment flops  Chain length
 ======= ============ ============ ================== ===================
 
 The counts are those of the scan shift simulation (*Scan shift simulation*, section Results),
-whose top segments are run top-place-5's. The same simulation on the routed top of
-top-route-13 passes all four chains in both simulators.
+whose top segments are run top-place-5's. The same simulation on the routed netlists of
+release-1 passes all four chains of both levels in both simulators.
 
 In mode ``shift``, ``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` are held at 1 and
 both clocks run at 25 MHz. ``test_mode`` also enables every clock gate and hands the reset
@@ -372,7 +367,8 @@ tool outside the project must be pointed at the copy. The top's Liberty models a
 without a driving cell on any port, because the model would otherwise count the clock pin's
 driver into every arc.
 
-The clock tree stage printed the same branch for all four partitions in top-route-2 and
-top-route-3, and again in the build of f816e7d: 1,189.92 um in the spine, 676.62 um down or
-up the column and 20.42 um into the pin. The origins of cf1159d change the spine and column
-lengths, and the hand-off's branch table of the release run replaces these.
+The hand-off's branch table (``clock/htree_branches.txt``) times each H-tree branch on
+sign-off's extraction. In release-1 each branch holds 19 or 20 ``sg13g2_buf_16``, most of
+them delay stages of the clock balance, and 3,720 to 4,946 um of wire, mostly on TopMetal2.
+The root-to-tap delay is 2.559 to 2.586 ns at the slow corner and 1.143 to 1.186 ns at the
+fast one.

@@ -365,14 +365,18 @@ from the database and places every buffer and route from them.
   delay balance and the repair. The tree builder's wires are estimated at 1.1 ohm/um and
   0.16 fF/um, as sign-off's extraction gave the top's tree nets.
 
-============================================== ==================
-Target                                         Limit
-============================================== ==================
-Arrival spread at the four taps, both corners  100 ps
-Insertion delay, clock pin to any flop         5.1 ns
-Skew at flops across both levels               0.8 ns
-Hold buffers                                   10% of cell area
-============================================== ==================
+============================================== ================== =================================
+Target                                         Limit              Release-1, slow / fast
+============================================== ================== =================================
+Arrival spread at the four taps, both corners  100 ps             28 / 43 ps
+Insertion delay, clock pin to any flop         5.1 ns             4.645 / 2.045 ns
+Skew at flops across both levels               0.8 ns             ``clk`` 0.597 / 0.324 ns,
+                                                                  ``ring_clk`` 0.496 / 0.215 ns
+Hold buffers                                   10% of cell area   top 1.53%, partition 1.47%
+============================================== ================== =================================
+
+The measured figures come from ``make check-clock-targets`` on the sign-off extraction of
+release-1, the ``make signoff`` run of release 1.0 (commit 4757224).
 
 Port budgets count from the mean clock arrival at the port registers, since the rasterizer
 and the head serializers share the chip's clock tree, so the top's port registers must sit

@@ -363,6 +363,28 @@ holds the same files.
      - 0 (router); sign-off drc passes (main rules)
      - 17,865 (fill aside, 2,287 diodes)
      - see runs/signoff.csv
+   * - release-1
+     - hsb_head
+     - 4757224 (release 1.0; fresh clone, empty build folder)
+     - ``make signoff THREADS=8``: routed, ECO round, views, whole sign-off run, then ``signoff run --release``; same layout as head-full-7
+     - +0.037 (sign-off)
+     - 0
+     - +0.007 (sign-off)
+     - 0
+     - 0 (router); sign-off drc passes with the kit's extra rules
+     - 27,257 (fill aside)
+     - 532,380 (sign-off)
+   * - release-1
+     - hsb_top
+     - 4757224 (release 1.0; fresh clone, empty build folder)
+     - ``make signoff THREADS=8``: routed, ECO round, final fix stage, whole sign-off run, own checks, then ``signoff run --release`` and ``make handoff`` (runs/release.rst); same layout as top-route-13 fix 2
+     - +0.108 (sign-off); flat +0.054
+     - 0
+     - +0.008 fast (sign-off); flat +0.008 fast
+     - 0
+     - 0 (router); sign-off drc passes (main rules)
+     - 17,865 (fill aside, 2,287 diodes)
+     - 384,980 (sign-off)
    * - top-place-1
      - hsb_top
      - working tree after 01321bf (stand-in partition views; flow files changed before their first commit)
@@ -396,5 +418,7 @@ Records
 - `Top clock tree and routing <top_route.rst>`_: the global-route probes, top-route-1 to
   top-route-7, the top's sign-off runs top-full-1 and top-full-2, the second ECO round
   top-eco2-1, the stopped whole run top-whole-1, the drc run top-drc-1, the whole run top-whole-2, top-route-8 and top-route-9 with the whole run top-full-3.
+- `Release 1.0 <release.rst>`_: release-1, the ``make signoff`` run of release 1.0 with
+  its ``--release`` runs, the hand-off and the H-tree rebuilt from the placed top.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

@@ -12,45 +12,55 @@ once and placed four times, with 17 SRAM macros in all.
 
 ![Routed partition hsb_head: four SRAMs along the north and south edges, logic between](doc/images/hsb_head_routed.png)
 
-The pictures are the routed top of run top-route-13 after its final fix stage
-(`make picture-top-routed`, flow of d0fcef5) and the routed partition of head-full-5
-(`make picture-head`, head-route-3 with the ECO of 0f500f3). Figures below name their runs.
-The partition's figures come from head-full-5 (77c3991) and were met again exactly by
-head-full-7 (f816e7d, rebuilt on a new machine from an empty build folder). The top's come
-from top-route-13 and its whole run top-full-6 (d0fcef5).
+The pictures are the routed top after its final fix stage (`make picture-top-routed`, run
+top-route-13, whose layout release-1 built again exactly) and the routed partition
+(`make picture-head`, head-full-5, likewise built again by release-1). Every figure below
+comes from release-1, the `make signoff` run of release 1.0 (commit 4757224, tag `v1.0`),
+recorded in `runs/release.rst`.
 
-**Status: both levels pass sign-off, not yet released.** The RTL is frozen. The partition's
-whole `signoff run` ends in SIGNOFF PASS (head-full-7, 30 checks with the locked die area
-goal). The top's whole `signoff run --record` ends in SIGNOFF PASS (top-full-6), and the
-project's own checks pass on it: flat timing across both levels at both corners, every clock
-target at both corners, hold buffers, utilization, and the scan shift through every chain.
-The kit's extra DRC rules are left out at the top, as at a release of a design over 10,000
-cells: one of their decks ran over 4 h 20 min on the flat top without ending (top-drc-1).
-These runs were built stage by stage in worktrees of this repository, with build folders of
-their own (`runs/top_route.rst`). A `make signoff` from a clean checkout, and the hand-off
-views from it (`make handoff`), have not been run yet. `signoff/pending` is empty.
+**Status: release 1.0, signed off at both levels.** `make signoff THREADS=8` from a fresh
+clone of 4757224 with an empty build folder ended without a failed part in 1 h 43 min. The
+partition's `signoff run` and the top's end in SIGNOFF PASS (30 and 31 checks, the locked
+die area goals and the top's `record` and `levels` included), and so does
+`signoff run --release` on each level. The project's own checks pass on the same build:
+flat timing across both levels at both corners, every clock target at both corners, hold
+buffers, utilization, the four-state reset simulation and the scan shift through every
+chain of both levels in both simulators. `make handoff` then built all 34 hand-off files
+from that run. `signoff/pending` is empty. The kit's extra DRC rules are left out at the
+top, as the release bar leaves them out above 10,000 cells.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition: sign-off `slack` passes all 36 items, worst setup +0.037 ns, worst hold +0.007 ns. Top: sign-off setup +0.108 ns, hold +0.008 ns. Flat across both levels: setup +0.054 ns slow, hold +0.008 ns fast | head-full-7 (f816e7d); top-full-6, `check-flat` (d0fcef5) |
-| Row time | at most 116 input cycles (goal `bench_row_cycles`) | 116 (workload run) | head-full-7, top-full-6 |
-| Cells | about 76,000 as placed, 17 SRAM macros | 75,982 at the frozen first synthesis (4 x 17,216 + 7,118); as built, 27,257 a routed partition (5,141 tie cells) and 17,865 in the routed top (2,287 antenna diodes), 126,893 in all, fill aside | synthesis: head-route-3; routed: head-full-5, top-route-13 |
-| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; sign-off `sdc` passes on both levels | head-full-7, top-full-6 |
-| Tap arrival spread | 100 ps at both corners | 28 ps slow, 43 ps fast, with extracted parasitics | top-route-13 (`check-clock-targets`) |
-| Insertion delay | 5.1 ns, clock pin to any flop | 4.645 ns slow, 2.045 ns fast, across both levels | top-route-13 |
-| Skew across the hierarchy | 0.8 ns | `clk` 0.597 ns slow, 0.324 ns fast; `ring_clk` 0.496 ns slow, 0.215 ns fast | top-route-13 |
-| Hold buffers | under 10% of cell area | partition 1.47% (478 cells); top 1.53% (365 cells) | top-route-13 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | sign-off `ir` passes on both levels | head-full-7, top-full-6 |
-| Die area (locked goal) | 11,302,043 um2 top, 1,425,920 um2 partition | 1.1302e7 um2 and 1.42592e6 um2; sign-off `goals` passes | head-full-7, top-full-6 |
-| Mutants | 85% of 30, 70% of 20 | sign-off `mutants` passes on both levels | head-full-7, top-full-6 |
-| Coverage | 90% of lines and branches | sign-off `coverage` passes on both levels | head-full-7, top-full-6 |
+| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition: sign-off `slack` passes all 36 items, worst setup +0.037 ns, worst hold +0.007 ns. Top: sign-off setup +0.108 ns, hold +0.008 ns. Flat across both levels: setup +0.054 ns slow, hold +0.008 ns fast | release-1 (`signoff run` of both levels, `check-flat`) |
+| Row time | at most 116 input cycles (goal `bench_row_cycles`) | 116 (workload run) | release-1 |
+| Cells | about 76,000 as placed, 17 SRAM macros | 75,982 at the frozen first synthesis (4 x 17,216 + 7,118); as built, 27,257 a routed partition (5,141 tie cells) and 17,865 in the routed top (2,287 antenna diodes), 126,893 in all, fill aside | synthesis: head-route-3 and release-1 (`synth_cells` 17,212 and 7,113); routed: release-1 |
+| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; sign-off `sdc` passes on both levels | release-1 |
+| Tap arrival spread | 100 ps at both corners | 28 ps slow, 43 ps fast, with extracted parasitics | release-1 (`check-clock-targets`) |
+| Insertion delay | 5.1 ns, clock pin to any flop | 4.645 ns slow, 2.045 ns fast, across both levels | release-1 |
+| Skew across the hierarchy | 0.8 ns | `clk` 0.597 ns slow, 0.324 ns fast; `ring_clk` 0.496 ns slow, 0.215 ns fast | release-1 |
+| Hold buffers | under 10% of cell area | partition 1.47% (478 cells); top 1.53% (365 cells) | release-1 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.052% (`VSS`), top 0.372% (`VDD`); sign-off `ir` passes on both levels | release-1 |
+| Die area (locked goal) | 11,302,043 um2 top, 1,425,920 um2 partition | 1.1302e7 um2 and 1.4259e6 um2; sign-off `goals` passes | release-1 |
+| Mutants | 85% of 30, 70% of 20 | sign-off `mutants` passes on both levels | release-1 |
+| Coverage | 90% of lines and branches | sign-off `coverage` passes on both levels | release-1 |
 
-head-full-7 is `make signoff-head THREADS=4` (`signoff run -j 4 --out build/signoff/head_full`,
-25 minutes). top-full-6 is `signoff run signoff/hsb_top.toml -j 6 --record --out
-build/signoff/top_full` on top-route-13's variant `fix`; its figures are in runs/signoff.csv.
-The own checks ran on the outputs of top-full-6 and head-full-7, with the same figures as on the final fix stage's own extraction. The scan shift ran on the routed databases that those runs read.
+release-1's sign-off runs are `signoff run signoff/hsb_head.toml -j 4 --out
+build/signoff/head_full` and `signoff run signoff/hsb_top.toml -j 8 --out
+build/signoff/top_full`, both started by `make signoff`. Their figures equal those recorded
+in runs/signoff.csv by head-full-5 and top-full-6, since release-1 built the same layouts
+(runs/release.rst).
+
+## Release 1.0
+
+Release 1.0 (commit 4757224, tag `v1.0`) contains the RTL and testbench, constraints by
+mode, the flow of both levels with the partition's ECO round and the top's ECO round and
+final fix stage, the sign-off configuration with the locked limits, and `make handoff`,
+which builds the hand-off views of both levels from a `make signoff` run of that commit.
+It rests on release-1: SIGNOFF PASS at both levels, with and without `--release`, and every
+own check passing. It leaves open the items below. The records and documents after the tag
+change no design or flow file.
 
 ## Closed and open
 
@@ -60,8 +70,10 @@ Closed:
   outline and the L outline derived from 53.0% utilization; both outlines are locked goals.
 - RTL of both levels, the reference model and the self-checking testbench, a partition bench
   for the neighbor-link faults, and coverage in CI.
-- The partition from RTL to GDS and sign-off (SIGNOFF PASS, head-full-5 and head-full-7).
-- The top from RTL to GDS and sign-off (SIGNOFF PASS, top-full-5 and top-full-6). The clock
+- The partition from RTL to GDS and sign-off (SIGNOFF PASS in release-1, with and without
+  `--release`; before it head-full-5 and head-full-7).
+- The top from RTL to GDS and sign-off (SIGNOFF PASS in release-1, with and without
+  `--release`; before it top-full-5 and top-full-6). The clock
   stage builds the H-tree, a tap for each group of the top's flops with repeater chains to
   far taps, the ring flops' own tree, repeaters to every partition's `ring_clk` pin and
   leaves for far clock pins. The heads stand on a 9.12 um origin grid, so that their
@@ -69,26 +81,33 @@ Closed:
   sign-off's extraction and routes the whole top again; the final fix stage
   (`make top-fix`) then balances, sizes and repairs hold on the extraction of that route,
   routes only the nets that it changed, and extracts and times its own result.
-- Flat timing across both levels passes at both corners (top-route-13).
+- Flat timing across both levels passes at both corners (release-1).
 - The project's own checks, each shown failing on a bad input: flat timing and clock targets
   (`flow/check/README.rst`), four-state reset simulation, scan shift simulation (on the
   routed netlists of both levels in `make signoff`), plan check.
 - The H-tree as a script (`flow/hsb_top/htree.tcl`) that reads the partition placements and
   pins and places every buffer; `make htree` rebuilds it from the placed database alone.
+  On release-1's placed top it placed the ten H-tree buffers exactly where the release has
+  them (runs/release.rst).
 - `make handoff` assembles the hand-off views of both levels and fails on a missing part or
-  on a database of another commit. It has run end to end only in a test copy with stamps
-  written by hand.
+  on a database of another commit. It built all 34 files from release-1.
+- `make signoff` from a clean checkout of one commit (release-1), and release 1.0.
 - The stricter antenna check of earlier runs was removed: it ran an edited copy of the
   kit's deck, and sign-off's own `antenna` check judges antennas (`flow/check/README.rst`).
 
 Open:
-- `make signoff` from a clean checkout of one commit, `make handoff` from it, and release 1.0.
 - The kit's extra DRC rules have not run to the end on the top (top-drc-1, on an older
   layout, ended 8 of 9 decks with no marker).
 - Insertion at the slow corner is 4.645 ns against 5.1; the clock balance only ever adds
   delay, so each balancing stage eats into that margin.
 - 5,141 tie cells a partition (one per reset pin of a flop without a reset) keep the cells
   as built well over the 76,000 of the plan.
+- The flat timing reference register arrives 0.054 ns after the partition views' reference
+  at the slow corner. The final fix stage's 0.1 ns setup margin covers the gap, and its
+  cause is not removed (runs/top_route.rst).
+- The final fix stage and the ECO script share much of their code, and so do the pin-window
+  code of the partition views and the top's abstract. Merging them changes stage inputs of
+  both levels, so it waits for the next release.
 
 ## Commands
 
