@@ -12,59 +12,55 @@ repeated that run from an empty build folder with every recorded figure equal. T
 Outline
 -------
 
-The width is set by the macro rows. Each row holds one 2P 512x32 SRAM (685.49 um) on the
-west and one 1P SRAM (416.64 um) on the east. Between the south macros we keep a gap for
-the 67 head-driver pins, which alternate between Metal2 and Metal4 at 0.48 um, so they
-take 32.2 um. The macro halos of 20 um close that gap to cells.
+The partition's least width is set by the macro rows. Each row holds one 2P 512x32 SRAM
+(685.49 um) on the west and one 1P SRAM (416.64 um) on the east. Between the south macros
+we keep a gap for the 67 head-driver pins, which alternate between Metal2 and Metal4 at
+0.48 um, so they take 32.2 um. With the core margins of 2 x 4.80 um this gives a least
+width of 1,150.08 um, which release 1.0 used.
 
-============================================ ============
-Item                                         Width (um)
-============================================ ============
-2P SRAM                                      685.49
-gap for the head-driver pins                 38.35
-1P SRAM                                      416.64
-core margins, 2 x 4.80                       9.60
-die width, on the 0.48 um site grid          1,150.08
-============================================ ============
+We count utilization as the placed standard-cell area over the area of the rows, which
+leaves out the SRAMs and their halos, and we size the rows for 53% at placement. The clock
+tree and hold repair come later and add about five points.
 
-The height is set by utilization. We count utilization as the placed standard-cell area
-over the area of the rows, which leaves out the SRAMs and their halos, and we size the
-rows for 53% at placement. The clock tree and hold repair come later and add about five
-points (see below).
+Release 1.0 sized its rows with one tie cell for each flop without a reset (5,141 cells,
+37,300 um2), because every flop of the kit has a reset pin and the flow gave each pin its
+own tie. Tie cells are now shared after global placement (*Medick-HSB floorplan*, section
+Tie cells), which leaves about 690 of them. The partition was placed once on the old outline to
+measure the area that remains.
 
-The synthesis of the head RTL as it stood gave the following, and a placement on the
-previous outline of 1,150.08 x 1,164.24 um measured the growth from scan and placement
-repair.
+============================================ ============== ==============
+Item                                         Release 1.0    Now
+============================================ ============== ==============
+tie cells at placement                       5,141          691
+placed standard-cell area                    478,151 um2    446,032 um2
+row area needed at 53%                       902,170 um2    841,570 um2
+============================================ ============== ==============
 
-============================================ ============
-Item                                         Value
-============================================ ============
-cells after synthesis, SRAMs aside           17,242
-flip-flops                                   4,987
-standard-cell area after synthesis           355,286 um2
-SRAM area, four macros                       430,509 um2
-scan twins, 14.5 um2 more for each flop      +72,400 um2
-placed standard-cell area (scan, repair)     478,508 um2
-row area needed at 53%                       902,850 um2
-row area of the previous outline             816,273 um2
-============================================ ============
+The area fixes the product of the core's width and height. The shape is chosen so that the
+width and height chains of the L outline meet (*Medick-HSB floorplan*, section Outline):
+with ``w`` and ``h`` the partition's width and height, they balance where
+``3 w = 2.6 h + 406.66`` um. The macros and their halos take 494,276 um2 of the core at
+any width from 1,150 to 1,160 um, so the rows are ``(w - 9.6) (h - 15.12) - 494,276``. At
+the least width the rows need ``h`` = 1,186.4 um while the chains balance at 1,170.6 um, so
+the height chain would bind. A wider partition lets both meet:
 
-The growth from synthesis to placement is a factor of 1.35. Besides the scan twins it holds
-one tie cell for each flop without a reset (about 5,100 cells, 37,000 um2), since every
-flop of the kit has a reset pin, and the buffering of the reset and scan-enable nets.
+============================================ ============== ==============
+Item                                         Release 1.0    Now
+============================================ ============== ==============
+die width, 9.60 + a multiple of 0.48 um      1,150.08 um    1,157.28 um
+core height, whole rows of 3.78 um           324 rows       308 rows
+die height, core + 2 x 7.56 um               1,239.84 um    1,179.36 um
+partition area                               1,425,915 um2  1,364,850 um2
+row area                                     902,493 um2    839,369 um2
+placed on this outline                       53.0%          53.1%
+============================================ ============== ==============
 
-Rows in the logic band run the full core width of 1,140.48 um, so the core must grow by
-86,600 / 1,140.48 = 76 um, which is 20 rows of 3.78 um. The core is then 324 rows
-(1,224.72 um) high, and with margins of 7.56 um the die is 1,150.08 x 1,239.84 um. The
-placement on this outline measured 53.1%.
+The 7.2 um of extra width widens the gap between the macros of each row to 45.55 um. The
+rows that the halos leave in those gaps are 5.5 um wide and cross no TopMetal1 strap, so
+the flow removes every row shorter than the strap pitch (75.6 um).
 
-A clock-tree run on this placement, with the tree held to 4x and 8x buffers, added 1,696
-clock buffers (40,000 um2) and 462 hold buffers (7,500 um2). The block then stands at 58%
-of its rows, which leaves room for the repairs of routing.
-
-At RTL freeze the frozen RTL gave 17,216 cells at synthesis and placed at 53.0% of the rows
-of this outline, so the outline stands. It stays fixed from here on, since the four
-placements at the top are built on it.
+The outline is fixed from here on, since the four placements at the top are built on it.
+It is 4.3% smaller than release 1.0's.
 
 Pin plan
 --------

@@ -64,25 +64,38 @@ We therefore keep each FIFO within about 700 um of its pins. At the placement
 density of 60% it needs 105 um of rows, and with the 10 um halo and the core's inset of one
 row the band is 120 um. The first estimate left about 20 um there.
 
-With the partition as now built (1,150.08 x 1,239.84 um) the height chain binds:
+Release 1.0's partition (1,150.08 x 1,239.84 um) left the height chain binding by 134 um
+of die height. Once tie cells were shared, the partition needed 60,600 um2 less row area,
+and we chose its shape so that the two chains meet (*Medick-HSB budgets*, section Outline).
+Both are given below. Figures in the second column come from ``geometry.tcl`` on the new
+partition's LEF (outline report of the top's floorplan step).
 
-======================== ============================ =====================================
-Figure                   Value                        From
-======================== ============================ =====================================
-``width_min``            3,644.08 um                  100 + 3,450.24 + 80 + 13.84
-``height_min``           2,941.60 um                  2 x (120.96 + 1,239.84 + 110)
-Die rectangle            3,833.28 x 2,948.40 um       ``H`` from the height chain
-Die (L) area             8.48 mm2                     three quarters of the rectangle
-West margin              291.84 um                    the width left, down to 9.12 um
-Spine                    113.40 um                    rounded to rows
-North margin             234.36 um                    ``H / 2`` minus a head
-Channel                  35.52 um                     pitch rounded down to 9.12 um
-======================== ============================ =====================================
+======================== ========================== ========================== ==============================
+Figure                   Release 1.0                Now                        From
+======================== ========================== ========================== ==============================
+Partition ``w`` x ``h``  1,150.08 x 1,239.84 um     1,157.28 x 1,179.36 um     53% of the rows
+``width_min``            3,644.08 um                3,665.68 um                100 + 3 w + 80 + 13.84
+``width_min / 1.3``      2,803.14 um                2,819.75 um
+``height_min``           2,941.60 um                2,820.64 um                2 x (120.96 + h + 110)
+Die rectangle            3,833.28 x 2,948.40 um     3,675.84 x 2,827.44 um     ``H / 2`` rounded up to rows
+Rectangle area           11.30 mm2                  10.39 mm2                  8.0% smaller
+Die (L) area             8.48 mm2                   7.79 mm2                   three quarters of the rectangle
+West margin              291.84 um                  109.44 um                  the width left, down to 9.12 um
+Spine                    113.40 um                  113.40 um                  rounded to rows
+North margin             234.36 um                  234.36 um                  ``H / 2`` minus a head
+Head pitch, channel      1,185.60 um, 35.52 um      1,194.72 um, 37.44 um      ``w + 40`` down to 9.12 um
+======================== ========================== ========================== ==============================
 
-The first estimate of 3,670 x 2,820 um grows by 163 um in width and 128 um in height,
-because the south band costs 2.6 um of width for each um of depth at 1.3:1. A partition
-about 70 um shorter would bring the width chain back into play. The extra width goes to the
-west margin, where head 0's link FIFO and the ring and test logic by the west pins sit.
+The chains now differ by less than a um, and the rounding of ``H / 2`` up to whole rows
+decides the rest. The locked die area goals (11,302,043 um2 for the rectangle and
+1,425,920 um2 for the partition) are release 1.0's figures, and the new outline lies
+within both.
+
+With a west margin of 109.44 um, head 0's link FIFO no longer fits as a square at the foot
+of the margin. It takes the margin's width less the head halo (95.6 um) and about 710 um of
+height beside head 1, which keeps its far end within about 720 um of the south pins, the
+same reach as a FIFO in the south band. The margin's other wires (head 0's link and the
+neighbor link to head 1) cross it on the upper layers.
 
 Placements
 ----------
@@ -101,7 +114,7 @@ Seed SRAM       flush with the notch's west edge and   R0, pins facing south
                 the core's north edge
 =============== ====================================== =============================
 
-The head pitch (1,185.60 um) and the west margin are multiples of 9.12 um, the least common
+The head pitch (1,194.72 um) and the west margin are multiples of 9.12 um, the least common
 multiple of the site width (0.48 um) and the TopMetal1 pitch (2.28 um). The partitions' own
 TopMetal1 pins then stand on the top's TopMetal1 tracks. With origins on the site grid
 alone, those pins stood 0.12 to 0.60 um off the top's tracks, and the detailed router of an
@@ -153,6 +166,51 @@ west margin), so that no chain runs across a partition.
 The plain channels between heads 1, 2 and 3 carry a soft blockage, so that only clock and
 repair buffers land there. The notch lies outside the die polygon, so it holds no row, cell
 or wire of the top.
+
+Tie cells
+---------
+
+Every flop of the kit has a reset pin, so a flop without a reset ties ``RESET_B`` high, and
+the SRAMs' test and delay pins are tied as well. The flow's own repair gives every such pin a
+tie cell next to it, which cost each partition 5,141 cells and 37,300 um2 in release 1.0.
+Both levels now skip that repair (``SKIP_REPAIR_TIE_FANOUT``) and share tie cells after
+global placement instead (``flow/common/ties.tcl``, after the scan chains are stitched).
+
+The loads of each constant are cut in two along the longer side of their box, at a
+multiple of the fanout cap, until each group meets both caps below and its box reaches over
+no macro or partition other than the one whose pins it ties. Pins of a macro or partition
+are grouped apart from cell pins. A new tie cell is placed at the center of its group, and
+the detailed placer legalizes it.
+
+========================= ========= ==========================================================
+Cap                       Value     Reason
+========================= ========= ==========================================================
+Fanout                    8         Liberty's ``default_max_fanout``, which sign-off's
+                                    ``electrical`` check holds on every net
+Group box half-perimeter  100 um    antenna: a ``RESET_B`` gate (0.3276 um2) may carry 200
+                                    times its area of metal, 327 um of a 0.2 um wire, before
+                                    its tie is joined. A tree inside a 100 um box has no
+                                    branch longer than about 200 um.
+Keep-out                  10 um     a tie net never reaches over a macro or a partition,
+                                    halo included
+========================= ========= ==========================================================
+
+The tie cell has no timing arc and no capacitance limit in Liberty, so its drive sets no
+length. Its output carries 0.39 um2 of diffusion, which protects the net once the route is
+complete.
+
+============================== ============== ==================== ===================
+Level                          Pins tied      Tie cells, 1.0       Tie cells now
+============================== ============== ==================== ===================
+``hsb_head``, ``RESET_B`` etc. 4,674 high     4,674                626
+``hsb_head``, SRAM pins        467 low        467                  60
+``hsb_top``                    3,413 high     3,413                488
+``hsb_top``                    142 low        142                  21
+============================== ============== ==================== ===================
+
+At the partition, 562 of the 626 high ties drive the full eight pins, and the mean box is
+54 um. The distribution of fanout and box size is printed by the placement step and kept in
+the run record.
 
 Pins
 ----

@@ -502,9 +502,16 @@ review or a failing test. At freeze the flow's first synthesis gives 17,216 cell
 ``hsb_head`` and 7,118 for ``hsb_top`` (SRAMs included, head instances left out), 75,982
 for four heads and the top.
 
-The partition's shape and orientation are fixed at freeze: 1,150.08 x 1,239.84 um, placed
-four times R0, with the frozen RTL placed at 53.0% of its rows (``make check-clock-targets``,
-item utilization). The L outline follows from that size by the chains of *Medick-HSB
-floorplan*, section Outline: a rectangle of 3,833.28 x 2,948.40 um (11.30 mm2 bounding box)
-without its north-east quarter, 8.48 mm2 of die. Coverage joins the checks run on every
-landing.
+Release 1.0 fixed the partition at 1,150.08 x 1,239.84 um and the L outline in a rectangle
+of 3,833.28 x 2,948.40 um (11.30 mm2, 8.48 mm2 of die). Release 1.1 shares tie cells after
+global placement, which frees 7% of the partition's cell area, and derives the outline again
+with the RTL unchanged:
+
+- The partition is 1,157.28 x 1,179.36 um, placed four times R0, with the frozen RTL placed
+  at 53.1% of its rows (*Medick-HSB budgets*, section Outline).
+- The L outline follows from that size by the chains of *Medick-HSB floorplan*, section
+  Outline, which now meet: a rectangle of 3,675.84 x 2,827.44 um (10.39 mm2) without its
+  north-east quarter, 7.79 mm2 of die.
+
+The partition is 4.3% and the rectangle 8.0% smaller than in release 1.0, and both lie
+within the locked die area goals, which keep release 1.0's figures. Coverage joins the checks run on every landing.

@@ -25,6 +25,16 @@ proc scan_clock_root {iterm} {
   return ""
 }
 
+proc scan_drop_tie {net} {
+  set loads [lmap iterm [$net getITerms] {
+    if {[string match *tie* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+  if {[llength $loads] || [llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+  odb::dbNet_destroy $net
+}
+
 proc scan_q_net {inst} {
   set q [$inst findITerm Q]
   set net [$q getNet]
@@ -117,16 +127,13 @@ proc scan_stitch {} {
       set previous [scan_q_net $inst]
     }
 
-    # The RTL ties scan_out low. The tie goes, and the port takes the last flop's output.
+    # The RTL ties scan_out low. The port takes the last flop's output, and the tie goes
+    # once nothing else hangs on it, since tie cells are shared only after this step.
     set port [$block findBTerm "scan_out\[$k\]"]
     set old [$port getNet]
     if {$old ne "NULL"} {
       $port disconnect
-      foreach iterm [$old getITerms] {
-        set inst [$iterm getInst]
-        if {[string match *tie* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
-      }
-      if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+      scan_drop_tie $old
     }
     $port connect $previous
     utl::info FLW 923 "scan chain $k: [llength $chain] flops"

@@ -33,8 +33,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 # FLOORPLAN
 # Outline and core are derived in doc/budgets.rst.
 export POST_FLOORPLAN_TCL = $(HEAD_FLOW)/scan.tcl
-export DIE_AREA = 0 0 1150.08 1239.84
-export CORE_AREA = 4.80 7.56 1145.28 1232.28
+export DIE_AREA = 0 0 1157.28 1179.36
+export CORE_AREA = 4.80 7.56 1152.48 1171.80
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(HEAD_FLOW)/macros.tcl
@@ -47,6 +47,11 @@ export POST_PDN_TCL = $(HEAD_FLOW)/power.tcl
 # Setup repair before placement sees only the unbuffered reset and scan-enable fanout,
 # which placement buffers anyway, so ABC's buffers are removed instead.
 export REMOVE_ABC_BUFFERS = 1
+
+# Tie cells are shared after global placement by the project's own repair (ties.tcl).
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TIE_HIGH = $(TIEHI_CELL_AND_PORT)
+export TIE_LOW = $(TIELO_CELL_AND_PORT)
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

@@ -1,6 +1,8 @@
 source $::env(COMMON_FLOW)/scan_stitch.tcl
 source $::env(COMMON_FLOW)/checks.tcl
+source $::env(COMMON_FLOW)/ties.tcl
 
 scan_stitch
+share_ties
 estimate_parasitics -placement
 check_constraints

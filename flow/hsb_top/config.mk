@@ -41,6 +41,11 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
 
+# Tie cells are shared after global placement by the project's own repair (ties.tcl).
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TIE_HIGH = $(TIEHI_CELL_AND_PORT)
+export TIE_LOW = $(TIELO_CELL_AND_PORT)
+
 # FLOORPLAN
 # The outline and all placements follow from the partition's size.
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl

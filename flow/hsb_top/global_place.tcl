@@ -1,5 +1,6 @@
 source $::env(COMMON_FLOW)/scan_stitch.tcl
 source $::env(COMMON_FLOW)/checks.tcl
+source $::env(COMMON_FLOW)/ties.tcl
 source [file join [file dirname [info script]] fences.tcl]
 
 # TOP SCAN SEGMENT
@@ -103,25 +104,20 @@ for { set k 0 } { $k < 4 } { incr k } {
     set previous [scan_q_net $inst]
   }
 
-  # The RTL ties scan_out low. The tie goes, and the port takes the last flop's output.
+  # The RTL ties scan_out low. The port takes the last flop's output, and the tie goes once
+  # nothing else hangs on it, since tie cells are shared only after this step.
   set port [$block findBTerm "scan_out\[$k\]"]
   set old [$port getNet]
   if { $old != "NULL" } {
     $port disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if { [string match *tie* [[$inst getMaster] getName]] } {
-        $iterm disconnect
-        odb::dbInst_destroy $inst
-      }
-    }
-    if { [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0 } {
-      odb::dbNet_destroy $old
-    }
+    scan_drop_tie $old
   }
   $port connect $previous
   utl::info FLW 943 "scan chain $k, top segment: [llength $chain] flops"
 }
+
+# SHARED TIES
+share_ties
 
 # CHECKS
 estimate_parasitics -placement

@@ -28,7 +28,7 @@ TOP_SDC := flow/sdc/hsb_top_base.sdc flow/sdc/hsb_top_flow.sdc
 TOP_FLOORPLAN := flow/hsb_top/config.mk flow/common/tracks.tcl flow/common/fastroute.tcl \
   flow/hsb_top/geometry.tcl flow/hsb_top/outline.tcl flow/hsb_top/scan.tcl flow/hsb_top/macros.tcl \
   flow/hsb_top/pins.tcl flow/hsb_top/rows.tcl flow/hsb_top/pdn.tcl flow/hsb_top/supply_pins.tcl
-TOP_PLACE := flow/common/scan_stitch.tcl flow/common/checks.tcl flow/hsb_top/global_place.tcl \
+TOP_PLACE := flow/common/scan_stitch.tcl flow/common/checks.tcl flow/common/ties.tcl flow/hsb_top/global_place.tcl \
   flow/hsb_top/fences.tcl flow/hsb_top/detail_place.tcl flow/hsb_top/report_timing.tcl \
   flow/sdc/hsb_top_func.sdc
 
