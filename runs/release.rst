@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 4757224 (tag ``v1.0``). Run release-1 built it from a fresh clone of
+Release 1.0 is commit 4757224. Run release-1 built it from a fresh clone of
 that commit with an empty build folder and 8 threads, and every figure in the README comes
 from it::
 

@@ -71,3 +71,21 @@ check-scan-top-fails: scan-top-netlist
 	python3 tests/cases/break_netlist.py cut $(SCAN_TOP_NETLIST) $(CHECKS)/scan_top_cut/hsb_top.v hsb_head
 	! bash tests/scan/run.sh top $(CHECKS)/scan_top_cut $(SCAN_CELLS) $(CHECKS)/scan_top_cut/hsb_top.v $(SCAN_NETLIST)
 	grep '^SCAN CHAINS FAIL' $(CHECKS)/scan_top_cut/chains.log
+
+# REPEATED HANDOFF
+# The comparison must pass on the first run of make handoff-repeat with only its manifest's
+# time moved, and fail on it with one digit changed in the top's slow timing model.
+HANDOFF_CASES := $(CHECKS)/handoff_repeat
+HANDOFF_BAD_FILE ?= lib/hsb_top_slow.lib
+
+.PHONY: handoff-repeat-fails
+handoff-repeat-fails:
+	rm -rf $(HANDOFF_CASES)
+	python3 tests/cases/handoff_cases.py later $(HANDOFF_FIRST) $(HANDOFF_CASES)/later
+	python3 flow/handoff/provenance.py compare --work $(HANDOFF_WORK) $(HANDOFF_FIRST) $(HANDOFF_CASES)/later
+	python3 tests/cases/handoff_cases.py alter $(HANDOFF_FIRST) $(HANDOFF_CASES)/altered $(HANDOFF_BAD_FILE)
+	! python3 flow/handoff/provenance.py compare --work $(HANDOFF_WORK) $(HANDOFF_FIRST) $(HANDOFF_CASES)/altered \
+	  > $(HANDOFF_CASES)/altered.log || { cat $(HANDOFF_CASES)/altered.log; exit 1; }
+	cat $(HANDOFF_CASES)/altered.log
+	grep -q '^HANDOFF REPEAT FAIL: $(HANDOFF_BAD_FILE) differs:' $(HANDOFF_CASES)/altered.log
+	grep -q '^HANDOFF REPEAT FAIL: 1 difference;' $(HANDOFF_CASES)/altered.log

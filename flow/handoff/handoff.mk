@@ -28,8 +28,13 @@ HANDOFF_HEAD_VIEW_FILES := $(HANDOFF_HEAD_VIEWS)/hsb_head.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_HEAD_VIEWS)/hsb_head_$(corner).lib $(HANDOFF_HEAD_VIEWS)/hsb_head_$(corner).insertion)
 HANDOFF_SPEF_NAME = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
 
+# The databases may be those of an earlier commit, such as a release, when the commits
+# since then changed only files that no stage and no sign-off run reads.
+HANDOFF_BUILD_COMMIT ?=
+HANDOFF_UNBUILT := README.md doc runs tests flow/handoff
+
 HANDOFF_CHECK = python3 flow/handoff/provenance.py check --record $(HANDOFF_RECORD) \
-  --verdicts '$(HANDOFF_VERDICTS)' \
+  --verdicts '$(HANDOFF_VERDICTS)' --build-commit '$(HANDOFF_BUILD_COMMIT)' --unbuilt '$(HANDOFF_UNBUILT)' \
   --stamp head:eco=$(HEAD_STAMPS)/eco:$(HANDOFF_HEAD_DB),$(HANDOFF_HEAD_GDS) \
   --stamp head:views_routed=$(HEAD_STAMPS)/views_routed:$(subst $(handoff_space),$(handoff_comma),$(strip $(HANDOFF_HEAD_VIEW_FILES))) \
   --stamp top:$(HANDOFF_TOP_STAMP)=$(TOP_STAMPS)/$(HANDOFF_TOP_STAMP):$(HANDOFF_TOP_DB),$(HANDOFF_TOP_GDS) \
@@ -91,11 +96,15 @@ HANDOFF_MODELS = mkdir -p $(HANDOFF_MODEL_SDC) $(HANDOFF_STAGE)/lib && \
     $(call handoff_copy,$(HANDOFF_HEAD_VIEWS)/hsb_head_$(corner).lib,lib/hsb_head_$(corner).lib,flow hsb_head views_routed) &&) true
 
 # PARTITION BUDGETS
+# The tables name their inputs relative to the checkout, so that two checkouts of one
+# commit give the same tables.
+handoff_relative = $(patsubst $(CURDIR)/%,%,$(1))
 HANDOFF_BUDGETS = mkdir -p $(HANDOFF_STAGE)/budgets && \
   $(foreach mode,func shift,$(foreach corner,slow fast, \
-    $(call handoff_session,budgets_$(mode)_$(corner),BUDGET_MODE=$(mode) BUDGET_CORNER=$(corner) BUDGET_DB=$(HANDOFF_HEAD_DB) \
-      BUDGET_SPEF=$(HANDOFF_HEAD_OUT)/parasitics/$(call HANDOFF_SPEF_NAME,$(corner)).spef BUDGET_SDC_DIR=$(CURDIR)/flow/sdc \
-      BUDGET_INSERTION=$(HANDOFF_HEAD_VIEWS)/hsb_head_$(corner).insertion BUDGET_WORK=$(HANDOFF_WORK)/budgets \
+    $(call handoff_session,budgets_$(mode)_$(corner),BUDGET_MODE=$(mode) BUDGET_CORNER=$(corner) \
+      BUDGET_DB=$(call handoff_relative,$(HANDOFF_HEAD_DB)) \
+      BUDGET_SPEF=$(HANDOFF_HEAD_OUT)/parasitics/$(call HANDOFF_SPEF_NAME,$(corner)).spef BUDGET_SDC_DIR=flow/sdc \
+      BUDGET_INSERTION=$(call handoff_relative,$(HANDOFF_HEAD_VIEWS))/hsb_head_$(corner).insertion BUDGET_WORK=$(HANDOFF_WORK)/budgets \
       BUDGET_TABLE=$(HANDOFF_STAGE)/budgets/hsb_head_$(mode)_$(corner).txt,flow/handoff/budgets.tcl) && \
     $(call handoff_made,budgets/hsb_head_$(mode)_$(corner).txt,budgets.tcl on $(patsubst $(CURDIR)/%,%,$(HANDOFF_HEAD_DB)) \
       with flow/sdc/hsb_head_$(mode).sdc and $(HANDOFF_HEAD_OUT) parasitics) &&)) true
@@ -124,7 +133,7 @@ htree_table = mkdir -p $(dir $(3)) $(dir $(4)) && HTREE_DB=$(1) $(if $(2),HTREE_
   HTREE_CORNERS='$(HTREE_CORNERS)' HTREE_HEAD_VIEWS=$(HANDOFF_HEAD_VIEWS) HTREE_SDC=$(CURDIR)/flow/sdc/hsb_top_func.sdc \
   $(HANDOFF_OPENROAD) flow/handoff/htree_table.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
-HANDOFF_HTREE = $(call htree_table,$(HANDOFF_TOP_DB),$(HANDOFF_TOP_OUT)/parasitics,$(HANDOFF_STAGE)/clock/htree_branches.txt,$(HANDOFF_WORK)/logs/htree_table.log) && \
+HANDOFF_HTREE = $(call htree_table,$(call handoff_relative,$(HANDOFF_TOP_DB)),$(HANDOFF_TOP_OUT)/parasitics,$(HANDOFF_STAGE)/clock/htree_branches.txt,$(HANDOFF_WORK)/logs/htree_table.log) && \
   $(call handoff_made,clock/htree_branches.txt,htree_table.tcl on $(patsubst $(CURDIR)/%,%,$(HANDOFF_TOP_DB)) with $(HANDOFF_TOP_OUT) parasitics)
 
 .PHONY: handoff handoff-check
@@ -148,6 +157,21 @@ handoff:
 	  --folder $(HANDOFF_STAGE) --head-run '$(HANDOFF_HEAD_RUN)' --top-run '$(HANDOFF_TOP_RUN)'
 	mv $(HANDOFF_STAGE) $(HANDOFF)
 	@echo "HANDOFF PASS: $(HANDOFF), $$(grep -c . $(HANDOFF_SOURCES)) files of commit $$(git rev-parse --short HEAD)"
+
+# REPEATED HANDOFF
+# Two handoffs on one build must give the same files. The first is kept aside and its
+# manifest compared with the second's, which stays in place as the handoff.
+HANDOFF_FIRST := $(HANDOFF_WORK)/first
+
+.PHONY: handoff-repeat
+handoff-repeat:
+	rm -rf $(HANDOFF_FIRST)
+	start=$$(date +%s) && $(MAKE) --no-print-directory handoff && \
+	  echo "handoff 1 took $$(( $$(date +%s) - start )) s"
+	mv $(HANDOFF) $(HANDOFF_FIRST)
+	start=$$(date +%s) && $(MAKE) --no-print-directory handoff && \
+	  echo "handoff 2 took $$(( $$(date +%s) - start )) s"
+	python3 flow/handoff/provenance.py compare --work $(HANDOFF_WORK) $(HANDOFF_FIRST) $(HANDOFF)
 
 # H-TREE TABLE ON ANY DATABASE
 # For instance the released top and a rebuild:

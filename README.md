@@ -15,8 +15,8 @@ once and placed four times, with 17 SRAM macros in all.
 The pictures are the routed top after its final fix stage (`make picture-top-routed`, run
 top-route-13, whose layout release-1 built again exactly) and the routed partition
 (`make picture-head`, head-full-5, likewise built again by release-1). Every figure below
-comes from release-1, the `make signoff` run of release 1.0 (commit 4757224, tag `v1.0`),
-recorded in `runs/release.rst`.
+comes from release-1, the `make signoff` run of release 1.0 (commit 4757224), recorded in
+`runs/release.rst`.
 
 **Status: release 1.0, signed off at both levels.** `make signoff THREADS=8` from a fresh
 clone of 4757224 with an empty build folder ended without a failed part in 1 h 43 min. The
@@ -54,13 +54,13 @@ in runs/signoff.csv by head-full-5 and top-full-6, since release-1 built the sam
 
 ## Release 1.0
 
-Release 1.0 (commit 4757224, tag `v1.0`) contains the RTL and testbench, constraints by
+Release 1.0 (commit 4757224) contains the RTL and testbench, constraints by
 mode, the flow of both levels with the partition's ECO round and the top's ECO round and
 final fix stage, the sign-off configuration with the locked limits, and `make handoff`,
 which builds the hand-off views of both levels from a `make signoff` run of that commit.
 It rests on release-1: SIGNOFF PASS at both levels, with and without `--release`, and every
-own check passing. It leaves open the items below. The records and documents after the tag
-change no design or flow file.
+own check passing. It leaves open the items below. The records and documents after that
+commit change no design or flow file.
 
 ## Closed and open
 
@@ -127,5 +127,19 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make check-flat`, `make check-clock-targets` | flat timing and the clock, hold-buffer and utilization targets |
 | `make check-plan`, `make check-fourstate`, `make check-scan-head`, `make check-scan-top` | plan check, four-state and scan shift simulations |
 | `make picture-head`, `make picture-top-routed` | the layout pictures |
+
+Releases are named by their commit, and the repository has no tags. Release 1.0 is built
+again from a checkout of its commit with `build` empty or linked to a new folder, so that
+every stage runs and stamps its result with that commit:
+
+```
+git checkout 4757224
+make signoff
+make handoff
+```
+
+A later commit that changes only documents, tests or the hand-off scripts can hand off that
+build with `HANDOFF_BUILD_COMMIT=4757224`. `make handoff-repeat` runs the hand-off twice on
+one build and fails if the two manifests differ in any file.
 
 Runs and their records are in `runs/`.
