@@ -130,16 +130,76 @@ Neighbor links
 ~~~~~~~~~~~~~~
 
 Hold on the neighbor links is carried by the receiving partition, because the top puts no
-logic on them. The capturing flop may be clocked later than the launching one by the OCV on
-about 5 ns of unshared insertion, the tap spread and the flop offset. The neighbor inputs
-therefore get a negative minimum delay, which the partition covers with hold buffers of its
-own. The flop offset was budgeted at 0.10 ns before the clock tree was built, to be checked
-against the measured difference between the link flops and the mean. What counts is how
-early the launching flop is. In the clock-tree run above (placement parasitics) the
-``east_out`` flops were up to 0.091 ns (slow) and 0.037 ns (fast) ahead of the mean, and the
-``west_out`` flops behind it. The receiving flops' own offset is timed inside the partition,
-since its budgets count from its mean. The ``west_in`` flops were up to 0.26 ns late there,
-which the partition pays in hold buffers.
+logic on them. The neighbor inputs therefore get a negative minimum delay, which the
+partition covers with hold buffers of its own. The partition's own hold check already times
+its capture flop late and its reference register early, 5% each way, so the budget covers
+only what lies outside the partition:
+
+- the tap spread, since the capturing partition's pin may be clocked later than the
+  launching one's;
+- 5% OCV on the top's part of both clock paths, from the last buffer that they share
+  (``htree_trunk`` for ``clk``) to the two partition pins;
+- the lead of the launching flop over the capturing partition's reference register, each
+  counted from its own partition pin;
+- any growth of the capture flop's insertion at the top over the partition alone.
+
+The launching flop's clock-to-output and the top's wires are left out, as margin.
+
+We measured these terms on every hold path from a flop of one head to a flop of another in
+the flat timing of release-1, on sign-off's extraction of both levels, with
+``flow/check/link_budget.tcl`` (see `Measuring the link budgets`_). The worst path of each
+group gives, in ns:
+
+=========== ============== ======== ====== ====== ====== ======= ======== ========
+Corner      Inputs         Top path Tap    OCV    Lead   Growth  Needed   Margin
+=========== ============== ======== ====== ====== ====== ======= ======== ========
+slow        ``east_in``    4.240    0.026  0.212  0.155  -0.029  -0.352   0.697
+slow        ``scan_in[2]`` 4.254    0.037  0.213  0.202  -0.025  -0.400   0.596
+slow        ``ring_in``    1.139    0.151  0.057  0.048  -0.071  -0.168   0.562
+typical     ``east_in``    2.776    0.041  0.139  0.097  -0.015  -0.255   0.419
+typical     ``scan_in[2]`` 2.788    0.053  0.139  0.125  -0.009  -0.287   0.365
+typical     ``ring_in``    0.738    0.098  0.037  0.033  -0.038  -0.119   0.341
+fast        ``east_in``    1.974    0.040  0.099  0.058  -0.005  -0.187   0.263
+fast        ``scan_in[2]`` 1.984    0.051  0.099  0.074  -0.002  -0.205   0.236
+fast        ``ring_in``    0.511    0.068  0.026  0.014  -0.018  -0.083   0.216
+=========== ============== ======== ====== ====== ====== ======= ======== ========
+
+"Top path" is the top's part of both clock paths together, "Needed" the least minimum delay
+that the path allows, taken from its early and late arrivals, and "Margin" the launching
+flop's clock-to-output and the wire to the pin. The four terms are nominal and add up to
+the needed figure within 0.03 ns. The chain inputs are worst because the last flop of a chain
+segment leads the neighbor's reference register by up to 0.20 ns. The capture flops sit slightly earlier at the
+top than in the partition alone, which is timed with an ``sg13g2_buf_4`` on its clock pin.
+``scan_in[3]`` lies within 0.01 ns of ``ring_in``.
+
+For the budget we take the worst path of each corner with its tap term at the limit, 0.10 ns
+for ``clk`` (the specification's spread) and 0.30 ns for ``ring_clk``, whose tree at the top
+is an ordinary one and is not balanced to the H-tree. The result is rounded down to a
+multiple of 0.05 ns:
+
+========== =========== ============ =========== ============ ============ ===========
+Corner     ``clk``     with 0.10    budget      ``ring_clk`` with 0.30    budget
+           needed      tap          (ns)        needed       tap          (ns)
+========== =========== ============ =========== ============ ============ ===========
+slow       -0.400      -0.464       -0.50       -0.168       -0.361       -0.40
+typical    -0.287      -0.335       -0.35       -0.119       -0.348       -0.35
+fast       -0.205      -0.255       -0.30       -0.083       -0.332       -0.35
+========== =========== ============ =========== ============ ============ ===========
+
+Release 1.0 had -0.65 ns (slow and typical) and -0.40 ns (fast) on the ``clk`` links and
+chains, and -0.85 and -0.60 ns on the ring inputs. That derivation counted 5% OCV on the
+whole insertion of both ends, which the partition's own check already counts inside the
+partition, and the typical corner took the slow corner's budget.
+
+Sign-off times one corner a session with the same constraints, and the constraints read the
+corner's role from ``SIGNOFF_ROLE`` (slow, typical or fast), so every corner gets its own
+budget. A ``[[timing.port]]`` entry of the sign-off configuration holds every corner at once,
+so it carries the fast corner's minimum delays, the least negative. Sign-off's ``sdc`` check
+then holds each corner's minimum delay at or below them. The flow times both corners in one
+session and cannot give an input delay by corner, so it takes the fast corner's budget,
+where hold binds. A hold buffer is about 2.5 times slower at the slow corner than at the
+fast one (0.77 ns against 0.31 ns for the ``sg13g2_dlygate4sd3_1`` before
+``link_word_q[4]``), so padding that meets the fast corner meets the slow one as well.
 
 The signed-off layout, timed on sign-off's extraction, puts the link flops here (offset from
 the mean arrival of the partition's ``clk`` registers, positive when later):
@@ -155,46 +215,25 @@ capture ``east_in_*``               -0.171 to -0.033       -0.067 to -0.011
 capture ``west_in_*``               +0.011 to +0.038       +0.003 to +0.011
 =================================== ====================== ======================
 
-At the fast corner every launching flop stays within the 0.10 ns budget. At the slow corner
-``west_out_valid`` is 0.035 ns earlier than the budget allows. The input that takes it, the
-west neighbor's ``east_in_valid``, keeps 0.796 ns of hold at that corner, so the budget
-stays at 0.10 ns. The early ``east_in`` capture flops cost setup instead, which the
-margins below show.
-
-A hold buffer is about 2.7 times slower at the slow corner than at the fast one (0.62 ns
-against 0.23 ns for ``sg13g2_dlygate4sd3_1``), so the hold padding of a link input eats its
-setup margin quickly. With the slow corner's -0.65 ns applied at the fast corner as well, a
-clock-tree run left -0.32 ns of hold at a ``west_in`` flop with only 0.54 ns of setup slack,
-which no padding can meet. The flow times both corners in one session and cannot give an
-input delay by corner, so it takes the fast corner's budget, where hold binds. Sign-off
-reads each corner's own. The typical corner takes the slow corner's budget, since the
-constraints choose the fast one only when sign-off times the fast corner.
-
-========== ========== =========== =========== ==============
-Corner     OCV (ns)   spread (ns) offset (ns) minimum delay
-========== ========== =========== =========== ==============
-slow       0.45       0.10        0.10        -0.65 ns
-fast       0.20       0.10        0.10        -0.40 ns
-========== ========== =========== =========== ==============
+The early ``east_in`` capture flops cost setup, which the margins below show.
 
 Ring and scan ports
 ~~~~~~~~~~~~~~~~~~~
 
-The ring and scan chain 3 run on ``ring_clk``, whose tree at the top is an ordinary one and
-is not balanced to the H-tree. Its tap spread is budgeted at 0.30 ns, which gives minimum
-delays of -0.85 ns (slow) and -0.60 ns (fast) on ``ring_in_*`` and ``scan_in[3]``. Scan
-chains 0 to 2 pass from head to head over wires like the neighbor links and take the
-neighbor budget. The budgets of all ports are then:
+The ring and scan chain 3 run on ``ring_clk``, and ``scan_in[3]`` takes the ring budget
+above. Scan chains 0 to 2 pass from head to head over wires like the neighbor links and take
+the neighbor budget. The budgets of all ports are then (minimum delays slow, typical and
+fast):
 
-============================================= ========== ========== ============ ==========
-Ports                                         Clock      input max  input min    output max
-============================================= ========== ========== ============ ==========
+============================================= ========== ========== ================== ==========
+Ports                                         Clock      input max  input min          output max
+============================================= ========== ========== ================== ==========
 ``in_*``, ``row_*``, ``hd_credit``            clk        6.845      0.0
-``hd_*``, ``slot_ready``                      clk                                6.845
-``west_*``, ``east_*``                        clk        6.195      -0.65/-0.40  6.845
-``scan_*[2:0]``                               clk        6.195      -0.65/-0.40  6.845
-``ring_in_*``, ``ring_out_*``, ``scan_*[3]``  ring_clk   25.0       -0.85/-0.60  25.0
-============================================= ========== ========== ============ ==========
+``hd_*``, ``slot_ready``                      clk                                      6.845
+``west_*``, ``east_*``                        clk        6.195      -0.50/-0.35/-0.30  6.845
+``scan_*[2:0]``                               clk        6.195      -0.50/-0.35/-0.30  6.845
+``ring_in_*``, ``ring_out_*``, ``scan_*[3]``  ring_clk   25.0       -0.40/-0.35/-0.35  25.0
+============================================= ========== ========== ================== ==========
 
 Output minimum delays are 0, since the far end carries hold. The ring ports get half the
 ring period, as at the top. In the ``shift`` mode every port gets 16 ns each way at the
@@ -215,9 +254,9 @@ typical    1.167                   0.674
 fast       0.774                   0.439
 ========== ======================= ==========================
 
-The worst slack of each port group in mode ``func`` is below. Setup at the typical corner
-lies between the other two and is left out. Hold at the typical corner is shown, because
-that corner takes the slow corner's minimum delays.
+The worst slack of each port group in mode ``func`` with release 1.0's budgets is below.
+Setup at the typical corner lies between the other two and is left out. Hold at the typical
+corner is shown, because release 1.0 gave that corner the slow corner's minimum delays.
 
 ==================================== ========== ========== ========== ========== ==========
 Ports                                Setup      Setup      Hold       Hold       Hold
@@ -247,10 +286,10 @@ We read the table as follows:
   setup slack, because its capture flops stand up to 0.171 ns ahead of the mean and so use
   nearly all of the 2.25 ns that the receiving end gets. ``in_data`` keeps 0.070 ns of its
   1.6 ns.
-- Hold binds on the chain and neighbor inputs at the typical corner, which takes the slow
+- Hold bound on the chain and neighbor inputs at the typical corner, which took the slow
   corner's -0.65 ns with cells that are faster than at the slow corner. ``scan_in[2:0]``
-  keeps 0.007 ns there, the partition's worst hold slack. At the fast corner
-  ``scan_in[2:0]`` keeps 0.033 ns and the broadcast inputs 0.042 ns.
+  kept 0.007 ns there, the partition's worst hold slack. At the fast corner
+  ``scan_in[2:0]`` kept 0.033 ns and the broadcast inputs 0.042 ns.
 - Every output keeps at least 0.519 ns of setup at the slow corner, so its path inside uses
   at most 1.08 ns of ``A``.
 - In mode ``shift`` the hold margins are the same, and every port keeps more than 21 ns of
@@ -263,6 +302,50 @@ slow) and the worst hold (+0.007 ns, typical). Release-1, the ``make signoff`` r
 release 1.0 (commit 4757224), built the same partition again, and the budget tables of its
 hand-off (``budgets/hsb_head_func_slow.txt`` and ``_fast.txt``) give the same worst margin
 for every port group at the slow and fast corners.
+
+We timed release-1's partition again with the budgets of this note, by ``signoff run
+signoff/hsb_head.toml --only corners,parasitics,slack,sdc,constrained,exceptions``. Every
+check passes, ``sdc`` included. The layout still holds the hold buffers that release 1.0's
+budgets asked for, so setup is unchanged, and the hold of the link and chain inputs grows by
+the change of their budgets:
+
+==================================== ========== ========== ==========
+Ports, hold with these budgets       Slow (ns)  typ. (ns)  Fast (ns)
+==================================== ========== ========== ==========
+``west_in_*``                        0.658      0.361      0.169
+``east_in_*``                        0.723      0.399      0.193
+``scan_in[2:0]``                     0.586      0.307      0.133
+``ring_in_*``                        1.323      0.681      0.299
+``scan_in[3]``                       1.217      0.655      0.322
+==================================== ========== ========== ==========
+
+The partition's worst hold slack is then +0.025 ns at the fast corner, on a path inside that
+no port budget reaches, where release-1 had +0.007 ns at the typical corner. A partition
+built with these budgets needs less hold padding on its link inputs, and has not been run.
+
+Measuring the link budgets
+--------------------------
+
+``flow/check/link_budget.tcl`` measures the terms of `Neighbor links`_ on the sign-off runs
+of both levels, one corner a session. It runs first on the partition alone
+(``BUDGET_LEVEL=head``), where it writes the late clock of every capture flop behind a link,
+chain or ring input, the early clock of the reference registers and the arrival at the first
+cells behind the clock pins. It then runs flat (``BUDGET_LEVEL=top``) and splits every hold
+path from a flop of one head to a flop of another. It fails when the constraints' minimum
+delay of a group at that corner is above what the group's worst path allows::
+
+  for corner in slow typ fast; do
+    for level in head top; do
+      BUDGET_LEVEL=$level BUDGET_CORNER=$corner BUDGET_HEAD_OUT=build/signoff/head_full \
+      BUDGET_TOP_OUT=build/signoff/top_full BUDGET_TABLE=build/budgets/links_$corner.tsv \
+      sta -no_splash -no_init -threads 4 -exit flow/check/link_budget.tcl
+    done
+  done
+
+Each flat run writes every path with its terms beside the table (``links_CORNER.tsv.flat``).
+On release-1 it passes at all three corners with the budgets above. With the fast budget of
+the links set to 0.0 ns in a copy of the constraints (``BUDGET_SDC_DIR``) it fails on
+``west_in``, ``east_in`` and ``scan_in[2:0]`` at the fast corner.
 
 Ports without a clocked budget
 ------------------------------
@@ -324,3 +407,21 @@ arrivals of the sign-off table above, because the views carry no driving cell on
 pin and average the flops' late arrivals, while sign-off takes the register nearest the mean
 of arrivals midway between early and late. The views of the placed database have ideal
 clocks and placement parasitics, and their figures are estimates.
+
+Without a driving cell the views see an ideal edge at the clock pin, while at the top the
+H-tree brings a slower one, and the partition's tree is then slower too. We measured this on
+release-1 with ``flow/check/reference_arrival.tcl`` (flat on sign-off's extraction of both
+levels, and the partition alone with the views' constraints):
+
+=========================================== ============= =============
+Figure                                      Slow          Fast
+=========================================== ============= =============
+edge at the partitions' clock pins          0.108 ns      0.048 ns
+views' insertion, ideal edge                1.7615 ns     0.7505 ns
+partition alone, with that edge             1.8236 ns     0.7710 ns
+partitions' flops, flat, after the views    +0.053 ns     +0.018 ns
+=========================================== ============= =============
+
+The last row is the flat mean of the partitions' flops less their pin arrival plus the
+views' insertion. The Liberty arcs of the views count from the same ideal edge, since their
+clock arcs are scalar and do not follow the slew at the pin.

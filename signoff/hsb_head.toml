@@ -35,8 +35,10 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
 
 # PORT BUDGETS
-# Derived in the budgets note: top flop to partition flop, partition flop to top flop,
-# and partition to partition through top wires with the fast corner's hold budget.
+# Derived in the budgets note: top flop to partition flop, partition flop to top flop, and
+# partition to partition through top wires. One entry holds every corner, so the minimum
+# delays of the links and chains are the fast corner's, the least negative. The constraints
+# give the slow and typical corners their own, more negative ones.
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
@@ -67,33 +69,18 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
-name = "west_*"
+name = ["west_*", "east_*", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
 modes = ["func"]
-input_ns = [-0.40, 6.195]
+input_ns = [-0.30, 6.195]
 output_ns = [0.0, 6.845]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Scan chain 3 holds the ring flops, so its ports take the ring budget on ring_clk.
 [[timing.port]]
-name = "east_*"
+name = ["ring_*", "scan_in[3]", "scan_out[3]"]
 modes = ["func"]
-input_ns = [-0.40, 6.195]
-output_ns = [0.0, 6.845]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [-0.40, 6.195]
-output_ns = [0.0, 6.845]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "ring_*"
-modes = ["func"]
-input_ns = [-0.60, 25.0]
+input_ns = [-0.35, 25.0]
 output_ns = [0.0, 25.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
@@ -103,6 +90,22 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 6.845]
 output_ns = [0.0, 6.845]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["west_*", "east_*", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes = ["shift"]
+input_ns = [-0.30, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["ring_*", "scan_in[3]", "scan_out[3]"]
+modes = ["shift"]
+input_ns = [-0.35, 16.0]
+output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

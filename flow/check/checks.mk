@@ -70,3 +70,30 @@ endif
 	! FLAT_PLACED=$(FLAT_WORK)/cases/core/3_place.odb $(FLAT_RUN) "PARTITION UTILIZATION" $(FLAT_WORK)/cases/core/check.log \
 	  openroad -no_splash -no_init -threads 1 -exit flow/check/utilization.tcl
 	grep '^PARTITION UTILIZATION FAIL' $(FLAT_WORK)/cases/core/check.log
+
+# LINK BUDGETS
+# Each corner's minimum delay on the neighbor-link and chain inputs must cover the clock
+# skew that flat timing measures across the links. The partition's run gives the capture
+# flops and reference registers, the top's run the flat paths.
+LINK_WORK := $(FLAT_WORK)/links
+LINK_ENV := BUDGET_HEAD_OUT=$(SIGNOFF_HEAD_OUT) BUDGET_TOP_OUT=$(SIGNOFF_TOP_OUT)
+link_budget = $(LINK_ENV) BUDGET_LEVEL=$(1) BUDGET_CORNER=$(2) BUDGET_TABLE=$(3)/$(2).tsv $(4) \
+  $(FLAT_RUN) "LINK BUDGET" $(3)/$(1)_$(2).log $(FLAT_STA) flow/check/link_budget.tcl
+
+.PHONY: check-link-budget check-link-budget-fails
+check-link-budget:
+	status=0; \
+	for corner in slow typ fast; do \
+	  { $(call link_budget,head,$$corner,$(LINK_WORK)) && $(call link_budget,top,$$corner,$(LINK_WORK)); } || status=1; \
+	done; \
+	exit $$status
+
+# With no hold budget at all on the links at the fast corner, the check must fail there.
+check-link-budget-fails:
+	mkdir -p $(LINK_WORK)/no_budget/sdc
+	cp flow/sdc/*.sdc $(LINK_WORK)/no_budget/sdc/
+	sed -i 's/fast -0\.[0-9]*}/fast 0.0}/' $(LINK_WORK)/no_budget/sdc/hsb_head_base.sdc
+	grep -q 'fast 0.0}' $(LINK_WORK)/no_budget/sdc/hsb_head_base.sdc
+	$(call link_budget,head,fast,$(LINK_WORK)/no_budget,BUDGET_SDC_DIR=$(LINK_WORK)/no_budget/sdc)
+	! $(call link_budget,top,fast,$(LINK_WORK)/no_budget,BUDGET_SDC_DIR=$(LINK_WORK)/no_budget/sdc)
+	grep '^LINK BUDGET FAIL: top fast, west_in takes' $(LINK_WORK)/no_budget/top_fast.log

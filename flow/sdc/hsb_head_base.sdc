@@ -48,16 +48,17 @@ set port_max 6.845
 set link_max 6.195
 
 # Neighbor and chain inputs come from another partition through wires alone, so they carry
-# that partition's early clock as a negative minimum delay, for the corner being timed. They
-# keep 2.25 ns inside for the hold buffers that this needs.
+# the launching partition's early clock as a negative minimum delay. Each corner that sign-off
+# times (its role: slow, typical or fast) has its own, from the flat clock paths of the
+# links. The inputs keep 2.25 ns inside for the hold buffers that this needs.
 if {![info exists hold_corner]} {
   set hold_corner slow
-  if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
-    set hold_corner fast
+  if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set hold_corner $::env(SIGNOFF_ROLE)
   }
 }
-set link_min [dict get {slow -0.65 fast -0.40} $hold_corner]
-set ring_link_min [dict get {slow -0.85 fast -0.60} $hold_corner]
+set link_min [dict get {slow -0.50 typical -0.35 fast -0.30} $hold_corner]
+set ring_link_min [dict get {slow -0.40 typical -0.35 fast -0.35} $hold_corner]
 
 # beat bus, row broadcast and credit from top flops
 set_input_delay {*}$core -max $port_max [get_ports {in_* row_* hd_credit}]

@@ -39,12 +39,12 @@ set ring [at_mean_arrival ring_clk]
 
 if {![info exists hold_corner]} {
   set hold_corner slow
-  if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
-    set hold_corner fast
+  if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set hold_corner $::env(SIGNOFF_ROLE)
   }
 }
-set link_min [dict get {slow -0.65 fast -0.40} $hold_corner]
-set ring_link_min [dict get {slow -0.85 fast -0.60} $hold_corner]
+set link_min [dict get {slow -0.50 typical -0.35 fast -0.30} $hold_corner]
+set ring_link_min [dict get {slow -0.40 typical -0.35 fast -0.35} $hold_corner]
 
 # scan chains, 0 to 2 on clk and 3 on ring_clk
 set_input_delay {*}$core -max 16.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
