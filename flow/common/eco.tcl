@@ -1,24 +1,11 @@
 # Arguments by environment: ECO_DESIGN (routed database), ECO_SDC, ECO_PARASITICS (folder
 # with the sign-off extraction of that database), ECO_RESULTS (output folder), ECO_LIBS_SLOW,
 # ECO_LIBS_FAST, ECO_SCAN_OUTPUTS (port pattern), PLATFORM_DIR.
-set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] eco_steps.tcl]
 
 # CORNERS
-# The repair sees both corners at once, with sign-off's own parasitics of the routed layout.
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $::env(ECO_LIBS_[string toupper $corner]) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(ECO_DESIGN)
-source $platform/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
-  read_spef -corner $corner $::env(ECO_PARASITICS)/$file
-}
+read_routed_design $::env(ECO_DESIGN) $::env(ECO_SDC) $::env(ECO_PARASITICS) \
+  $::env(ECO_LIBS_SLOW) $::env(ECO_LIBS_FAST)
 set block [ord::get_db_block]
 
 proc eco_box_center { box } {
@@ -31,19 +18,7 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # SNAPSHOT
-# Cells that keep their place, master and connections keep their wires.
-proc signature { inst } {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend pins "[[$iterm getMTerm] getName]:[expr { $net eq "NULL" ? "" : [$net getName] }]"
-  }
-  return [list [$inst getLocation] [[$inst getMaster] getName] [lsort $pins]]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [signature $inst]
-}
+set before [snapshot]
 
 remove_fillers
 # ECO_GLOBAL_ROUTE=full (the top) routes every net globally again after the edits, with the
@@ -92,7 +67,6 @@ repair_design -slew_margin $design_margin -cap_margin $design_margin
 # MACRO INPUT SLEW
 # repair_design counted the mask SRAM's A_MEN (0.634 ns at the slow corner against its
 # 0.595 ns) and changed nothing, so the driver of any SRAM input over 0.5 ns is sized up.
-set db [ord::get_db]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -112,16 +86,9 @@ foreach inst [$block getInsts] {
       }
       set cell [$driver getInst]
       set master [[$cell getMaster] getName]
-      if { ![regexp {^(.*)_([0-9]+)$} $master -> family size] } {
-        continue
-      }
-      foreach bigger {2 4 8 16} {
-        set stronger [$db findMaster ${family}_$bigger]
-        if { $bigger > $size && $stronger ne "NULL" } {
-          $cell swapMaster $stronger
-          puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] at $slew ns, [$cell getName] $master to ${family}_$bigger"
-          break
-        }
+      set stronger [size_up $cell]
+      if { $stronger ne "" } {
+        puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] at $slew ns, [$cell getName] $master to $stronger"
       }
     }
   }
@@ -142,6 +109,7 @@ foreach inst [$block getInsts] {
     lappend over_boxes [$inst getBBox]
   }
 }
+set db [ord::get_db]
 set over_sized 0
 foreach inst [$block getInsts] {
   if { [dict exists $before [$inst getName]] || \
@@ -202,67 +170,17 @@ if { [info exists ::env(ECO_NEW_BUFFER_SPAN)] && $::env(ECO_NEW_BUFFER_SPAN) ne 
   puts "ECO: $span_sized new buffers sized up by their net's span"
 }
 
-# Only new and resized cells move, in this legalization and in the antenna rounds' below.
-# The cells locked here are placed again before the database is written, and only those:
-# a test on isFixed, which a LOCKED cell reports, had left all of them locked, and a second
-# round then resized three in place (DPL-0033).
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [signature $inst] && \
-    [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# LEGALIZATION
+set locked [lock_unchanged_cells $before]
 detailed_placement
 puts "ECO: [llength $locked] cells held in place during legalization"
 
 # CHANGED NETS
-# By default every net of a new, moved, resized or reconnected cell is routed again, as the
-# partition was signed off. With ECO_REROUTE=pins (the top), a cell that kept its place and
-# master has only the nets at its reconnected pins routed again, before and after: a delay
-# buffer on the H-tree then leaves the trunk's wires as they were.
+# By default every net of a changed cell is routed again, as the partition was signed off.
+# ECO_REROUTE=pins (the top) routes again only the reconnected pins' nets of a cell that kept
+# its place and master.
 set by_pins [expr { [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "pins" }]
-set changed_insts 0
-set changed_nets [dict create]
-proc add_net { net } {
-  upvar changed_nets changed_nets
-  if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-    dict set changed_nets [$net getName] $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [signature $inst] } {
-    continue
-  }
-  incr changed_insts
-  if { $by_pins && [dict exists $before $name] && \
-    [lrange [dict get $before $name] 0 1] eq [lrange [signature $inst] 0 1] } {
-    set old_pins [dict create]
-    foreach pin [lindex [dict get $before $name] 2] {
-      regexp {^([^:]*):(.*)$} $pin -> mterm net_name
-      dict set old_pins $mterm $net_name
-    }
-    foreach iterm [$inst getITerms] {
-      set mterm [[$iterm getMTerm] getName]
-      set net [$iterm getNet]
-      set net_name [expr { $net eq "NULL" ? "" : [$net getName] }]
-      set old_name [expr { [dict exists $old_pins $mterm] ? [dict get $old_pins $mterm] : "" }]
-      if { $net_name ne $old_name } {
-        add_net $net
-        if { $old_name ne "" } {
-          add_net [$block findNet $old_name]
-        }
-      }
-    }
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    add_net [$iterm getNet]
-  }
-}
+lassign [changed_nets $before $by_pins] changed_insts changed_nets
 foreach term [$block getBTerms] {
   set net [$term getNet]
   if { $net ne "NULL" && [string match $::env(ECO_SCAN_OUTPUTS) [$term getName]] } {
@@ -281,12 +199,7 @@ if { [info exists ::env(ECO_DETAIL_ROUTE)] && $::env(ECO_DETAIL_ROUTE) eq "all" 
     }
   }
 }
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $changed_nets
 puts "ECO: [dict size $changed_nets] nets to route again"
 
 # ROUTING
@@ -323,20 +236,9 @@ if { [info exists ::env(ECO_GUIDES_TCL)] && $::env(ECO_GUIDES_TCL) ne "" } {
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_RESULTS)/eco_drc.rpt
 
 # ANTENNAS
-# Rerouted nets can break antenna rules again, so diodes and routing alternate until none is
-# left, six rounds at most. The partition's ECO needs two; the top's first round still had
-# four nets after three (top-full-1 then read nine beat-bus nets on Metal3 over the rule).
-for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
-  repair_antennas
+set rounds [repair_antenna_rounds {
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_RESULTS)/eco_drc.rpt
-}
-puts "ECO: [check_antennas] nets over an antenna rule after $round rounds of repair"
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+}]
+puts "ECO: [check_antennas] nets over an antenna rule after $rounds rounds of repair"
 
-write_db $::env(ECO_RESULTS)/6_1_fill.odb
-write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc
+write_routed_result $locked $::env(ECO_RESULTS)

@@ -72,7 +72,8 @@ HEAD_ECO_RUN := signoff run signoff/hsb_head.toml -j $(THREADS) -D variant=base 
 
 .PHONY: eco
 eco: final
-	$(STAGE) $(HEAD_STAMPS)/eco "$(HEAD_ECO_RUN)" $(HEAD_STAMPS)/final flow/common/eco.tcl $(HEAD_SDC)
+	$(STAGE) $(HEAD_STAMPS)/eco "$(HEAD_ECO_RUN)" $(HEAD_STAMPS)/final flow/common/eco.tcl flow/common/eco_steps.tcl \
+	  $(HEAD_SDC)
 
 # Timing of a stage at each corner in a session of its own, as sign-off times it.
 # Arguments: report name, database, parasitics (placement, global_route or extracted).
@@ -116,11 +117,11 @@ HEAD_VIEWS_ROUTED := mkdir -p $(HEAD_ROUTED_VIEWS) && \
 .PHONY: views-routed
 views-routed: eco
 	$(STAGE) $(HEAD_STAMPS)/views_routed "$(HEAD_VIEWS_ROUTED)" $(HEAD_STAMPS)/eco flow/hsb_head/views.tcl \
-	  flow/sdc/hsb_head_views.sdc $(HEAD_SDC)
+	  flow/common/abstract.tcl flow/sdc/hsb_head_views.sdc $(HEAD_SDC)
 
 views: place
 	$(STAGE) $(HEAD_STAMPS)/views "$(HEAD_VIEWS)" $(HEAD_STAMPS)/place flow/hsb_head/views.tcl \
-	  flow/sdc/hsb_head_views.sdc $(HEAD_SDC)
+	  flow/common/abstract.tcl flow/sdc/hsb_head_views.sdc $(HEAD_SDC)
 
 HEAD_TIMING = cd $(HEAD_WORK) && HSB_SDC_DIR=$(CURDIR)/flow/sdc openroad -threads $(THREADS) -no_init -exit \
   $(CURDIR)/flow/hsb_head/report_timing.tcl > $(HEAD_WORK)/place_timing.txt 2>&1 && \

@@ -2,27 +2,13 @@
 # FIX_PARASITICS (sign-off's extraction of it), FIX_RESULTS, FIX_SDC, FIX_LIBS_SLOW,
 # FIX_LIBS_FAST, FIX_PORT_NETS (input port patterns whose nets take no hold delay),
 # ECO_ROUND, ECO_HEAD_INSERTION (for clock_eco.tcl), PLATFORM_DIR, FILL_CELLS.
-set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] .. common eco_steps.tcl]
 set results $::env(FIX_RESULTS)
 
 # CORNERS AND EXTRACTION
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $::env(FIX_LIBS_[string toupper $corner]) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(FIX_DESIGN)
-source $platform/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FIX_SDC)
-set_propagated_clock [all_clocks]
-foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
-  read_spef -corner $corner $::env(FIX_PARASITICS)/$file
-}
+read_routed_design $::env(FIX_DESIGN) $::env(FIX_SDC) $::env(FIX_PARASITICS) \
+  $::env(FIX_LIBS_SLOW) $::env(FIX_LIBS_FAST)
 set block [ord::get_db_block]
-set db [ord::get_db]
-
 
 # The first ECO round held the input ports' nets from repair.
 source [file join [file dirname [info script]] port_nets.tcl]
@@ -39,18 +25,7 @@ proc report_state { label } {
 report_state BEFORE
 
 # SNAPSHOT
-proc signature { inst } {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend pins "[[$iterm getMTerm] getName]:[expr { $net eq "NULL" ? "" : [$net getName] }]"
-  }
-  return [list [$inst getLocation] [[$inst getMaster] getName] [lsort $pins]]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [signature $inst]
-}
+set before [snapshot]
 
 remove_fillers
 global_route -start_incremental
@@ -101,16 +76,8 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set sized 0
   dict for {name inst} $drivers {
-    if { ![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> family size] } {
-      continue
-    }
-    foreach bigger {2 4 8 16} {
-      set stronger [$db findMaster ${family}_$bigger]
-      if { $bigger > $size && $stronger ne "NULL" } {
-        $inst swapMaster $stronger
-        incr sized
-        break
-      }
+    if { [size_up $inst] ne "" } {
+      incr sized
     }
   }
   puts "Final fix: round $round sized up $sized drivers of pins over a slew or capacitance limit"
@@ -118,85 +85,34 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-# Setup is repaired to 0.1 ns. Flat timing counts the port budgets from a reference register
-# nearer the mean of both levels' flops, which arrived 0.025 ns (top-probe-8) and 0.054 ns
-# (top-route-13) later than the views' one, and the routing of the changed nets took up to
-# 0.014 ns more.
-repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+# Setup is repaired to 0.05 ns. Flat timing counts the port budgets from a reference register
+# nearer the mean of both levels' flops. With ideal clock edges in the partition's views that
+# register arrived 0.054 ns after the views' one (top-route-13); the views now take the
+# H-tree's edge at the pin, which leaves the balance's residual of about 0.01 ns, and the
+# routing of the changed nets took up to 0.014 ns more.
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
 # HOLD
-# No delay cell goes where it would leave less than 0.1 ns of setup slack, so that hold
+# No delay cell goes where it would leave less than 0.05 ns of setup slack, so that hold
 # repair never spends a port's setup budget. Timed here on the extraction, with only short
 # new wires to come, that check holds: the delay cell that took hd2_ready's setup in
 # top-probe-5 came from a round that routed the whole top again after it. The rasterizer
 # inputs keep most of their setup budget and can take a delay cell (top-route-13 missed
 # hold on six of them by up to 11 ps with every port net held).
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.05
 
 # LEGALIZATION
-# Cells that kept their place, master and connections are locked, and placed again after.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [signature $inst] && \
-    [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [lock_unchanged_cells $before]
 detailed_placement
 puts "Final fix: [llength $locked] cells held in place during legalization"
 
 # CHANGED NETS
-# A new, moved or resized cell has all its nets routed again. A cell that kept its place and
-# master has only the nets at its reconnected pins routed again, so that a delay stage on
-# the H-tree leaves the trunk's wires as they were.
-set changed_nets [dict create]
-proc add_net { net } {
-  upvar changed_nets changed_nets
-  if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-    dict set changed_nets [$net getName] $net
-  }
-}
-set changed_insts 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [signature $inst] } {
-    continue
-  }
-  incr changed_insts
-  if { [dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [lrange [signature $inst] 0 1] } {
-    set old_pins [dict create]
-    foreach pin [lindex [dict get $before $name] 2] {
-      regexp {^([^:]*):(.*)$} $pin -> mterm net_name
-      dict set old_pins $mterm $net_name
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      set net_name [expr { $net eq "NULL" ? "" : [$net getName] }]
-      set mterm [[$iterm getMTerm] getName]
-      set old_name [expr { [dict exists $old_pins $mterm] ? [dict get $old_pins $mterm] : "" }]
-      if { $net_name ne $old_name } {
-        add_net $net
-        if { $old_name ne "" } {
-          add_net [$block findNet $old_name]
-        }
-      }
-    }
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    add_net [$iterm getNet]
-  }
-}
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
+# A cell that kept its place and master has only the nets at its reconnected pins routed
+# again, so that a delay stage on the H-tree leaves the trunk's wires as they were.
+lassign [changed_nets $before 1] changed_insts changed_nets
+destroy_wires $changed_nets
 puts "Final fix: $changed_insts cells new, moved or resized, [dict size $changed_nets] nets to route again"
 
 # ROUTING OF THE CHANGED NETS
@@ -225,17 +141,7 @@ proc route_changed { results } {
 route_changed $results
 
 # ANTENNAS
-for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
-  repair_antennas
-  route_changed $results
-}
-puts "Final fix: [check_antennas] nets over an antenna rule after $round rounds of repair"
+set rounds [repair_antenna_rounds { route_changed $results }]
+puts "Final fix: [check_antennas] nets over an antenna rule after $rounds rounds of repair"
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-write_db $results/6_1_fill.odb
-write_sdc $results/6_1_fill.sdc
+write_routed_result $locked $results

@@ -108,7 +108,7 @@ TOP_ECO_INPUTS := flow/hsb_top/eco_edits.tcl flow/hsb_top/eco_guides.tcl flow/hs
 .PHONY: top-eco top-fix
 top-eco: top-final
 	$(STAGE) $(TOP_STAMPS)/eco "$(TOP_ECO_ROUND)" $(TOP_STAMPS)/final \
-	  flow/common/eco.tcl $(TOP_SDC) flow/hsb_top/final_report.tcl $(TOP_ECO_INPUTS)
+	  flow/common/eco.tcl flow/common/eco_steps.tcl $(TOP_SDC) flow/hsb_top/final_report.tcl $(TOP_ECO_INPUTS)
 
 # FINAL FIX
 # One stage on the routed ECO result that never routes the whole top again: it times the
@@ -131,8 +131,8 @@ TOP_FIX_COMMAND = $(call TOP_PARASITICS,eco) && \
 
 top-fix: top-eco
 	$(STAGE) $(TOP_STAMPS)/fix "$(TOP_FIX_COMMAND)" $(TOP_STAMPS)/eco \
-	  flow/hsb_top/final_fix.tcl flow/hsb_top/clock_eco.tcl flow/hsb_top/port_nets.tcl flow/hsb_top/htree_plan.tcl \
-	  flow/hsb_top/htree_guides.tcl $(TOP_SDC) flow/hsb_top/final_report.tcl $(HEAD_INSERTION)
+	  flow/hsb_top/final_fix.tcl flow/common/eco_steps.tcl flow/hsb_top/clock_eco.tcl flow/hsb_top/port_nets.tcl \
+	  flow/hsb_top/htree_plan.tcl flow/hsb_top/htree_guides.tcl $(TOP_SDC) flow/hsb_top/final_report.tcl $(HEAD_INSERTION)
 
 # Placed timing with ideal clocks at the slow corner.
 .PHONY: timing-place-top
