@@ -84,15 +84,17 @@ Ports                                               Count Layer       Place
 The north macros leave no room between them for the beat and row pins, so these are
 TopMetal1 pins on the north edge, above the mask SRAM and the north line-buffer SRAM. A pin
 is 1.64 um wide and needs 1.64 um of space, which is more than the 2.28 um track pitch, so
-the pins take every second track (4.56 um). They keep 1.64 um from the 2.2 um supply straps,
-which stand two to every 75.6 um. Packed westward from the eastmost track inside the core,
-the 179 pins reach from x = 183.86 um to 1,143.74 um, and each is 3.28 um deep. In order
+the pins take every second track (4.56 um). They keep 1.64 um and one free track from the
+2.2 um supply straps, which stand two to every 75.6 um. Without the free track, the first pin
+of release 1.1 stood 2.18 um from a VSS strap at the core's east edge, and the global router
+found no way south for its net there. Packed westward from the eastmost track inside the core,
+the 179 pins reach from x = 188.42 um to 1,148.30 um, and each is 3.28 um deep. In order
 from the corner they are ``in_valid``, ``in_beat``, ``in_data``, the ``row_*`` ports and
 ``slot_ready``.
 
 The head-driver pins alternate between Metal2 and Metal4 at 0.48 um, so that neighbors on
 one layer are two tracks apart. Side pins are 0.84 um apart on Metal3. The clock pin sits on
-the Metal5 track at mid-height of the west edge (y = 619.92 um), so that the branches to
+the Metal5 track at mid-height of the west edge (y = 589.68 um), so that the branches to
 head 0 and head 1 drop equally far from the spine.
 
 The floorplan check holds the placed design to this plan: each group on its edge and layer,
@@ -425,3 +427,9 @@ partitions' flops, flat, after the views    +0.053 ns     +0.018 ns
 The last row is the flat mean of the partitions' flops less their pin arrival plus the
 views' insertion. The Liberty arcs of the views count from the same ideal edge, since their
 clock arcs are scalar and do not follow the slew at the pin.
+
+Release 1.1 therefore writes the views with a clock edge at the pin (``set_input_transition``
+in ``flow/sdc/hsb_head_views.sdc``): 0.11 ns slow, 0.07 ns typical and 0.05 ns fast, the
+measured edges rounded up. The edge is a budget of the top's clock stage, which must deliver
+no slower an edge at each partition pin, and the top's final fix stage then needs only the
+margin for routing its changed nets against flat timing's reference.

@@ -92,10 +92,11 @@ decides the rest. The locked die area goals (11,302,043 um2 for the rectangle an
 within both.
 
 With a west margin of 109.44 um, head 0's link FIFO no longer fits as a square at the foot
-of the margin. It takes the margin's width less the head halo (95.6 um) and about 710 um of
-height beside head 1, which keeps its far end within about 720 um of the south pins, the
-same reach as a FIFO in the south band. The margin's other wires (head 0's link and the
-neighbor link to head 1) cross it on the upper layers.
+of the margin. It takes the margin's width less the head halo (95.6 um) and, at 60% of its
+cells as placed (40,760 um2 with shared ties), about 710 um of height beside head 1. Its far
+end then lies about 720 um from the south pins, where a FIFO in the south band reaches about
+420 um, so its control paths are longer than those of the other FIFOs. The margin's other
+wires (head 0's link and the neighbor link to head 1) cross it on the upper layers.
 
 Placements
 ----------
@@ -211,6 +212,14 @@ Level                          Pins tied      Tie cells, 1.0       Tie cells now
 At the partition, 562 of the 626 high ties drive the full eight pins, and the mean box is
 54 um. The distribution of fanout and box size is printed by the placement step and kept in
 the run record.
+
+A tie whose loads all lie in one fence (a link FIFO, say) joins that fence, since the
+detailed placer otherwise pushes it out of the box. After legalization the placement step
+reports each tie's reach, the distance from its output to its farthest load. At the top 9 of
+509 ties reach over 200 um. Four of them tie head 3's unused ``east_in`` pins, which face the
+east margin, where no row lies, so their ties legalize in the south band about 600 um away.
+Those nets are judged by the top's antenna check, which now sees the gate area behind the
+partition's pins.
 
 Pins
 ----

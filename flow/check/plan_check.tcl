@@ -165,7 +165,7 @@ foreach {label patterns place} $groups {
 
 # Beat and row pins are packed from the north-east corner: the first takes the eastmost
 # track inside the core, and each next one the next track that keeps 1.64 um of space to
-# its neighbor and to the supply straps.
+# its neighbor and one free track beyond that to the supply straps.
 set straps {}
 foreach net {VDD VSS} {
   set supply [$block findNet $net]
@@ -181,7 +181,7 @@ foreach net {VDD VSS} {
 proc slot_free {x straps} {
   foreach strap $straps {
     lassign $strap low high
-    if {$x + 2.46 > $low && $x - 2.46 < $high} { return 0 }
+    if {$x + 4.74 > $low && $x - 4.74 < $high} { return 0 }
   }
   return 1
 }
@@ -198,7 +198,7 @@ for {set i 1} {$i < [llength $north_x]} {incr i} {
   if {abs($west - $want) > 0.01} { set packed 0; if {$loose eq ""} { set loose [format " (gap west of x %.2f)" $east] } }
   foreach strap $straps {
     lassign $strap low high
-    if {$west + 2.46 > $low && $west - 2.46 < $high} { set packed 0 }
+    if {$west + 4.74 > $low && $west - 4.74 < $high} { set packed 0 }
   }
 }
 set span [expr {[llength $north_x] ? [format "x %.2f to %.2f" [lindex $north_x end] [lindex $north_x 0]] : "none"}]

@@ -108,7 +108,7 @@ proc share_ties {} {
           "[$load_inst getName]/[[$iterm getMTerm] getName]"]
       }
       if { [llength [$net getBTerms]] } {
-        utl::error FLW 950 "tie net [$net getName] reaches a port"
+        utl::error FLW 970 "tie net [$net getName] reaches a port"
       }
     }
 
@@ -155,7 +155,7 @@ proc share_ties {} {
     }
     set loads_total [tcl::mathop::+ 0 {*}$fanouts]
     lappend report $kind [llength $old_ties] $made $loads_total $fanouts $spans
-    utl::info FLW 951 "tie $kind: [llength $old_ties] cells before, $made after, for $loads_total pins"
+    utl::info FLW 971 "tie $kind: [llength $old_ties] cells before, $made after, for $loads_total pins"
   }
   tie_histogram $report
 }
@@ -206,7 +206,7 @@ proc report_tie_reach {} {
   }
   set over [lsort -real -decreasing -index 1 [lsearch -all -inline -exact -not \
     [lmap entry $reaches { expr { [lindex $entry 1] > 2 * $::tie_span_cap ? $entry : "" } }] ""]]
-  utl::info FLW 952 [format "tie reach: %d ties, %d reach over %.0f um" [llength $reaches] [llength $over] \
+  utl::info FLW 972 [format "tie reach: %d ties, %d reach over %.0f um" [llength $reaches] [llength $over] \
     [expr { 2 * $::tie_span_cap }]]
   foreach entry [lrange $over 0 9] {
     puts [format "  %s reaches %.0f um" {*}$entry]

@@ -74,6 +74,11 @@ export HOLD_SLACK_MARGIN = 0.03
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(HEAD_FLOW)/global_route.tcl
+# The partition of release 1.1 needs about 27 rounds of rip-up in its first global route,
+# and the reroute after the antenna diodes stopped on one overflowed gcell above the north
+# SRAMs' gap within the stock 30 rounds. Giving Metal4 and Metal5 all their tracks made it
+# worse, so the rounds are raised instead.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPORTS

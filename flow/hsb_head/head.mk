@@ -11,7 +11,8 @@ HEAD_SDC := flow/sdc/hsb_head_base.sdc flow/sdc/hsb_head_flow.sdc
 HEAD_FLOORPLAN := flow/hsb_head/config.mk flow/common/tracks.tcl flow/common/fastroute.tcl \
   flow/common/checks.tcl flow/hsb_head/scan.tcl flow/hsb_head/macros.tcl flow/hsb_head/rows.tcl \
   flow/hsb_head/pdn.tcl flow/hsb_head/pins.tcl flow/hsb_head/power.tcl
-HEAD_PLACE := flow/common/scan_stitch.tcl flow/common/ties.tcl flow/hsb_head/global_place.tcl flow/hsb_head/detail_place.tcl \
+HEAD_PLACE := flow/common/scan_stitch.tcl flow/common/ties.tcl flow/hsb_head/global_place.tcl flow/hsb_head/pin_buffers.tcl \
+  flow/hsb_head/detail_place.tcl \
   flow/hsb_head/report_timing.tcl flow/sdc/hsb_head_func.sdc
 
 # A constraint that names nothing only warns in OpenSTA, so the log decides.

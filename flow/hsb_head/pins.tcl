@@ -29,7 +29,9 @@ proc bbox_um {object} {
 # The top has only TopMetal2 over the partition, so it meets these pins with TopMetal1
 # wires from outside the north edge. A 1.64 um pin needs 1.64 um of space, so the pins take
 # every second TopMetal1 track, from the north-east corner westward, clear of the supply
-# straps.
+# straps. A pin keeps one free track from a strap. On the wider partition of release 1.1 a
+# VSS strap stood at the core's east edge, 2.18 um from the first pin, and the global router
+# found no way south for that pin's net beside it, which left shorts on TopMetal1.
 set beat_pins [concat [ports in_valid] [ports in_beat*] [ports in_data*] [ports row_*] [ports slot_ready]]
 set straps {}
 foreach net {VDD VSS} {
@@ -43,7 +45,7 @@ foreach net {VDD VSS} {
 proc clear_of_straps {x straps} {
   foreach strap $straps {
     lassign $strap low high
-    if {$x + 0.82 + 1.64 > $low && $x - 0.82 - 1.64 < $high} { return 0 }
+    if {$x + 0.82 + 1.64 + 2.28 > $low && $x - 0.82 - 1.64 - 2.28 < $high} { return 0 }
   }
   return 1
 }
