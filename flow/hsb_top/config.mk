@@ -90,6 +90,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/htree_guides.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

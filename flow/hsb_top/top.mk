@@ -96,7 +96,7 @@ TOP_ECO_ROUND = $(call TOP_PARASITICS,base) && \
   ECO_CLOCK_TCL=$(CURDIR)/flow/hsb_top/eco_edits.tcl ECO_PORT_NETS='$(TOP_FIX_PORTS)' \
   ECO_HEAD_INSERTION=$(abspath $(HEAD_INSERTION)) \
   ECO_GLOBAL_ROUTE=full ECO_DETAIL_ROUTE=all MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
-  ECO_LAYER_ADJUSTMENT=0.3 ECO_GUIDES_TCL=$(CURDIR)/flow/hsb_top/eco_guides.tcl \
+  ECO_LAYER_ADJUSTMENT=0.2 ECO_GUIDES_TCL=$(CURDIR)/flow/hsb_top/eco_guides.tcl \
   ECO_LIBS_SLOW='$(TOP_LIBS_SLOW)' ECO_LIBS_FAST='$(TOP_LIBS_FAST)' \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' HSB_SDC_DIR=$(CURDIR)/flow/sdc \
   openroad -threads $(THREADS) -no_init -exit flow/common/eco.tcl > $(TOP_WORK)/logs/ihp-sg13g2/hsb_top/eco/eco.log 2>&1 && \
