@@ -257,6 +257,80 @@ their own yet.
      - the top's routing and its final fix stage
      - passes: routed, final fix stage routed its changed nets (release-1)
 
+Review of the release 1.1 floorplan
+-----------------------------------
+
+Release 1.1 shares tie cells and derives the outline again (*Medick-HSB floorplan*, sections
+Outline and Tie cells). One reviewer who had no part in the change got the requirements and
+the changed plan, and worked area, pins, routing density, channels, the H-tree, the south
+band and IR drop through it. The rows below are the faults that the review showed. It found
+the outline's figures, the channel width, the H-tree's branch lengths, the pin counts and
+the IR estimate sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R3-1
+     - With a west margin of 109.44 um, head 0's link FIFO becomes a column 95.6 um wide
+       and about 710 um high. Its far end lies about 720 um from the south pins, not at the
+       reach of a FIFO in the south band (about 420 um), as the notes first said.
+     - medium
+     - The notes state the column's real reach. The fence still sizes the column at 60% of
+       the FIFO's cells as placed (40,760 um2 with shared ties), and the FIFO's control
+       paths are timed at placement and after routing.
+     - top placement timing, sign-off ``slack`` of the top
+     - STATUS_R31
+   * - R3-2
+     - The same rows hold real logic where release 1.0 had 7.8% of its cell area in tie
+       cells, and the partition is 60 um shorter, so wiring demand per row area rises by
+       about 8%. The zero overflow of release 1.0 does not carry over.
+     - medium
+     - Measured, not assumed: the partition's global route needed 27 rounds of rip-up (3
+       in release 1.0), and the reroute after the antenna diodes stopped on one gcell above
+       the north SRAMs' gap within the stock 30 rounds. The flow now allows 50 rounds.
+     - partition global route and detailed route
+     - passes: 0 overflow after 43 rounds, ECO reroute and sign-off ``routing`` pass (head-full-9)
+   * - R3-3
+     - A tie for a partition's or macro's pins is placed at their center, inside the
+       block, and legalizes outside its halo. Head 3's 27 constant ``east_in`` pins face a
+       margin with no rows, so their ties land in the south band, about 600 um away.
+     - medium
+     - The placement step reports every tie's reach after legalization. Ties whose loads
+       share a fence join it, which cut the ties reaching over 200 um from 122 to 9. The
+       four ties of head 3's ``east_in`` pins stay about 600 um from them, since no row lies
+       nearer; the partition's abstract now carries its input gate areas, so the top's
+       antenna check covers those nets.
+     - tie reach in the placement log, sign-off ``antenna`` of the top
+     - STATUS_R33
+   * - R3-4
+     - The budgets note put the partition's clock pin at y = 619.92 um, the mid-height of
+       release 1.0's partition. On the new outline that is 30 um off mid-height.
+     - low
+     - The pin is placed by query at mid-height (589.68 um); the note gives the new figure.
+     - floorplan check, H-tree branch report
+     - fixed in the note
+   * - R3-5
+     - The note's span of the north pin row (to x = 1,143.74 um) is release 1.0's. The wider
+       core admits tracks further east.
+     - low
+     - The pins are placed by query from the core's east edge; the note gives the new span.
+     - floorplan check
+     - fixed in the note
+   * - R3-6
+     - The rows give 53.14% against the 53% target.
+     - low
+     - None: the target is 53% within one point, and 309 rows would give 52.87% with a
+       taller partition and a larger die.
+     - ``check-clock-targets``, item utilization
+     - passes: 53.1% (head-route-8's placement)
+
 Raised and not a fault
 ----------------------
 

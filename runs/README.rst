@@ -407,6 +407,83 @@ holds the same files.
      - not run
      - 12,672
      - 307,042
+   * - head-place-3
+     - hsb_head
+     - working tree after 652c494 (shared ties on release 1.0's outline)
+     - placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 20,035
+     - 446,032 (49.4% of the old rows)
+   * - head-place-4
+     - hsb_head
+     - 8265c59
+     - placement on 1,157.28 x 1,179.36 um (first try stopped on unpowered rows in the macro gaps)
+     - +0.406
+     - 0
+     - -0.656 (before the tree)
+     - not run
+     - not run
+     - 20,023
+     - 445,891 (53.1%)
+   * - head-route-4 to head-route-6
+     - hsb_head
+     - working trees after 55cc487 and bc21256
+     - global route 0 overflow after 27 rounds; with the new link budgets the antenna reroute failed at 30 rounds; 50 rounds passed, detailed route stuck at 2 to 9 TopMetal1 shorts, stopped
+     - +0.018 at global route
+     - 0
+     - not judged
+     - 0 (27 and 45 rounds)
+     - 2 to 9 (router), stopped
+     - not counted
+     - not measured
+   * - head-route-7
+     - hsb_head
+     - working tree after bc21256 (pins a free track from the straps)
+     - routed 0 violations; ECO round stopped in its incremental global route (GRT-0232)
+     - not timed
+     - not timed
+     - not timed
+     - 0 (45 rounds)
+     - 0 (router)
+     - not counted
+     - not measured
+   * - head-route-8, head-full-8, head-full-9
+     - hsb_head
+     - 6d8985f (north pin buffers below their pins)
+     - routed, ECO, views; whole sign-off run: every check passes but ``record`` (figures of release 1.0); figures recorded, then head-full-9: SIGNOFF PASS
+     - +0.069 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0 (43 rounds)
+     - 0 (router); sign-off drc passes
+     - not counted
+     - 500,373 (sign-off)
+   * - top-place-6, top-place-7
+     - hsb_top
+     - 8265c59 (placed partition views)
+     - placement on 3,675.84 x 2,827.44 um; top-place-7 puts ties in their loads' fence
+     - 0
+     - 0
+     - -0.275 (before the tree)
+     - 228 (probe, 30 rounds)
+     - not run
+     - 9,297
+     - not measured
+   * - top-route-14
+     - hsb_top
+     - working tree after 6d8985f (routed partition views of head-route-8)
+     - clock tree; global route with a third held back: 144 overflow after 30 rounds
+     - not timed
+     - not timed
+     - not timed
+     - 144
+     - not run
+     - not counted
+     - not measured
 
 Records
 -------
@@ -420,5 +497,8 @@ Records
   top-eco2-1, the stopped whole run top-whole-1, the drc run top-drc-1, the whole run top-whole-2, top-route-8 and top-route-9 with the whole run top-full-3.
 - `Release 1.0 <release.rst>`_: release-1, the ``make signoff`` run of release 1.0 with
   its ``--release`` runs, the hand-off and the H-tree rebuilt from the placed top.
+- `Area recovery <area_recovery.rst>`_: release 1.1's shared ties and new outline,
+  head-place-3 to head-route-8 with the sign-off runs head-full-8 and head-full-9, top-place-6, top-place-7
+  and the top's route on the new die.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

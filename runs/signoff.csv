@@ -1,18 +1,18 @@
 name,figure,value
 hsb_head,bench_row_cycles,116
-hsb_head,cell_area_um2,532376
-hsb_head,core_area_um2,1.39677e+06
-hsb_head,die_area_um2,1.42592e+06
-hsb_head,excepted_endpoints,600
+hsb_head,cell_area_um2,500373
+hsb_head,core_area_um2,1.33617e+06
+hsb_head,die_area_um2,1.36485e+06
+hsb_head,excepted_endpoints,592
 hsb_head,exceptions,16
-hsb_head,hold_slack_ns,0.007312
+hsb_head,hold_slack_ns,0.011694
 hsb_head,max_delays_ns,8.695
 hsb_head,period_ns,8.695
-hsb_head,power_mw,11.4386
-hsb_head,setup_slack_ns,0.036581
+hsb_head,power_mw,11.2492
+hsb_head,setup_slack_ns,0.068845
 hsb_head,synth_cells,17212
-hsb_head,timed_endpoints,21386
-hsb_head,wire_length_um,1.43445e+06
+hsb_head,timed_endpoints,21382
+hsb_head,wire_length_um,1.39937e+06
 hsb_top,bench_row_cycles,116
 hsb_top,cell_area_um2,384983
 hsb_top,core_area_um2,1.12505e+07
