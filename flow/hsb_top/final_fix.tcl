@@ -85,6 +85,38 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
+# A driver that has no larger size, such as a scan flop of the aligner on the beat bus (812 fF
+# against 600 on release 1.1's first route), gets a buffer beside it that takes its whole net.
+set nets {}
+foreach pin [limit_violators] {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr { $slash - 1 }]]]]
+  }
+  if { $slash < 0 || $inst eq "NULL" } {
+    continue
+  }
+  set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+  if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
+set split 0
+set scale [expr { 1.0 / [$block getDbUnitsPerMicron] }]
+dict for {name net} $nets {
+  foreach driver [$net getITerms] {
+    if { ![$driver isOutputSignal] } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -net $name -buffer_cell sg13g2_buf_16 -buffer_name fix_split_$split \
+      -net_name fix_split_${split}_net -location [list [expr { $x * $scale }] [expr { $y * $scale }]]
+    incr split
+  }
+}
+puts "Final fix: $split nets over a limit after sizing got a buffer behind their driver"
 # Setup is repaired to 0.05 ns. Flat timing counts the port budgets from a reference register
 # nearer the mean of both levels' flops. With ideal clock edges in the partition's views that
 # register arrived 0.054 ns after the views' one (top-route-13); the views now take the
