@@ -27,5 +27,9 @@ for name, number, color in layers:
 view.set_config("background-color", "#ffffff")
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, int(width), int(height))
-print(f"wrote {picture}")
+
+# The height follows the layout's own aspect.
+box = view.cellview(0).cell.dbbox()
+height = round(int(width) * box.height() / box.width())
+view.save_image(picture, int(width), height)
+print(f"wrote {picture}, {width} x {height}")

@@ -160,4 +160,4 @@ early-head: place
 .PHONY: picture-head
 picture-head: eco
 	klayout -b -r flow/common/layout_picture.py -rd gds=$(HEAD_ECO)/6_final.gds \
-	  -rd picture=$(HEAD_WORK)/hsb_head_routed.png -rd width=600 -rd height=647
+	  -rd picture=$(HEAD_WORK)/hsb_head_routed.png -rd width=600

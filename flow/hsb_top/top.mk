@@ -174,4 +174,4 @@ early-top: top-place
 .PHONY: picture-top-routed
 picture-top-routed: top-fix
 	klayout -b -r flow/common/layout_picture.py -rd gds=$(TOP_FIX)/6_final.gds \
-	  -rd picture=$(TOP_WORK)/hsb_top_routed.png -rd width=1000 -rd height=770
+	  -rd picture=$(TOP_WORK)/hsb_top_routed.png -rd width=1000
