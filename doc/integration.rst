@@ -2,40 +2,43 @@ Medick-HSB integration
 ======================
 
 ``hsb_top`` is placed in the chip as one hard block. Its outline is an L, a rectangle of
-3,833.28 x 2,948.40 um whose north-east quarter is left to the rasterizer, and it holds the
+3,675.84 x 2,827.44 um whose north-east quarter is left to the rasterizer, and it holds the
 four partitions ``u_head0`` to ``u_head3`` and the top's own logic. The rasterizer connects on
 the two inner edges of that notch, the four head drivers on the south edge, and the clocks,
 resets, register ring and test pins on the west edge. The supply comes in on TopMetal2 at
 the strap ends on the west and east edges. Nothing of the block lies in the notch.
 
-This note describes release 1.0 (commit 4757224). Its figures come from release-1, the
-``make signoff`` run of that commit from a clean checkout, in which both levels end in
-SIGNOFF PASS. That run built again exactly the layouts of the earlier runs top-route-13
-(top) and head-full-5 (partition), so a figure that names one of those runs holds for the
-release as well.
+This note describes release 1.1 (commit e9b7f84). Its outline, pin, supply and partition
+figures come from release-1.1, the ``make signoff`` run of that commit from a clean checkout.
+Release 1.1 changed the outline and the partition, so a figure that names release-1 (the
+sign-off run of release 1.0, commit 4757224) or an earlier run (top-route-13, top-full-6,
+top-place-5, head-full-5) was measured on release 1.0's layout or an earlier one and has not
+been measured again on release 1.1's.
 
 Outline
 -------
 
-The outline follows from the partition's size, which was fixed at RTL freeze (*Medick-HSB
-floorplan*, section Outline). The corners of the L, counterclockwise from the origin, are
-(0, 0), (3,833.28, 0), (3,833.28, 1,474.20), (1,916.64, 1,474.20), (1,916.64, 2,948.40) and
-(0, 2,948.40), in um. We read them from the placed top of commit f816e7d
-(``build/flow/hsb_top/results/ihp-sg13g2/hsb_top/base/3_place.odb``), whose outline and pin
-scripts are those of top-route-9.
+The outline follows from the partition's size, which release 1.1 derived again once tie
+cells were shared (*Medick-HSB floorplan*, section Outline). The corners of the L,
+counterclockwise from the origin, are (0, 0), (3,675.84, 0), (3,675.84, 1,413.72),
+(1,837.92, 1,413.72), (1,837.92, 2,827.44) and (0, 2,827.44), in um. We read them from the
+placed top of run release-1.1 (a make signoff from a clean checkout of commit e9b7f84), that is
+``build/flow/hsb_top/results/ihp-sg13g2/hsb_top/base/3_place.odb``, and the partition's size
+from the routed partition of release-1.1,
+``build/flow/hsb_head/results/ihp-sg13g2/hsb_head/eco/6_final.odb``.
 
 ============================== =============================================================
 Item                           Value
 ============================== =============================================================
-Bounding box                   3,833.28 x 2,948.40 um (11.30 mm2)
-Notch                          x from 1,916.64 um, y from 1,474.20 um, 1,916.64 x 1,474.20 um
-Die area (L)                   8.48 mm2
+Bounding box                   3,675.84 x 2,827.44 um (10.39 mm2)
+Notch                          x from 1,837.92 um, y from 1,413.72 um, 1,837.92 x 1,413.72 um
+Die area (L)                   7.79 mm2
 Core inset                     3.84 um from the west and east edges and the notch's west
                                edge, 3.78 um (one row) from the south and north edges and the
                                notch's south edge
-Partitions                     four ``hsb_head`` of 1,150.08 x 1,239.84 um, all R0
-Seed SRAM                      ``RM_IHPSG13_1P_512x32_c2_bm_bist`` against the core's north
-                               edge and the notch's west edge
+Partitions                     four ``hsb_head`` of 1,157.28 x 1,179.36 um, all R0
+Seed SRAM                      ``RM_IHPSG13_1P_512x32_c2_bm_bist`` against the notch's west
+                               edge, its top 1.44 um below the core's north edge
 ============================== =============================================================
 
 The notch lies outside the block's polygon. The top's database reserves it on every layer
@@ -57,32 +60,32 @@ the clock pin in the middle of the spine:
 =========================== ========== ====================== ========
 Ports                       Direction  Position y (um)        Layer
 =========================== ========== ====================== ========
-``scan_in[0]`` to [3]       in         1,384.74 to 1,392.30   Metal3
-``scan_out[0]`` to [3]      out        1,394.82 to 1,402.38   Metal3
-``ring_rst_n``              in         1,404.90               Metal3
-``rst_n``                   in         1,407.42               Metal3
-``scan_en``                 in         1,409.94               Metal3
-``test_mode``               in         1,412.46               Metal3
-``ring_clk``                in         1,414.98               Metal3
-``clk``                     in         1,417.50               Metal3
-``ring_in_valid``           in         1,420.02               Metal3
-``ring_in_data[0]`` to [7]  in         1,422.54 to 1,440.18   Metal3
-``ring_out_valid``          out        1,442.70               Metal3
-``ring_out_data[0]`` to [7] out        1,445.22 to 1,462.86   Metal3
+``scan_in[0]`` to [3]       in         1,324.26 to 1,331.82   Metal3
+``scan_out[0]`` to [3]      out        1,334.34 to 1,341.90   Metal3
+``ring_rst_n``              in         1,344.42               Metal3
+``rst_n``                   in         1,346.94               Metal3
+``scan_en``                 in         1,349.46               Metal3
+``test_mode``               in         1,351.98               Metal3
+``ring_clk``                in         1,354.50               Metal3
+``clk``                     in         1,357.02               Metal3
+``ring_in_valid``           in         1,359.54               Metal3
+``ring_in_data[0]`` to [7]  in         1,362.06 to 1,379.70   Metal3
+``ring_out_valid``          out        1,382.22               Metal3
+``ring_out_data[0]`` to [7] out        1,384.74 to 1,402.38   Metal3
 =========================== ========== ====================== ========
 
 The rasterizer pins start 6 um from the notch's inner corner, with half of the beat on each
-inner edge. They are 0.96 um apart on the notch's south edge (y = 1,474.20) and 0.84 um apart
-on its west edge (x = 1,916.64).
+inner edge. They are 0.96 um apart on the notch's south edge (y = 1,413.72) and 0.84 um apart
+on its west edge (x = 1,837.92).
 
 =========================== ========== ==================== ============================ ========
 Ports                       Direction  Edge                 Position (um)                Layer
 =========================== ========== ==================== ============================ ========
-``rast_ready``              out        notch's south edge   x 1,922.64                   Metal2
-``rast_sof``                in         notch's south edge   x 1,923.60                   Metal2
-``rast_valid``              in         notch's south edge   x 1,924.56                   Metal2
-``rast_data[0]`` to [63]    in         notch's south edge   x 1,925.52 to 1,986.00       Metal2
-``rast_data[64]`` to [127]  in         notch's west edge    y 1,480.20 to 1,533.12       Metal3
+``rast_ready``              out        notch's south edge   x 1,843.92                   Metal2
+``rast_sof``                in         notch's south edge   x 1,844.88                   Metal2
+``rast_valid``              in         notch's south edge   x 1,845.84                   Metal2
+``rast_data[0]`` to [63]    in         notch's south edge   x 1,846.80 to 1,907.28       Metal2
+``rast_data[64]`` to [127]  in         notch's west edge    y 1,419.72 to 1,472.64       Metal3
 =========================== ========== ==================== ============================ ========
 
 Each head-driver link leaves the south edge (y = 0) on Metal2 at 0.96 um, below its head's
@@ -91,17 +94,17 @@ driver pins, and head 0's at the west end. Within a link the order from west to 
 over 63.36 um.
 
 ======== ========================================
-Link     x of the pin centres (um), release-1
+Link     x of the pin centres (um), release-1.1
 ======== ========================================
 ``hd0``  13.84 to 77.20
-``hd1``  969.60 to 1,032.96
-``hd2``  2,155.20 to 2,218.56
-``hd3``  3,340.80 to 3,404.16
+``hd1``  791.04 to 854.40
+``hd2``  1,986.24 to 2,049.60
+``hd3``  3,180.48 to 3,243.84
 ======== ========================================
 
-The partition origins lie on a 9.12 um grid, so that the partitions' TopMetal1 pins stand on
-the top's tracks. The positions were read from the routed top of top-route-13, whose
-layout release-1 repeats. The top's LEF in the hand-off is the reference for every position.
+The partitions' x origins lie on a 9.12 um grid, so that their TopMetal1 pins stand on the
+top's vertical TopMetal1 tracks. Their y origins follow the rows. The positions were read from the placed top of release-1.1. The top's LEF in
+the hand-off is the reference for every position.
 
 The north edge, the east edge and the notch's edges carry no other signal pin.
 
@@ -158,9 +161,9 @@ Clocks
 Pin             ``func``    ``shift``      Layer, place    Tree in the block
 =============== =========== ============== =============== =====================================
 ``clk``         115 MHz     25 MHz         Metal3, west,   H-tree to the four partition clock
-                (8.695 ns)                 y = 1,417.50    pins, taps for the top's groups
+                (8.695 ns)                 y = 1,357.02    pins, taps for the top's groups
 ``ring_clk``    20 MHz      25 MHz         Metal3, west,   ordinary tree in each partition, a
-                (50 ns)                    y = 1,414.98    repeater beside each partition's
+                (50 ns)                    y = 1,354.50    repeater beside each partition's
                                                            pin, and a tree of its own for the
                                                            top's ring node
 =============== =========== ============== =============== =====================================
@@ -219,9 +222,9 @@ y = 13.78 + 50.4 k um and ``VDD`` straps at y = 38.98 + 50.4 k um.
 ================================ ============ ============ ===================================
 Edge                             ``VDD``      ``VSS``      Note
 ================================ ============ ============ ===================================
-west (x = 0), full height        58 pins      59 pins
-east (x = 3,833.28), south half  29 pins      29 pins
-notch's west edge                none         none         straps end 8 to 46 um short of it
+west (x = 0), full height        56 pins      56 pins
+east (x = 3,675.84), south half  28 pins      28 pins
+notch's west edge                none         none         straps end 5 to 43 um short of it
 ================================ ============ ============ ===================================
 
 Straps in the north half are therefore fed from the west edge alone. The chip grid must

@@ -485,6 +485,29 @@ holds the same files.
      - not counted
      - not measured
 
+   * - release-1.1 (partition)
+     - hsb_head
+     - e9b7f84 (fresh clone, ``make signoff THREADS=8``)
+     - routed, ECO, views; sign-off: SIGNOFF PASS (figures of head-full-9)
+     - +0.069 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0 (42 rounds)
+     - 0; sign-off drc passes
+     - 22,801
+     - 500,373 (sign-off)
+   * - release-1.1 (top), top_record
+     - hsb_top
+     - e9b7f84 (same run)
+     - routed, ECO, final fix; sign-off passes every check but ``record`` (release 1.0's figures); figures recorded; insertion 5.503 ns at slow fails the clock targets
+     - +0.173 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0 (19 rounds)
+     - 0; sign-off drc passes
+     - 14,705
+     - 364,449 (sign-off)
+
 Records
 -------
 
@@ -500,5 +523,7 @@ Records
 - `Area recovery <area_recovery.rst>`_: release 1.1's shared ties and new outline,
   head-place-3 to head-route-8 with the sign-off runs head-full-8 and head-full-9, top-place-6, top-place-7
   and the top's route on the new die.
+- `Release 1.1 run <release_1_1.rst>`_: release-1.1, the ``make signoff`` run of commit
+  e9b7f84 from a fresh clone, and the top's figures recorded from it.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

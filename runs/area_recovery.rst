@@ -210,12 +210,44 @@ Power (workload, slow)           11.44 mW         11.25 mW
 Mean ``clk`` insertion, slow     1.7615 ns        1.7981 ns (with the H-tree's edge)
 ================================ ================ ================
 
-The neighbor-link inputs still carry two delay cells each on 51 of 67 inputs (one on the
-rest), with the budget of -0.30 ns at the fast corner. A single ``sg13g2_dlygate4sd3_1`` at
-the capture flop met hold on ``east_in_word[4]`` by 0.077 ns in a hand edit of release-1, but
-the flow's hold repair still places one cell at the pin and one at the flop.
+Delay on the neighbor links
+---------------------------
+
+With the budgets of the link inputs measured again (-0.30 ns at the fast corner), the hold
+repair after the tree still gives 37 of the 54 ``west_in`` and ``east_in`` inputs two
+``sg13g2_dlygate4sd3_1``, one at the pin and one at the capture flop, and the other 17 one.
+We timed every link input on the clock-tree database of release-1.1 (record *Release 1.1 run*) at each corner in a
+session of its own, with sign-off's budgets and placement parasitics. A two-cell path at the
+fast corner:
+
+.. code-block:: text
+
+   -0.300    0.533 v input external delay
+    0.241    0.777 v hold3295/X (sg13g2_dlygate4sd3_1)
+    0.063    0.840 v input3/X (sg13g2_buf_1)
+    0.275    1.115 v u_dose_checker/u_east/hold3296/X (sg13g2_dlygate4sd3_1)
+             0.918 ^ u_dose_checker/u_east/link_tag_q[2]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   -0.101    0.817   library hold time
+             0.299   slack (MET)
+
+Taking one delay cell off each two-cell path would leave hold slack of at least 0.03 ns (the
+flow's hold margin) on 1 input, between 0 and 0.03 ns on 11, and a miss of up to 0.041 ns
+on 25. The capture flops are clocked 0.035 ns after the mean arrival that the budgets count
+from, and ``sg13g2_dlygate4sd3_1``, the kit's longest delay cell, gives 0.23 to 0.28 ns at
+the fast corner. One cell therefore cannot do the work on most links, and the flow keeps the
+repair's two. At the slow corner the two-cell paths keep setup slack of +0.126 ns or more at
+this stage.
 
 Not run or not checked
 ----------------------
 
-RUN_NOTES
+- The whole runs of both levels on the new outline are in the record *Release 1.1 run*. The
+  top misses the clock insertion limit at the slow corner there (5.503 ns against 5.1 ns),
+  and its cause is not yet found.
+- The top's final fix stage on the new outline first left six beat-bus nets of the aligners
+  over their slew or capacitance limit with their drivers at the largest size. The stage now
+  buffers such a net with ``sg13g2_buf_16``, and its own check then passed ``electrical``
+  (19 of 19 items).
+- One delay cell on the neighbor links was measured, not built (section Delay on the
+  neighbor links).
+- The grouping of ties was not tried with other caps than a fanout of 8 and 100 um.

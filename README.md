@@ -12,102 +12,112 @@ once and placed four times, with 17 SRAM macros in all.
 
 ![Routed partition hsb_head: four SRAMs along the north and south edges, logic between](doc/images/hsb_head_routed.png)
 
-The pictures are the routed top after its final fix stage (`make picture-top-routed`, run
-top-route-13, whose layout release-1 built again exactly) and the routed partition
-(`make picture-head`, head-full-5, likewise built again by release-1). Every figure below
-comes from release-1, the `make signoff` run of release 1.0 (commit 4757224), recorded in
-`runs/release.rst`.
+The pictures show release-1.1's routed top after its final fix stage
+(`make picture-top-routed`) and its routed partition (`make picture-head`). Every figure
+below comes from release-1.1, the `make signoff` run of release 1.1 (commit e9b7f84) from a
+clean checkout, recorded in
+`runs/release_1_1.rst`. Figures of release 1.0 name release-1.
 
-**Status: release 1.0, signed off at both levels.** `make signoff THREADS=8` from a fresh
-clone of 4757224 with an empty build folder ended without a failed part in 1 h 43 min. The
-partition's `signoff run` and the top's end in SIGNOFF PASS (30 and 31 checks, the locked
-die area goals and the top's `record` and `levels` included), and so does
-`signoff run --release` on each level. The project's own checks pass on the same build:
-flat timing across both levels at both corners, every clock target at both corners, hold
-buffers, utilization, the four-state reset simulation and the scan shift through every
-chain of both levels in both simulators. `make handoff` then built all 34 hand-off files
-from that run. `signoff/pending` is empty. The kit's extra DRC rules are left out at the
-top, as the release bar leaves them out above 10,000 cells.
+**Status: release 1.1 is not signed off at the top, and one own check fails.** The
+partition ends in SIGNOFF PASS (29 checks; `lock` was not applicable in the clone, and
+`signoff lock` from the project passes). The top passes every sign-off check except
+`record`, which held release 1.0's figures; they are now recorded from this build, but no
+whole top run has read them yet. Of the own checks, flat timing at both corners, tap spread,
+skew of `clk` and `ring_clk`, hold buffers, utilization, the link budgets, the four-state
+simulation and the scan shift of both levels pass. **Insertion at the slow corner is 5.503 ns
+against 5.1 ns and fails.** `make handoff` and the `--release` runs were not made on this
+build. Release 1.0 (commit 4757224, release-1) remains the signed-off release.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Release 1.1 (release-1.1) | Release 1.0 (release-1) |
 |---|---|---|---|
-| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition: sign-off `slack` passes all 36 items, worst setup +0.037 ns, worst hold +0.007 ns. Top: sign-off setup +0.108 ns, hold +0.008 ns. Flat across both levels: setup +0.054 ns slow, hold +0.008 ns fast | release-1 (`signoff run` of both levels, `check-flat`) |
-| Row time | at most 116 input cycles (goal `bench_row_cycles`) | 116 (workload run) | release-1 |
-| Cells | about 76,000 as placed, 17 SRAM macros | 75,982 at the frozen first synthesis (4 x 17,216 + 7,118); as built, 27,257 a routed partition (5,141 tie cells) and 17,865 in the routed top (2,287 antenna diodes), 126,893 in all, fill aside | synthesis: head-route-3 and release-1 (`synth_cells` 17,212 and 7,113); routed: release-1 |
-| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; sign-off `sdc` passes on both levels | release-1 |
-| Tap arrival spread | 100 ps at both corners | 28 ps slow, 43 ps fast, with extracted parasitics | release-1 (`check-clock-targets`) |
-| Insertion delay | 5.1 ns, clock pin to any flop | 4.645 ns slow, 2.045 ns fast, across both levels | release-1 |
-| Skew across the hierarchy | 0.8 ns | `clk` 0.597 ns slow, 0.324 ns fast; `ring_clk` 0.496 ns slow, 0.215 ns fast | release-1 |
-| Hold buffers | under 10% of cell area | partition 1.47% (478 cells); top 1.53% (365 cells) | release-1 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.052% (`VSS`), top 0.372% (`VDD`); sign-off `ir` passes on both levels | release-1 |
-| Die area (locked goal) | 11,302,043 um2 top, 1,425,920 um2 partition | 1.1302e7 um2 and 1.4259e6 um2; sign-off `goals` passes | release-1 |
-| Mutants | 85% of 30, 70% of 20 | sign-off `mutants` passes on both levels | release-1 |
-| Coverage | 90% of lines and branches | sign-off `coverage` passes on both levels | release-1 |
+| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition sign-off setup +0.069 ns, hold +0.012 ns; top sign-off setup +0.173 ns, hold +0.020 ns; flat setup +0.045 ns slow, hold +0.012 ns fast | partition +0.037 / +0.007; top +0.108 / +0.008; flat +0.054 / +0.008 |
+| Row time | at most 116 input cycles | 116 | 116 |
+| Cells | about 76,000 as placed, 17 SRAM macros | 17,212 + 7,113 at synthesis (unchanged RTL); 22,801 a routed partition (676 tie cells), 14,705 in the routed top (524 tie cells), 105,909 in all | 27,257 a partition (5,141 tie cells), 17,865 top, 126,893 in all |
+| Standard-cell area | | partition 500,373 um2, top 364,449 um2 | 532,376 and 384,983 um2 |
+| Utilization of the partition's rows | 53% within one point | 53.1% | 53.0% |
+| Partition outline | | 1,157.28 x 1,179.36 um (1,364,850 um2) | 1,150.08 x 1,239.84 um (1,425,915 um2) |
+| Die rectangle / L | | 3,675.84 x 2,827.44 um, 10.39 / 7.79 mm2 | 3,833.28 x 2,948.40 um, 11.30 / 8.48 mm2 |
+| Die area (locked goal) | 11,302,043 um2 top, 1,425,920 um2 partition | 1.0393e7 and 1.3648e6 um2; sign-off `goals` passes | 1.1302e7 and 1.4259e6 um2 |
+| Wire length | | partition 1.399 m, top 2.959 m | 1.434 m and 3.041 m |
+| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; sign-off `sdc` passes on both levels | same |
+| Tap arrival spread | 100 ps at both corners | 29 ps slow, 23 ps fast | 28 and 43 ps |
+| Insertion delay | 5.1 ns, clock pin to any flop | **5.503 ns slow (fails)**, 2.523 ns fast | 4.645 and 2.045 ns |
+| Skew across the hierarchy | 0.8 ns | `clk` 0.771 ns slow, 0.331 ns fast; `ring_clk` 0.733 ns slow, 0.308 ns fast | `clk` 0.597 / 0.324, `ring_clk` 0.496 / 0.215 |
+| Hold buffers | under 10% of cell area | partition 1.75% (536 cells); top 0.94% (212 cells) | 1.47% and 1.53% |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.057%, top 0.952%; sign-off `ir` passes | 0.052% and 0.372% |
+| Power, workload at slow | | partition 11.25 mW, top 60.85 mW (leakage 7.6 and 5.6 uW) | 11.44 and 60.34 mW |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | sign-off `mutants` and `coverage` pass on both levels | pass |
 
-release-1's sign-off runs are `signoff run signoff/hsb_head.toml -j 4 --out
+The sign-off runs of release-1.1 are `signoff run signoff/hsb_head.toml -j 4 --out
 build/signoff/head_full` and `signoff run signoff/hsb_top.toml -j 8 --out
-build/signoff/top_full`, both started by `make signoff`. Their figures equal those recorded
-in runs/signoff.csv by head-full-5 and top-full-6, since release-1 built the same layouts
-(runs/release.rst).
+build/signoff/top_full`, both started by `make signoff`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 (commit 4757224) contains the RTL and testbench, constraints by
-mode, the flow of both levels with the partition's ECO round and the top's ECO round and
-final fix stage, the sign-off configuration with the locked limits, and `make handoff`,
-which builds the hand-off views of both levels from a `make signoff` run of that commit.
-It rests on release-1: SIGNOFF PASS at both levels, with and without `--release`, and every
-own check passing. It leaves open the items below. The records and documents after that
-commit change no design or flow file.
+Release 1.1 recovers area with the RTL of release 1.0 unchanged. Nearby tie loads now share
+one tie cell, placed at their center after global placement by the project's own repair
+script (`flow/common/ties.tcl`, fanout at most 8, wire box at most 100 um half-perimeter),
+which takes a partition from 5,141 tie cells to 676. The partition was sized again at 53% of
+its rows and reshaped so that the width and height chains of the L meet: 1,157.28 x
+1,179.36 um in place of 1,150.08 x 1,239.84 um, and a die rectangle of 3,675.84 x
+2,827.44 um (10.39 mm2, 7.79 mm2 of L) in place of 3,833.28 x 2,948.40 um (11.30 mm2,
+8.48 mm2). The derivation is in the floorplan notes (section Outline) and the specification
+(section RTL freeze). The release also folds in the findings on release 1.0:
+
+- `scan_in[3]` has one hold budget, on the ring budget of its chain, in the SDC and the
+  partition's sign-off configuration.
+- Each corner has its own hold budget on the neighbor and ring links, from the flat clock
+  paths of the links (`make check-link-budget` compares them with the built layout).
+- The partition views take the H-tree's clock edge at the clock pin, where they had an
+  ideal edge, which is what made flat timing's reference register arrive 0.054 ns after the
+  views' one in release-1. The final fix stage's setup margin is 0.05 ns. The remaining gap
+  has not been measured on release 1.1.
+- The final fix stage and the ECO round share one file of steps, and the partition views
+  and the hand-off share one abstract writer, whose LEF carries each pin's antenna gate and
+  diffusion area, so the top's `antenna` check covers the nets into the heads.
+- `make handoff-repeat` builds the hand-off twice on one build and compares the manifests.
+- Releases are named by commit, and the repository has no tags.
 
 ## Closed and open
 
 Closed:
-- Specification, interface, review table, budgets, floorplan and integration notes in `doc/`.
-  RTL freeze is declared in the specification (section RTL freeze), with the partition
-  outline and the L outline derived from 53.0% utilization; both outlines are locked goals.
-- RTL of both levels, the reference model and the self-checking testbench, a partition bench
-  for the neighbor-link faults, and coverage in CI.
-- The partition from RTL to GDS and sign-off (SIGNOFF PASS in release-1, with and without
-  `--release`; before it head-full-5 and head-full-7).
-- The top from RTL to GDS and sign-off (SIGNOFF PASS in release-1, with and without
-  `--release`; before it top-full-5 and top-full-6). The clock
-  stage builds the H-tree, a tap for each group of the top's flops with repeater chains to
-  far taps, the ring flops' own tree, repeaters to every partition's `ring_clk` pin and
-  leaves for far clock pins. The heads stand on a 9.12 um origin grid, so that their
-  TopMetal1 pins sit on the top's tracks. One routed ECO round balances the clock groups on
-  sign-off's extraction and routes the whole top again; the final fix stage
-  (`make top-fix`) then balances, sizes and repairs hold on the extraction of that route,
-  routes only the nets that it changed, and extracts and times its own result.
-- Flat timing across both levels passes at both corners (release-1).
-- The project's own checks, each shown failing on a bad input: flat timing and clock targets
-  (`flow/check/README.rst`), four-state reset simulation, scan shift simulation (on the
-  routed netlists of both levels in `make signoff`), plan check.
-- The H-tree as a script (`flow/hsb_top/htree.tcl`) that reads the partition placements and
-  pins and places every buffer; `make htree` rebuilds it from the placed database alone.
-  On release-1's placed top it placed the ten H-tree buffers exactly where the release has
-  them (runs/release.rst).
-- `make handoff` assembles the hand-off views of both levels and fails on a missing part or
-  on a database of another commit. It built all 34 files from release-1.
-- `make signoff` from a clean checkout of one commit (release-1), and release 1.0.
-- The stricter antenna check of earlier runs was removed: it ran an edited copy of the
-  kit's deck, and sign-off's own `antenna` check judges antennas (`flow/check/README.rst`).
+- Specification, interface, review table, budgets, floorplan and integration notes in `doc/`,
+  with the release 1.1 outline and the review of the changed floorplan (design review,
+  section Review of the release 1.1 floorplan).
+- RTL of both levels, the reference model and the self-checking testbench (the testbench
+  files equal the locked ones), a partition bench for the neighbor-link faults, and coverage
+  in CI.
+- The partition from RTL to GDS and sign-off on the new outline: SIGNOFF PASS in
+  release-1.1, with the same figures as head-full-9.
+- Shared tie cells at both levels (floorplan notes, section Tie cells) and the outline
+  derived again, with the review of the changed floorplan.
+- The top from RTL to GDS on the new outline, with every sign-off check but `record` passing
+  in release-1.1, `antenna` included, and the top's figures recorded.
+- Flat timing across both levels at both corners, the link hold budgets, scan shift through
+  every chain of both levels in both simulators, and the four-state simulation (release-1.1).
+- `make handoff-repeat` and `make check-link-budget`, each shown failing on a bad input.
+- The layout pictures take their height from the layout.
 
 Open:
-- The kit's extra DRC rules have not run to the end on the top (top-drc-1, on an older
-  layout, ended 8 of 9 decks with no marker).
-- Insertion at the slow corner is 4.645 ns against 5.1; the clock balance only ever adds
-  delay, so each balancing stage eats into that margin.
-- 5,141 tie cells a partition (one per reset pin of a flop without a reset) keep the cells
-  as built well over the 76,000 of the plan.
-- The flat timing reference register arrives 0.054 ns after the partition views' reference
-  at the slow corner. The final fix stage's 0.1 ns setup margin covers the gap, and its
-  cause is not removed (runs/top_route.rst).
-- The final fix stage and the ECO script share much of their code, and so do the pin-window
-  code of the partition views and the top's abstract. Merging them changes stage inputs of
-  both levels, so it waits for the next release.
+- Insertion at the slow corner: 5.503 ns against 5.1 ns (release-1.1). Every clock group
+  arrives about 0.8 ns later than in release-1; the branch that sets it is not yet found
+  (record *Release 1.1 run*, section Insertion at the slow corner).
+- A whole top sign-off run against the recorded figures, `signoff run --release` on both
+  levels and `make handoff` on the release 1.1 build have not been made.
+- 37 of the 54 neighbor-link inputs carry two delay cells. One `sg13g2_dlygate4sd3_1`, the
+  kit's longest delay cell, leaves 25 of them short of hold at the fast corner (record *Area
+  recovery*, section Delay on the neighbor links).
+- The partition's first global route needs 42 of its 50 extra rounds to reach zero overflow
+  (release-1.1).
+- The ties of head 3's constant `east_in` pins stand about 600 um from them, since no row
+  lies nearer.
+- Whether the flat reference register still trails the views' reference at the slow corner
+  was not measured on release 1.1 (`reference_arrival.tcl`).
+- The kit's extra DRC rules have not run on the top.
+- Each strap end of the top carries two overlapping supply pin shapes, one from the power
+  grid step and one from the supply pin script. LVS and DRC pass with them.
 
 ## Commands
 
@@ -122,24 +132,24 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place`, `make final`, `make eco` | partition through placement, to GDS, and the routed ECO |
 | `make views-routed` | the routed partition's LEF and Liberty, one corner a session |
 | `make top-place`, `make top-final`, `make top-eco`, `make top-fix` | the top through placement, to GDS, its ECO round and its final fix stage |
-| `make handoff`, `make htree`, `make htree-table` | the hand-off views, the H-tree rebuilt from the placed top, the H-tree's branch table |
+| `make handoff`, `make handoff-repeat`, `make htree`, `make htree-table` | the hand-off views, the hand-off built twice and compared, the H-tree rebuilt from the placed top, the H-tree's branch table |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
-| `make check-flat`, `make check-clock-targets` | flat timing and the clock, hold-buffer and utilization targets |
+| `make check-flat`, `make check-clock-targets`, `make check-link-budget` | flat timing, the clock, hold-buffer and utilization targets, and the link hold budgets against the built layout |
 | `make check-plan`, `make check-fourstate`, `make check-scan-head`, `make check-scan-top` | plan check, four-state and scan shift simulations |
 | `make picture-head`, `make picture-top-routed` | the layout pictures |
 
-Releases are named by their commit, and the repository has no tags. Release 1.0 is built
+Releases are named by their commit, and the repository has no tags. A release is built
 again from a checkout of its commit with `build` empty or linked to a new folder, so that
-every stage runs and stamps its result with that commit:
+every stage runs and stamps its result with that commit. Release 1.0 is commit 4757224, and
+release-1.1 built commit e9b7f84, which is not yet signed off at the top:
 
 ```
-git checkout 4757224
-make signoff
+git checkout e9b7f84      # or 4757224 for release 1.0
+make signoff THREADS=8
 make handoff
 ```
 
-A later commit that changes only documents, tests or the hand-off scripts can hand off that
-build with `HANDOFF_BUILD_COMMIT=4757224`. `make handoff-repeat` runs the hand-off twice on
-one build and fails if the two manifests differ in any file.
+A later commit that changes only documents, records, tests or the hand-off scripts can hand
+off that build with `HANDOFF_BUILD_COMMIT` set to the release commit.
 
 Runs and their records are in `runs/`.
