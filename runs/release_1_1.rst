@@ -120,7 +120,7 @@ In release-1 the partitions' flops had a mean of about 4.40 ns and the top's 4.3
 the latest flop arrived at 4.645 ns. Every group now arrives about 0.8 ns later, with the
 partition clock pins at 3.47 to 3.50 ns. The balance in the clock stage, the ECO round and
 the final fix only ever adds delay, so the latest group sets where all the others end.
-Which group or branch of the new outline set the 0.8 ns was not found in this session; the
+Which group or branch of the new outline set the 0.8 ns has not been found yet. The
 stage reports of the clock tree and of each balance step must be read for it. Skew and flat
 timing still pass, so the fix is to cut the latest branch and balance the rest to it, not
 to add margin.
@@ -130,7 +130,7 @@ Not run or not checked
 
 - A whole top sign-off run against the recorded figures, and ``signoff run --release`` on
   either level. The top's ``--release`` run was started on the same build and stopped
-  unfinished when the session ended.
+  before it ended.
 - ``make handoff`` and ``make handoff-repeat`` on this build.
 - ``reference_arrival.tcl``, which would show whether the flat reference still trails the
   views' reference at the slow corner after the views took the H-tree's clock edge. Flat
