@@ -71,10 +71,17 @@ def check(args):
         if not commit_file.is_file():
             failures.append(f"{name}: {relative(commit_file)} is missing, so the stage's commit is unknown")
             continue
+        # The commit file names the commit that built the stage; the file .current beside
+        # it, each later commit at which the stage found the same inputs and did not run.
         built = commit_file.read_text().split()
-        if built != [built_at, "clean"]:
-            failures.append(f"{name}: built at {' '.join(built) or 'nothing'}, not at {built_at} clean")
-        record.append(f"stamp {name} {relative(stamp)} {' '.join(built)} {stamp_time(commit_file)}")
+        current_file = Path(f"{stamp}.current")
+        current = [line.split() for line in current_file.read_text().splitlines()] \
+            if current_file.is_file() else []
+        if built != [built_at, "clean"] and [built_at, "clean"] not in current:
+            failures.append(f"{name}: built at {' '.join(built) or 'nothing'}, not at {built_at} clean, "
+                            f"and not found current at {built_at} either")
+        confirmed = f" current at {built_at}" if built != [built_at, "clean"] else ""
+        record.append(f"stamp {name} {relative(stamp)} {' '.join(built)}{confirmed} {stamp_time(commit_file)}")
         for file in files.split(","):
             path = Path(file)
             if not path.is_file():
