@@ -286,7 +286,7 @@ the IR estimate sound.
        the FIFO's cells as placed (40,760 um2 with shared ties), and the FIFO's control
        paths are timed at placement and after routing.
      - top placement timing, sign-off ``slack`` of the top
-     - passes: top sign-off ``slack`` (release-1.1)
+     - passes: top sign-off ``slack`` (release-1.1, and the release run of release-1.1a)
    * - R3-2
      - The same rows hold real logic where release 1.0 had 7.8% of its cell area in tie
        cells, and the partition is 60 um shorter, so wiring demand per row area rises by
@@ -308,7 +308,7 @@ the IR estimate sound.
        nearer; the partition's abstract now carries its input gate areas, so the top's
        antenna check covers those nets.
      - tie reach in the placement log, sign-off ``antenna`` of the top
-     - passes: top sign-off ``antenna`` (release-1.1)
+     - passes: top sign-off ``antenna`` (release-1.1, and the release run of release-1.1a)
    * - R3-4
      - The budgets note put the partition's clock pin at y = 619.92 um, the mid-height of
        release 1.0's partition. On the new outline that is 30 um off mid-height.

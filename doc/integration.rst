@@ -8,8 +8,11 @@ the two inner edges of that notch, the four head drivers on the south edge, and 
 resets, register ring and test pins on the west edge. The supply comes in on TopMetal2 at
 the strap ends on the west and east edges. Nothing of the block lies in the notch.
 
-This note describes release 1.1 (commit e9b7f84). Its outline, pin, supply and partition
-figures come from release-1.1, the ``make signoff`` run of that commit from a clean checkout.
+This note describes release 1.1. Its outline, pin, supply and partition figures come from
+release-1.1, the ``make signoff`` run of commit e9b7f84 from a clean checkout, and its clock,
+IR drop and power figures of the top from release-1.1a, which took the top of that build
+again from its ECO round at commit 3f68338. The outline, pins, supply and the placed top are
+the same in both runs.
 Release 1.1 changed the outline and the partition, so a figure that names release-1 (the
 sign-off run of release 1.0, commit 4757224) or an earlier run (top-route-13, top-full-6,
 top-place-5, head-full-5) was measured on release 1.0's layout or an earlier one and has not
@@ -147,10 +150,12 @@ and setup at the far end) must then fit in the budget, and its minimum delay mus
 least 0 ns. An offset between the chip's port registers and the reference arrival moves
 time between setup and hold, and the chip's timing must count it. Sign-off's clock check
 holds every port register of the top within 0.5 ns of the mean arrival, and it passes in
-release-1 (0.209 ns at the slow corner).
+release-1.1a (0.182 ns at the slow corner, 0.090 ns at the fast one).
 
-In top-full-6, whose layout release-1 repeats, the reference register is ``u_link2/gen_slot[4].entry_q[10]``, with its clock
-at 4.346 ns after the ``clk`` pin at the slow corner and 1.868 ns at the fast one. It
+In release-1.1a the reference register is ``u_link3/gen_slot[3].entry_q[19]`` at the slow
+corner and ``u_link1/gen_slot[0].entry_q[34]`` at the fast one, with the mean clock arrival
+of the top's registers at 4.009 ns after the ``clk`` pin at the slow corner and 1.755 ns at
+the fast one. It
 depends on the top's clock tree as routed and balanced, and sign-off's timing reports it at
 each corner with the register that it picked.
 
@@ -173,15 +178,16 @@ synchronizer or a handshake through one. In ``shift`` the tester runs both at 25
 fixed phase.
 
 The clock targets were measured across both levels with extracted parasitics
-(``make check-clock-targets`` on the sign-off runs of release-1):
+(``make check-clock-targets`` on the sign-off runs of release-1.1 for the partition and
+release-1.1a for the top):
 
 ======================= =========== =========== ========== ==================
 Figure                  Slow        Fast        Limit      Run
 ======================= =========== =========== ========== ==================
-``clk`` insertion       4.645 ns    2.045 ns    5.1 ns     release-1   
-Tap spread              28 ps       43 ps       100 ps     release-1   
-``clk`` skew            0.597 ns    0.324 ns    0.8 ns     release-1   
-``ring_clk`` skew       0.496 ns    0.215 ns    0.8 ns     release-1   
+``clk`` insertion       4.591 ns    2.019 ns    5.1 ns     release-1.1a
+Tap spread              29 ps       27 ps       100 ps     release-1.1a
+``clk`` skew            0.606 ns    0.289 ns    0.8 ns     release-1.1a
+``ring_clk`` skew       0.696 ns    0.317 ns    0.8 ns     release-1.1a
 ======================= =========== =========== ========== ==================
 
 Insertion runs from the ``clk`` pin to any flop of either level. The tap spread is the
@@ -240,13 +246,15 @@ TopMetal2 for the top.
 Figure                              Partition              Top                       Run
 =================================== ====================== ========================= ===========
 IR drop limit                       1%                     2%
-IR drop, sign-off ``ir``            0.052% (``VSS``)       0.372% (``VDD``)          release-1
-Power on the workload, typical      11.44 mW               60.3 mW                   release-1
+IR drop, sign-off ``ir``            0.057% (``VSS``)       0.941% (``VSS``)          release-1.1 / 1.1a
+Power on the workload, typical      11.25 mW               58.42 mW                  release-1.1 / 1.1a
 =================================== ====================== ========================= ===========
 
-Sign-off counts each partition copy at the top with its own run's power. In release-1 the
-partition dropped 0.036% on ``VDD`` and 0.052% on ``VSS``, and the top 0.372% on ``VDD``
-and 0.323% on ``VSS``, each at a clock buffer.
+Sign-off counts each partition copy at the top with its own run's power. In release-1.1 the
+partition dropped 0.042% on ``VDD`` and 0.057% on ``VSS``, each at a clock buffer. In
+release-1.1a the top dropped 0.321% on ``VDD``, at a delay stage of the H-tree's branch 1
+on the spine, and 0.941% on ``VSS``, at a repeater of the top's clock tree in the channel
+between heads 2 and 3 (x = 2,482.8 um, y = 1,107.9 um).
 
 Keep-outs
 ---------
@@ -331,7 +339,8 @@ Chain   Clock        Head flops   Top segment flops  Chain length
 
 The counts are those of the scan shift simulation (*Scan shift simulation*, section Results),
 whose top segments are run top-place-5's. The same simulation on the routed netlists of
-release-1 passes all four chains of both levels in both simulators.
+release-1.1 (partition) and release-1.1a (top) passes all four chains of both levels in both
+simulators.
 
 In mode ``shift``, ``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` are held at 1 and
 both clocks run at 25 MHz. ``test_mode`` also enables every clock gate and hands the reset
@@ -371,7 +380,8 @@ without a driving cell on any port, because the model would otherwise count the 
 driver into every arc.
 
 The hand-off's branch table (``clock/htree_branches.txt``) times each H-tree branch on
-sign-off's extraction. In release-1 each branch holds 19 or 20 ``sg13g2_buf_16``, most of
-them delay stages of the clock balance, and 3,720 to 4,946 um of wire, mostly on TopMetal2.
-The root-to-tap delay is 2.559 to 2.586 ns at the slow corner and 1.143 to 1.186 ns at the
-fast one.
+sign-off's extraction. In the hand-off of release-1.1a each branch holds 17 or 18
+``sg13g2_buf_16``, most of them delay stages of the clock balance, and 3,553 to 4,766 um of
+wire, mostly on TopMetal2 and TopMetal1 (head 2's branch carries 3,187 um of TopMetal2 where
+the others carry 1,044 to 1,981 um, and head 3's 1,450 um of Metal5). The root-to-tap delay
+is 2.423 to 2.452 ns at the slow corner and 1.131 to 1.159 ns at the fast one.

@@ -507,6 +507,28 @@ holds the same files.
      - 0; sign-off drc passes
      - 14,705
      - 364,449 (sign-off)
+   * - release-1.1a (top), top_record, top_release
+     - hsb_top
+     - 3f68338 (release-1.1's build, from the ECO round: ``make top-fix signoff-top THREADS=8``); release run from the project folder at 3f68338, with the figures just recorded in runs/signoff.csv not yet committed
+     - ECO with clock routes kept, final fix; sign-off passes all but ``record``; figures recorded; ``--release`` SIGNOFF PASS (31 checks); insertion 4.591 ns at slow passes
+     - +0.204 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0 (19 rounds, base route unchanged)
+     - 0; sign-off drc passes
+     - 14,610
+     - 358,720 (sign-off)
+   * - head_release
+     - hsb_head
+     - 3f68338 (release-1.1's build)
+     - ``signoff run --release``: SIGNOFF PASS (30 checks)
+     - +0.069
+     - 0
+     - +0.012
+     - 0 (42 rounds)
+     - 0
+     - 22,801
+     - 500,373
 
 Records
 -------
@@ -524,6 +546,7 @@ Records
   head-place-3 to head-route-8 with the sign-off runs head-full-8 and head-full-9, top-place-6, top-place-7
   and the top's route on the new die.
 - `Release 1.1 run <release_1_1.rst>`_: release-1.1, the ``make signoff`` run of commit
-  e9b7f84 from a fresh clone, and the top's figures recorded from it.
+  e9b7f84 from a fresh clone, the cause of its late clock insertion, release-1.1a (the top
+  again from its ECO round), the release runs of both levels and the hand-off.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

@@ -242,8 +242,9 @@ Not run or not checked
 ----------------------
 
 - The whole runs of both levels on the new outline are in the record *Release 1.1 run*. The
-  top misses the clock insertion limit at the slow corner there (5.503 ns against 5.1 ns),
-  and its cause is not yet found.
+  top of release-1.1 missed the clock insertion limit at the slow corner (5.503 ns against
+  5.1 ns); the cause, one clock net rerouted round head 2 by the ECO's global route, is
+  described there, and release-1.1a, taken again from the ECO round, passes at 4.591 ns.
 - The top's final fix stage on the new outline first left six beat-bus nets of the aligners
   over their slew or capacitance limit with their drivers at the largest size. The stage now
   buffers such a net with ``sg13g2_buf_16``, and its own check then passed ``electrical``

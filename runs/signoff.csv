@@ -14,16 +14,16 @@ hsb_head,synth_cells,17212
 hsb_head,timed_endpoints,21382
 hsb_head,wire_length_um,1.39937e+06
 hsb_top,bench_row_cycles,116
-hsb_top,cell_area_um2,364449
+hsb_top,cell_area_um2,358720
 hsb_top,core_area_um2,1.03438e+07
 hsb_top,die_area_um2,1.03932e+07
-hsb_top,excepted_endpoints,398
+hsb_top,excepted_endpoints,396
 hsb_top,exceptions,12
-hsb_top,hold_slack_ns,0.020152
+hsb_top,hold_slack_ns,0.027201
 hsb_top,max_delays_ns,8.695
 hsb_top,period_ns,8.695
-hsb_top,power_mw,60.8534
-hsb_top,setup_slack_ns,0.173372
+hsb_top,power_mw,58.4213
+hsb_top,setup_slack_ns,0.204057
 hsb_top,synth_cells,7113
-hsb_top,timed_endpoints,17291
-hsb_top,wire_length_um,2.95862e+06
+hsb_top,timed_endpoints,17290
+hsb_top,wire_length_um,2.94156e+06

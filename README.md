@@ -12,47 +12,54 @@ once and placed four times, with 17 SRAM macros in all.
 
 ![Routed partition hsb_head: four SRAMs along the north and south edges, logic between](doc/images/hsb_head_routed.png)
 
-The pictures show release-1.1's routed top after its final fix stage
-(`make picture-top-routed`) and its routed partition (`make picture-head`). Every figure
-below comes from release-1.1, the `make signoff` run of release 1.1 (commit e9b7f84) from a
-clean checkout, recorded in
-`runs/release_1_1.rst`. Figures of release 1.0 name release-1.
+The pictures show release-1.1a's routed top after its final fix stage
+(`make picture-top-routed`) and release-1.1's routed partition (`make picture-head`). The
+partition's figures below come from release-1.1, the `make signoff` run of commit e9b7f84
+from a clean checkout; the top's come from release-1.1a, which took the top of that build
+again from its ECO round at commit 3f68338 (the partition's stages found their inputs
+unchanged). Both runs are recorded in `runs/release_1_1.rst`. Figures of release 1.0 name
+release-1.
 
-**Status: release 1.1 is not signed off at the top, and one own check fails.** The
-partition ends in SIGNOFF PASS (29 checks; `lock` was not applicable in the clone, and
-`signoff lock` from the project passes). The top passes every sign-off check except
-`record`, which held release 1.0's figures; they are now recorded from this build, but no
-whole top run has read them yet. Of the own checks, flat timing at both corners, tap spread,
-skew of `clk` and `ring_clk`, hold buffers, utilization, the link budgets, the four-state
-simulation and the scan shift of both levels pass. **Insertion at the slow corner is 5.503 ns
-against 5.1 ns and fails.** `make handoff` and the `--release` runs were not made on this
-build. Release 1.0 (commit 4757224, release-1) remains the signed-off release.
+**Status: release 1.1 is signed off at both levels.** `signoff run --release` ends in
+SIGNOFF PASS on the partition (30 checks, release-1.1's build) and on the top (31 checks,
+release-1.1a's), both run from the project folder, so `lock` was checked too. Every own
+check passes: flat timing at both corners, tap spread, insertion (4.591 ns at slow), skew
+of `clk` and `ring_clk`, hold buffers, utilization, the link budgets, the four-state
+simulation and the scan shift of both levels. `make handoff-repeat` built the hand-off
+twice from the two release runs (34 files, databases of commit 6539ca6) and found every
+file equal. The release was not
+built by one `make signoff` from a clean checkout of one commit: the partition's figures
+come from the clean run of commit e9b7f84, and the top's from the same build taken again
+from its ECO round at commit 3f68338 (see Closed and open).
 
 ## Targets and results
 
-| Target | Specification | Release 1.1 (release-1.1) | Release 1.0 (release-1) |
+| Target | Specification | Release 1.1 (partition release-1.1, top release-1.1a) | Release 1.0 (release-1) |
 |---|---|---|---|
-| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition sign-off setup +0.069 ns, hold +0.012 ns; top sign-off setup +0.173 ns, hold +0.020 ns; flat setup +0.045 ns slow, hold +0.012 ns fast | partition +0.037 / +0.007; top +0.108 / +0.008; flat +0.054 / +0.008 |
+| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition sign-off setup +0.069 ns, hold +0.012 ns; top sign-off setup +0.204 ns, hold +0.027 ns; flat setup +0.167 ns slow, hold +0.012 ns fast | partition +0.037 / +0.007; top +0.108 / +0.008; flat +0.054 / +0.008 |
 | Row time | at most 116 input cycles | 116 | 116 |
-| Cells | about 76,000 as placed, 17 SRAM macros | 17,212 + 7,113 at synthesis (unchanged RTL); 22,801 a routed partition (676 tie cells), 14,705 in the routed top (524 tie cells), 105,909 in all | 27,257 a partition (5,141 tie cells), 17,865 top, 126,893 in all |
-| Standard-cell area | | partition 500,373 um2, top 364,449 um2 | 532,376 and 384,983 um2 |
+| Cells | about 76,000 as placed, 17 SRAM macros | 17,212 + 7,113 at synthesis (unchanged RTL); 22,801 a routed partition (676 tie cells), 14,610 in the routed top (524 tie cells), 105,814 in all | 27,257 a partition (5,141 tie cells), 17,865 top, 126,893 in all |
+| Standard-cell area | | partition 500,373 um2, top 358,720 um2 | 532,376 and 384,983 um2 |
 | Utilization of the partition's rows | 53% within one point | 53.1% | 53.0% |
 | Partition outline | | 1,157.28 x 1,179.36 um (1,364,850 um2) | 1,150.08 x 1,239.84 um (1,425,915 um2) |
 | Die rectangle / L | | 3,675.84 x 2,827.44 um, 10.39 / 7.79 mm2 | 3,833.28 x 2,948.40 um, 11.30 / 8.48 mm2 |
 | Die area (locked goal) | 11,302,043 um2 top, 1,425,920 um2 partition | 1.0393e7 and 1.3648e6 um2; sign-off `goals` passes | 1.1302e7 and 1.4259e6 um2 |
-| Wire length | | partition 1.399 m, top 2.959 m | 1.434 m and 3.041 m |
+| Wire length | | partition 1.399 m, top 2.942 m | 1.434 m and 3.041 m |
 | Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; sign-off `sdc` passes on both levels | same |
-| Tap arrival spread | 100 ps at both corners | 29 ps slow, 23 ps fast | 28 and 43 ps |
-| Insertion delay | 5.1 ns, clock pin to any flop | **5.503 ns slow (fails)**, 2.523 ns fast | 4.645 and 2.045 ns |
-| Skew across the hierarchy | 0.8 ns | `clk` 0.771 ns slow, 0.331 ns fast; `ring_clk` 0.733 ns slow, 0.308 ns fast | `clk` 0.597 / 0.324, `ring_clk` 0.496 / 0.215 |
-| Hold buffers | under 10% of cell area | partition 1.75% (536 cells); top 0.94% (212 cells) | 1.47% and 1.53% |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.057%, top 0.952%; sign-off `ir` passes | 0.052% and 0.372% |
-| Power, workload at slow | | partition 11.25 mW, top 60.85 mW (leakage 7.6 and 5.6 uW) | 11.44 and 60.34 mW |
+| Tap arrival spread | 100 ps at both corners | 29 ps slow, 27 ps fast | 28 and 43 ps |
+| Insertion delay | 5.1 ns, clock pin to any flop | 4.591 ns slow, 2.019 ns fast | 4.645 and 2.045 ns |
+| Skew across the hierarchy | 0.8 ns | `clk` 0.606 ns slow, 0.289 ns fast; `ring_clk` 0.696 ns slow, 0.317 ns fast | `clk` 0.597 / 0.324, `ring_clk` 0.496 / 0.215 |
+| Hold buffers | under 10% of cell area | partition 1.75% (536 cells); top 0.75% (168 cells) | 1.47% and 1.53% |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.057%, top 0.941%; sign-off `ir` passes | 0.052% and 0.372% |
+| Power, workload at the typical corner | | partition 11.25 mW, top 58.42 mW (leakage 7.6 and 5.4 uW) | 11.44 and 60.34 mW |
 | Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | sign-off `mutants` and `coverage` pass on both levels | pass |
 
-The sign-off runs of release-1.1 are `signoff run signoff/hsb_head.toml -j 4 --out
-build/signoff/head_full` and `signoff run signoff/hsb_top.toml -j 8 --out
-build/signoff/top_full`, both started by `make signoff`.
+The sign-off figures come from `signoff run signoff/hsb_head.toml -j 4 --out
+build/signoff/head_full` (release-1.1, started by `make signoff`) and `signoff run
+signoff/hsb_top.toml -j 8 --out build/signoff/top_full` (release-1.1a, `make signoff-top`),
+and the release runs `signoff run ... --release` on both levels printed the same figures.
+The own checks' figures come from `make check-flat check-clock-targets check-link-budget`
+on release-1.1a.
 
 ## Release 1.1
 
@@ -72,13 +79,20 @@ its rows and reshaped so that the width and height chains of the L meet: 1,157.2
   paths of the links (`make check-link-budget` compares them with the built layout).
 - The partition views take the H-tree's clock edge at the clock pin, where they had an
   ideal edge, which is what made flat timing's reference register arrive 0.054 ns after the
-  views' one in release-1. The final fix stage's setup margin is 0.05 ns. The remaining gap
-  has not been measured on release 1.1.
+  views' one in release-1. The final fix stage's setup margin is 0.05 ns, and the remaining
+  gap is 0.038 ns at the slow corner (`reference_arrival.tcl` on release-1.1a).
 - The final fix stage and the ECO round share one file of steps, and the partition views
   and the hand-off share one abstract writer, whose LEF carries each pin's antenna gate and
   diffusion area, so the top's `antenna` check covers the nets into the heads.
 - `make handoff-repeat` builds the hand-off twice on one build and compares the manifests.
 - Releases are named by commit, and the repository has no tags.
+- The top's ECO keeps the global route of every clock net that its edits leave alone. Its
+  full global route had sent one net of the top's tree round head 2 (0.550 pF against
+  0.095 pF), the east half of the top's groups came 1 ns late, and the final fix delayed
+  everything else after them: insertion was 5.503 ns in release-1.1 and is 4.591 ns in
+  release-1.1a (record *Release 1.1 run*, section Insertion at the slow corner).
+- A stage that finds its inputs unchanged notes the commit beside its stamp, so that the
+  hand-off can name one commit for stages built at different commits with the same inputs.
 
 ## Closed and open
 
@@ -90,22 +104,30 @@ Closed:
   files equal the locked ones), a partition bench for the neighbor-link faults, and coverage
   in CI.
 - The partition from RTL to GDS and sign-off on the new outline: SIGNOFF PASS in
-  release-1.1, with the same figures as head-full-9.
+  release-1.1, with the same figures as head-full-9, and in its `--release` run.
 - Shared tie cells at both levels (floorplan notes, section Tie cells) and the outline
   derived again, with the review of the changed floorplan.
-- The top from RTL to GDS on the new outline, with every sign-off check but `record` passing
-  in release-1.1, `antenna` included, and the top's figures recorded.
-- Flat timing across both levels at both corners, the link hold budgets, scan shift through
-  every chain of both levels in both simulators, and the four-state simulation (release-1.1).
-- `make handoff-repeat` and `make check-link-budget`, each shown failing on a bad input.
+- The top from RTL to GDS on the new outline: SIGNOFF PASS in the `--release` run of
+  release-1.1a, `antenna` and `record` included, with the top's figures recorded from that
+  build.
+- Insertion at the slow corner: 4.591 ns against 5.1 ns (release-1.1a; 5.503 ns in
+  release-1.1). The cause was a clock net of the top's tree rerouted round head 2 by the
+  ECO's global route (record *Release 1.1 run*, section Insertion at the slow corner).
+- Flat timing across both levels at both corners, the link hold budgets at three corners,
+  scan shift through every chain of both levels in both simulators, and the four-state
+  simulation (release-1.1 and release-1.1a).
+- The flat reference register trails the views' one by 0.038 ns at the slow corner
+  (`reference_arrival.tcl` on release-1.1a), inside the final fix stage's 0.05 ns margin.
+- `make handoff-repeat` and `make check-link-budget`, each shown failing on a bad input, and
+  the hand-off's check of stage commits shown failing on stamps of another commit.
 - The layout pictures take their height from the layout.
 
 Open:
-- Insertion at the slow corner: 5.503 ns against 5.1 ns (release-1.1). Every clock group
-  arrives about 0.8 ns later than in release-1; the branch that sets it is not yet found
-  (record *Release 1.1 run*, section Insertion at the slow corner).
-- A whole top sign-off run against the recorded figures, `signoff run --release` on both
-  levels and `make handoff` on the release 1.1 build have not been made.
+- Release 1.1 has not been built by one `make signoff` from a clean checkout of one
+  commit. The partition comes from such a run of commit e9b7f84 and the top from that build
+  taken again from its ECO round at commit 3f68338, whose change reaches only the top's ECO
+  stage; every earlier stage found its inputs unchanged. Such a run takes about 5.5 hours on
+  this machine.
 - 37 of the 54 neighbor-link inputs carry two delay cells. One `sg13g2_dlygate4sd3_1`, the
   kit's longest delay cell, leaves 25 of them short of hold at the fast corner (record *Area
   recovery*, section Delay on the neighbor links).
@@ -113,11 +135,15 @@ Open:
   (release-1.1).
 - The ties of head 3's constant `east_in` pins stand about 600 um from them, since no row
   lies nearer.
-- Whether the flat reference register still trails the views' reference at the slow corner
-  was not measured on release 1.1 (`reference_arrival.tcl`).
-- The kit's extra DRC rules have not run on the top.
+- The kit's extra DRC rules have not run on either level: sign-off leaves them out of a
+  release of over 10,000 cells, and says so in its `drc` note.
 - Each strap end of the top carries two overlapping supply pin shapes, one from the power
   grid step and one from the supply pin script. LVS and DRC pass with them.
+- The top's clock tree from the branch point to its group taps is the tree builder's, on
+  Metal2 to Metal5 with repeaters: 1.8 to 2.3 ns from the branch point to the taps of the
+  west groups at the slow corner (release-1.1's extraction), against about 0.4 ns for the
+  H-tree's TopMetal branches to the partition pins before their delay stages (clock stage's
+  estimate). The partitions' branches are delayed to meet the top's groups. The top's worst `VSS` drop (0.941%) sits at one of its repeaters.
 
 ## Commands
 
@@ -140,16 +166,21 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Releases are named by their commit, and the repository has no tags. A release is built
 again from a checkout of its commit with `build` empty or linked to a new folder, so that
-every stage runs and stamps its result with that commit. Release 1.0 is commit 4757224, and
-release-1.1 built commit e9b7f84, which is not yet signed off at the top:
+every stage runs and stamps its result with that commit. Release 1.0 is commit 4757224. Release 1.1's databases are those of commit 6539ca6
+(the partition built at e9b7f84 and the top's ECO and fix stages at 3f68338, every stage
+found current at 6539ca6):
 
 ```
-git checkout e9b7f84      # or 4757224 for release 1.0
+git checkout 6539ca6      # or 4757224 for release 1.0
 make signoff THREADS=8
-make handoff
+make handoff HANDOFF_HEAD_OUT=build/signoff/head_full HANDOFF_TOP_OUT=build/signoff/top_full
 ```
 
 A later commit that changes only documents, records, tests or the hand-off scripts can hand
-off that build with `HANDOFF_BUILD_COMMIT` set to the release commit.
+off that build with `HANDOFF_BUILD_COMMIT` set to the release commit. A stage whose inputs a
+later commit leaves unchanged does not run again and notes that commit beside its stamp, and
+the hand-off accepts a stamp so noted. Release 1.1's hand-off was made with
+`make handoff-repeat HANDOFF_HEAD_OUT=build/signoff/head_release HANDOFF_TOP_OUT=build/signoff/top_release`
+at commit 6539ca6.
 
 Runs and their records are in `runs/`.
