@@ -97,3 +97,23 @@ check-link-budget-fails:
 	$(call link_budget,head,fast,$(LINK_WORK)/no_budget,BUDGET_SDC_DIR=$(LINK_WORK)/no_budget/sdc)
 	! $(call link_budget,top,fast,$(LINK_WORK)/no_budget,BUDGET_SDC_DIR=$(LINK_WORK)/no_budget/sdc)
 	grep '^LINK BUDGET FAIL: top fast, west_in takes' $(LINK_WORK)/no_budget/top_fast.log
+
+# CLOCK POWER
+# Sign-off's power of each instance on the workload, grouped by clock, by the part of the
+# clock network that a cell belongs to, and by cell.
+POWER_WORK := $(FLAT_WORK)/power
+clock_power = POWER_LEVEL=$(1) POWER_OUT=$(2) POWER_HEAD_OUT=$(SIGNOFF_HEAD_OUT) POWER_TABLE=$(3).tsv \
+  $(FLAT_RUN) "CLOCK POWER" $(3).log $(FLAT_STA) flow/check/clock_power.tcl
+
+.PHONY: check-clock-power check-clock-power-fails
+check-clock-power:
+	status=0; \
+	$(call clock_power,head,$(SIGNOFF_HEAD_OUT),$(POWER_WORK)/head) || status=1; \
+	$(call clock_power,top,$(SIGNOFF_TOP_OUT),$(POWER_WORK)/top) || status=1; \
+	exit $$status
+
+# Without the row of one clock buffer, the breakdown must fail.
+check-clock-power-fails:
+	python3 tests/cases/flat_cases.py power-row $(SIGNOFF_HEAD_OUT) $(POWER_WORK)/cases/row
+	! $(call clock_power,head,$(POWER_WORK)/cases/row,$(POWER_WORK)/cases/row/head)
+	grep '^CLOCK POWER FAIL: head, 1 clock cells have no row' $(POWER_WORK)/cases/row/head.log

@@ -118,6 +118,41 @@ def extra_hold_buffers(args):
         file.write(text[:end] + cells + text[end:])
 
 
+# The power table loses the row of the first clock buffer, and the run's total loses its
+# power with it, so that only the missing row can fail the breakdown.
+def dropped_power_row(args):
+    fresh(args.out)
+    link(os.path.join(args.signoff_out, "layout", "final.v"), os.path.join(args.out, "layout", "final.v"))
+    for kept in (os.path.join("parasitics", "typ_1p20V_25C.spef"), os.path.join("activity", "activity.tcl")):
+        link(os.path.join(args.signoff_out, kept), os.path.join(args.out, kept))
+    with open(os.path.join(args.signoff_out, "power", "instances.tsv")) as file:
+        lines = file.read().splitlines()
+    header = lines[0].split("\t")
+    dropped = None
+    kept = [lines[0]]
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if dropped is None and fields[header.index("instance")].startswith("clkbuf_"):
+            dropped = fields
+            continue
+        kept.append(line)
+    if dropped is None:
+        sys.exit("no clkbuf_ row in " + args.signoff_out)
+    os.makedirs(os.path.join(args.out, "power"))
+    with open(os.path.join(args.out, "power", "instances.tsv"), "w") as file:
+        file.write("\n".join(kept) + "\n")
+    with open(os.path.join(args.signoff_out, "report.json")) as file:
+        report = file.read()
+    total = float(dropped[header.index("total_w")]) * 1e3
+    report, count = re.subn(r'("power_mw"\s*:\s*)([0-9.eE+-]+)',
+                            lambda match: match.group(1) + repr(float(match.group(2)) - total), report, count=1)
+    if not count:
+        sys.exit("no power_mw in " + args.signoff_out)
+    with open(os.path.join(args.out, "report.json"), "w") as file:
+        file.write(report)
+    print(f"dropped {dropped[0]}, {total:.4f} mW")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -142,6 +177,11 @@ def main():
     holds.add_argument("out")
     holds.add_argument("count")
     holds.set_defaults(run=extra_hold_buffers)
+
+    power = commands.add_parser("power-row")
+    power.add_argument("signoff_out")
+    power.add_argument("out")
+    power.set_defaults(run=dropped_power_row)
 
     args = parser.parse_args()
     args.run(args)
