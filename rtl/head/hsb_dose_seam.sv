@@ -248,19 +248,21 @@ module hsb_dose_seam (
 
   // A clear in the same cycle as an increment keeps the increment.
   hsb_dose_counter u_both (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (both_clear),
-    .increment (both_increment),
-    .count     (both_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (both_clear),
+    .increment   (both_increment),
+    .count       (both_count)
   );
 
   hsb_dose_counter u_none (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (none_clear),
-    .increment (none_increment),
-    .count     (none_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (none_clear),
+    .increment   (none_increment),
+    .count       (none_count)
   );
 
 endmodule
