@@ -60,11 +60,12 @@ export POST_GLOBAL_PLACE_TCL = $(HEAD_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(HEAD_FLOW)/detail_place.tcl
 
 # CLOCK TREE
+# Sized from the flops' spacing and the clock-pin slew limit, as derived in the specification,
+# section Clock power. cts_pre.tcl hands these to the tree builder with its buffer choice.
 export CTS_CLUSTER_SIZE = 8
-# Left to itself the tree builder took sg13g2_buf_16 for every buffer, 1,712 of them and
-# 78,000 um2 on this block, so it gets the 4x and 8x buffers only.
+export CTS_CLUSTER_DIAMETER = 150
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(HEAD_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(HEAD_FLOW)/cts.tcl

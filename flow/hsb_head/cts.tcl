@@ -69,6 +69,13 @@ dict for {key pins} $sram_nets {
   puts "$name: $inst_name [join $pins] from [$best getName], [expr {$best_distance / 1000.0}] um away"
   incr count
 }
+
+# LEAF SIZES
+# Leaves and SRAM clock buffers hold 0.18 ns of slew at the slow corner, about 0.12 ns at
+# the typical corner, where sign-off allows 0.15 ns.
+source $::env(COMMON_FLOW)/clock_sizes.tcl
+size_clock_leaves 0.18
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

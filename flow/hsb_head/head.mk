@@ -37,7 +37,7 @@ place: floorplan
 .PHONY: grt route final
 cts: place
 	$(STAGE) $(HEAD_STAMPS)/cts "$(HEAD_ORFS) clean_cts && $(HEAD_ORFS) do-cts" \
-	  $(HEAD_STAMPS)/place flow/hsb_head/cts_pre.tcl flow/hsb_head/cts.tcl
+	  $(HEAD_STAMPS)/place flow/hsb_head/cts_pre.tcl flow/hsb_head/cts.tcl flow/common/clock_sizes.tcl
 
 # Global routing stops on overflow, so its congestion report is read before detailed routing.
 grt: cts

@@ -1,0 +1,61 @@
+# LEAF SIZES
+# Each clock buffer that drives only registers, clock gates, SRAMs or partition pins takes the smallest size
+# whose loads see at most the given slew at the slow corner. A leaf drives no other buffer,
+# so the timing of its parent barely moves and the tree stays balanced.
+proc clock_leaf_load_slew { inst } {
+  set worst [get_property [get_pins [$inst getName]/X] slew_max]
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return $worst
+}
+
+proc clock_leaf { inst } {
+  if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    return 0
+  }
+  set net [[$inst findITerm X] getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [string match sg13g2_buf_* [$master getName]] || \
+      [string match sg13g2_inv_* [$master getName]] || [string match sg13g2_dly* [$master getName]] } {
+      return 0
+    }
+    incr loads
+  }
+  return [expr { $loads > 0 }]
+}
+
+proc size_clock_leaves { slew } {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  estimate_parasitics -placement
+  set resized [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![clock_leaf $inst] } {
+      continue
+    }
+    set start [[$inst getMaster] getName]
+    if { [lsearch -exact $sizes $start] < 0 } {
+      continue
+    }
+    foreach size $sizes {
+      replace_cell [get_cells [$inst getName]] $size
+      if { [clock_leaf_load_slew $inst] <= $slew || $size eq $start } {
+        break
+      }
+    }
+    dict incr resized "$start to [[$inst getMaster] getName]"
+  }
+  puts "Clock leaf sizes: $resized"
+}
