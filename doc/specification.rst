@@ -339,22 +339,32 @@ from the database and places every buffer and route from them.
   the pin on Metal5. The H-tree does not cross a partition. The plan had it reach an area
   pin at each partition's center on TopMetal2, but the top's detailed router finds no access
   point on such a pin (DRT-0073), so the pins moved to the west edge.
-- The top's own flops get their tree from a fifth buffer at the branch point. Each group of
-  them (a link FIFO, a broadcast stage, the aligner, the control region) has a tap buffer at
-  its center with a conventional tree below it, and the group's clock gates have a tap of
-  their own. A conventional tree runs from the fifth buffer to the taps, with no tree buffer
-  driving more than 8 loads. A tap farther than 300 um from the tree buffer that drives it
-  gets a chain of ``sg13g2_buf_16`` repeaters, at most 400 um apart, along an L path or down
-  a channel or the west margin, so that no clock wire of the top's tree is longer than that.
-  A long unbuffered wire scales less than a buffer from the slow corner to the fast one, and
-  groups balanced at one corner came apart at the other. A flop farther than 300 um from its
-  tree buffer gets a leaf near it.
-- Buffers of the H-tree's type go after each tap, and into every partition branch alike after
-  its start buffer, until each group's mean arrival and the partitions' (the tap's arrival
-  plus the partition's own mean flop insertion, which its views state from sign-off's
-  extraction) match the latest of them. This is done on estimates at the tree stage, then on
-  sign-off's extraction of the routed top in its ECO and again in its final fix stage, which
-  add stages to each group and each branch separately.
+- The top's own flops hang on a fifth buffer at the branch point. Each group of them (a
+  link FIFO, a broadcast stage, the aligner, the control region) has a tap buffer at its
+  center with a conventional tree below it, and the group's clock gates have a tap of their
+  own. The taps are fed over TopMetal like the partitions: a feed buffer in the spine above
+  one of the H-tree's columns drives a TopMetal1 run up or down the column and a TopMetal2
+  run across to the taps at their height, through an entry stage beside each tap. Each
+  column has one feed for the taps above the spine and one for those below, and a column
+  is chosen only where its run crosses no partition. The column west of head 2 also serves
+  the top's region above the spine, since head 0 ends west of it. A feed buffer is the
+  smallest that keeps 0.25 ns of slew at the slow corner on its wire. The longest feed,
+  about 2.5 mm of TopMetal, has under 40 ohm against a few hundred for its driver, so no
+  feed needs a repeater.
+- A tap farther than 300 um from the tree buffer that drives it, and every partition's
+  ``ring_clk`` pin, gets a chain of ``sg13g2_buf_4`` repeaters at most 400 um apart, along an
+  L path or down a channel or the west margin. A flop farther than 300 um from its tree
+  buffer gets a leaf near it.
+- Delay stages go ahead of each tap, between its entry stage and the tap, and ahead of
+  every partition branch's start buffer alike, until each group's mean arrival and the
+  partitions' (the tap's arrival plus the partition's own mean flop insertion, which its
+  views state from sign-off's extraction) match the latest of them. Coarse steps are
+  ``sg13g2_dlygate4sd3_1`` and fine ones ``sg13g2_buf_1`` (section Clock power). This is
+  done on estimates at the tree stage, then on sign-off's extraction of the routed top in
+  its ECO and again in its final fix stage, which add stages to each group and each branch
+  separately. On the routed top a branch's stage is an ``sg13g2_buf_16`` after its start
+  buffer, which takes over the start buffer's TopMetal wire, so that the wire keeps its
+  route.
 - ``ring_clk`` gets an ordinary tree in each partition. In the top, a tree from the
   ``ring_clk`` pin feeds a repeater chain to a buffer beside each partition's ``ring_clk``
   pin, along the spine and the margins, and a ring tap at the center of the top's ring node

@@ -4,9 +4,9 @@
 # partition branches on estimates, which missed sign-off's extraction of top-full-1 by up
 # to 0.77 ns a group and left the four partition pins 114 ps apart. Here each group's mean
 # arrival at its flops, and each partition's pin arrival plus the partition's own mean flop
-# insertion (ECO_HEAD_INSERTION, from its routed views), is brought within half a delay
-# stage of the latest of them, by sg13g2_buf_16 stages after the group's tap or after the
-# branch's first buffer on the spine. Delays only ever grow here.
+# insertion (ECO_HEAD_INSERTION, from its routed views), is brought within half a step of
+# the latest of them, by delay cells just ahead of the group's tap or sg13g2_buf_16 stages
+# after the branch's first buffer on the spine. Delays only ever grow here.
 source [file join [file dirname [info script]] htree_plan.tcl]
 
 set file [open $::env(ECO_HEAD_INSERTION)]
@@ -47,6 +47,26 @@ proc eco_delay_after { driver name x y } {
   $stage setPlacementStatus PLACED
 }
 
+# A group's stage goes between the tap and the stage ahead of it, beside the tap, so that
+# the feed keeps its TopMetal route.
+proc eco_delay_before { tap cell name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $tap]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set link [odb::dbNet_create $block ${name}_out]
+  $link setSigType CLOCK
+  $input disconnect
+  [$stage findITerm A] connect $net
+  [$stage findITerm X] connect $link
+  $input connect $link
+  lassign [$inst getLocation] x y
+  $stage setOrient R0
+  $stage setLocation [expr { $x - [to_dbu 8.0] }] $y
+  $stage setPlacementStatus PLACED
+}
+
 set taps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -54,10 +74,11 @@ foreach inst [$block getInsts] {
     dict set taps $name [tap_sinks $inst]
   }
 }
-# A stage adds about 0.1 ns after a tap and 0.07 ns on a branch (both measured on
-# top-full-1's extraction); the partitions' pins are held to 100 ps of spread, so a branch
-# stops within half of its own stage.
-set half_step 0.05
+# A fine stage adds about 0.19 ns ahead of a tap and a coarse one 0.71 ns at the slow
+# corner, and a branch stage about 0.07 ns; the partitions' pins are held to 100 ps of
+# spread, so a branch stops within half of its own stage.
+set half_step 0.1
+set coarse_step 0.7
 set branch_half_step 0.035
 set stages 0
 for {set round 0} {$round < 30} {incr round} {
@@ -76,9 +97,10 @@ for {set round 0} {$round < 30} {incr round} {
     [join [lmap {tap mean} $means { format "%s %.3f" [regsub htree_tap_ $tap {}] $mean }] ", "]]
   set late 0
   dict for {tap mean} $means {
-    if { $target - $mean > $half_step } {
-      lassign [[$block findInst $tap] getLocation] x y
-      eco_delay_after $tap ${tap}_eco$::env(ECO_ROUND)_$round [expr { $x + [to_dbu 6.0] }] $y
+    set gap [expr { $target - $mean }]
+    if { $gap > $half_step } {
+      set cell [expr { $gap > $coarse_step - $half_step ? $::delay_coarse : $::delay_fine }]
+      eco_delay_before $tap $cell ${tap}_eco$::env(ECO_ROUND)_$round
       incr late
     }
   }

@@ -74,6 +74,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 800}
 # the pin, every 300 um at 3.82 ns (estimates).
 export CORNERS = slow fast
 export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 150
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1

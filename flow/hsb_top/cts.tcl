@@ -24,9 +24,9 @@ estimate_clock htree
 
 # TOP TREE DELAY
 # The partitions' flops see a tap's arrival plus the partition's own insertion, which its
-# views state. Each group of the top's flops is delayed by buffers of the H-tree's type
-# after its tap, and every partition branch alike, until each group's mean and the
-# partitions' come within half a buffer of the latest of them.
+# views state. Each group of the top's flops is delayed by delay cells ahead of its tap,
+# coarse ones first, and every partition branch alike ahead of its start buffer, until each group's mean and the partitions' come within half a fine step of
+# the latest of them.
 # The hook runs inside a procedure, so what the procedures below share is global.
 set file [open $::env(HEAD_INSERTION)]
 set ::head_insertion [string trim [read $file]]
@@ -91,6 +91,13 @@ puts "Clock fanout: $split buffers added behind tree buffers over 8 loads"
 # and the repair below already see them.
 source [file join [file dirname [info script]] ring_tree.tcl]
 source [file join [file dirname [info script]] far_leaves.tcl]
+
+# LEAF SIZES
+# As in the partition, leaves hold 0.18 ns of slew at the slow corner, about 0.12 ns at the
+# typical corner, where sign-off allows 0.15 ns.
+source [file join $::env(COMMON_FLOW) clock_sizes.tcl]
+set_wire_rc -clock -resistance 1.1e-3 -capacitance 1.6e-4
+size_clock_leaves 0.18
 set ::spine_y [dict get $plan spine_y]
 report_worst_slack -max
 
@@ -115,24 +122,47 @@ proc mean_arrival { pins } {
   return [expr { $sum / [llength $pins] }]
 }
 
-# Each new buffer goes right after the driver that it names, beside it, on the spine for a
-# branch.
-proc delay_after { driver count } {
-  set block $::block
-  set inst [$block findInst $driver]
-  set net [[$inst findITerm X] getNet]
-  lassign [$inst getLocation] x y
-  if { [string match htree_branch* $driver] } {
-    set y $::spine_y
+# FEED SIZES
+# Each feed buffer takes the smallest size whose TopMetal wire to its taps' entry stages
+# stays within 0.25 ns of slew at the slow corner. The wire's resistance is under 40 ohm on
+# the longest feed, against some 300 ohm for the driver, so no feed needs a repeater.
+estimate_clock htree
+foreach inst [$::block getInsts] {
+  if { ![string match htree_feed* [$inst getName]] } {
+    continue
   }
-  set x [expr { $x + ($count + 1) * [to_dbu 12.0] }]
-  insert_buffer -net [$net getName] -buffer_cell $::htree_buffer -buffer_name ${driver}_delay$count \
-    -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
-  foreach iterm [[[[$block findInst $driver] findITerm X] getNet] getITerms] {
-    if { [[$iterm getInst] getName] ne $driver } {
-      htree_place [$iterm getInst] $x $y
+  foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    replace_cell [get_cells [$inst getName]] $size
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      }
+    }
+    if { $worst <= 0.25 } {
+      break
     }
   }
+  puts [format "Feed %s: %s, %.3f ns of slew at its taps' entries" [$inst getName] $size $worst]
+}
+
+# A group's delay goes just ahead of its tap, a branch's just ahead of its start buffer on
+# the spine, where a small cell drives only the next stage.
+proc delay_before_tap { tap cell count } {
+  lassign [[$::block findInst $tap] getLocation] x y
+  set die [$::block getDieArea]
+  set side [expr { $x > ([$die xMin] + [$die xMax]) / 2 ? -1 : 1 }]
+  set x [expr { $x + $side * ($count + 3) * [to_dbu 6.0] }]
+  insert_buffer -load_pins [get_pins $tap/A] -buffer_cell $cell -buffer_name ${tap}_delay$count \
+    -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+}
+
+proc delay_before_branch { index cell count } {
+  lassign [[$::block findInst htree_branch$index] getLocation] x y
+  set x [expr { $x - ($count + 1) * [to_dbu 6.0] }]
+  insert_buffer -load_pins [get_pins htree_branch$index/A] -buffer_cell $cell \
+    -buffer_name htree_branch${index}_delay$count -location [list [expr { $x / 1000.0 }] [expr { $::spine_y / 1000.0 }]]
 }
 
 set taps {}
@@ -141,35 +171,41 @@ foreach inst [$::block getInsts] {
     dict set taps [$inst getName] [tap_sinks $inst]
   }
 }
-# The partitions' flops are estimated with the H-tree's wires, the groups with the top's,
-# less what those add on the H-tree's trunk ahead of the groups' taps.
+# The partitions' flops are estimated with the H-tree's wires, a group with the top's wires
+# below its entry stage and the H-tree's above it.
 # The target is the latest mean before any delay, so that a group that overshoots by less
-# than half a buffer does not pull the others after it.
-set half_step 0.05
+# than half a step does not pull the others after it.
+set half_step 0.1
+set coarse_step 0.7
 set target ""
 for {set count 0} {$count < 40} {incr count} {
   estimate_clock top
-  set means [dict map {tap sinks} $taps { mean_arrival $sinks }]
-  set trunk [arrival htree_top/A]
+  set means [dict map {tap sinks} $taps { expr { [mean_arrival $sinks] - [arrival [regsub tap $tap entry]/A] } }]
   estimate_clock htree
   set partitions [head_flops]
-  set trunk [expr { $trunk - [arrival htree_top/A] }]
-  set means [dict map {tap mean} $means { expr { $mean - $trunk } }]
+  set means [dict map {tap mean} $means { expr { $mean + [arrival [regsub tap $tap entry]/A] } }]
   if { $target eq "" } {
     set target [tcl::mathfunc::max $partitions {*}[dict values $means]]
   }
-  puts [format "Partition flops %.3f ns, top groups %s ns after %d delay stages" $partitions \
+  puts [format "Partition flops %.3f ns, top groups %s ns after %d rounds" $partitions \
     [join [lmap {tap mean} $means { format "%s %.3f" [regsub htree_tap_ $tap {}] $mean }] ", "] $count]
   set late 0
   dict for {tap mean} $means {
-    if { $target - $mean > $half_step } {
-      delay_after $tap $count
+    set gap [expr { $target - $mean }]
+    if { $gap > $coarse_step - $half_step } {
+      delay_before_tap $tap $::delay_coarse $count
+      incr late
+    } elseif { $gap > $half_step } {
+      delay_before_tap $tap $::delay_fine $count
       incr late
     }
   }
-  if { $target - $partitions > $half_step } {
+  # All four branches take the same cell, so the taps keep their spread at both corners.
+  set gap [expr { $target - $partitions }]
+  if { $gap > 0.05 } {
+    set cell [expr { $gap > $coarse_step - $half_step ? $::delay_coarse : $::delay_fine }]
     foreach index {0 1 2 3} {
-      delay_after htree_branch$index $count
+      delay_before_branch $index $cell $count
     }
     incr late
   }
@@ -178,7 +214,7 @@ for {set count 0} {$count < 40} {incr count} {
   }
 }
 if { $count == 40 } {
-  utl::error FLW 950 "the top's groups and the partitions' flops are still apart after 40 delay stages"
+  utl::error FLW 950 "the top's groups and the partitions' flops are still apart after 40 rounds"
 }
 
 # REPAIR

@@ -7,9 +7,12 @@ source [file join [file dirname [info script]] htree_plan.tcl]
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::htree_buffer]
 
-proc htree_buffer { name x y input_net } {
+proc htree_buffer { name x y input_net {master ""} } {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::htree_buffer] $name]
+  if { $master eq "" } {
+    set master $::htree_buffer
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output_net [odb::dbNet_create $block "${name}_clk"]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
@@ -70,12 +73,12 @@ dict for {index branch} [dict get $plan branches] {
 }
 
 # TOP BRANCH
-# The top's own tree starts at the branch point. One tree for all of the top's sinks wound
-# along the spine, since the tree builder's buffers over a partition legalize into the
-# spine, and its flops arrived 1.4 to 4.8 ns after the pin. So each group of sinks (a link
-# FIFO, a broadcast stage, the aligner, the control region) gets a tap buffer at its
-# center, the tree builder grows a local tree below each tap and one tree from the branch
-# point to the taps, and cts.tcl delays each tap to the latest group or partition.
+# The top's own flops hang on a fifth buffer at the branch point. Each group of sinks (a
+# link FIFO, a broadcast stage, the aligner, the control region) gets a tap buffer at its
+# center with the tree builder's tree below it, and the taps are fed over TopMetal like the
+# partitions, from feed buffers in the spine above the H-tree's columns. A tree from the branch point to the taps on Metal2 to Metal5 took 1.8 to
+# 2.3 ns with 65 repeaters, and the partitions' branches were delayed to meet it (release
+# 1.1).
 set top_start [htree_buffer htree_top [dict get $plan top_x] $spine_y $branch_net]
 set top_net [[$top_start findITerm X] getNet]
 # The clock gates of a group get a tap of their own: behind a gate and its tree, a group's
@@ -126,16 +129,44 @@ dict for {name iterms} $groups {
   dict unset groups $name
 }
 
-set tap_nets {}
+# GROUP FEEDS
+# A tap's input comes from an entry stage beside it, so that delay stages can later go
+# between the two without touching the feed's TopMetal route. Each column gets a feed
+# buffer in the spine for the taps above it and one for those below, with at most 8 taps
+# each. The feed buffers start as the H-tree's type; cts.tcl sizes them to their wires.
+set feeds [dict create]
 dict for {name iterms} $groups {
   lassign [sink_center $iterms] x y
-  set tap [htree_buffer htree_tap_$name $x $y $top_net]
-  set tap_net [[$tap findITerm X] getNet]
-  foreach iterm $iterms {
-    $iterm connect $tap_net
+  set key [list [feed_column $plan $x $y] [expr { $y > $spine_y ? "up" : "down" }]]
+  dict lappend feeds $key [list $name $x $y $iterms]
+}
+dict for {key members} $feeds {
+  if { [llength $members] > 8 } {
+    utl::error FLW 954 "feed [join $key] has [llength $members] taps, more than 8"
   }
-  lappend tap_nets [$tap_net getName]
-  puts "H-tree tap $name: [llength $iterms] sinks"
+}
+if { [dict size $feeds] > 8 } {
+  utl::error FLW 952 "[dict size $feeds] group feeds, more than the fanout limit of the top branch"
+}
+set tap_nets {}
+set feed_index 0
+dict for {key members} $feeds {
+  set column [lindex $key 0]
+  set feed [htree_buffer htree_feed$feed_index $column $spine_y $top_net]
+  set feed_net [[$feed findITerm X] getNet]
+  foreach member $members {
+    lassign $member name x y iterms
+    set entry [htree_buffer htree_entry_$name [expr { $x - [to_dbu 12.0] }] $y $feed_net $::entry_cell]
+    set tap [htree_buffer htree_tap_$name $x $y [[$entry findITerm X] getNet] $::tap_buffer]
+    set tap_net [[$tap findITerm X] getNet]
+    foreach iterm $iterms {
+      $iterm connect $tap_net
+    }
+    lappend tap_nets [$tap_net getName]
+    puts [format "H-tree tap %s: %d sinks, feed %d at x = %.1f um, %s" $name [llength $iterms] $feed_index \
+      [expr { $column / 1000.0 }] [lindex $key 1]]
+  }
+  incr feed_index
 }
 
 # RING CLOCK
@@ -163,7 +194,7 @@ puts "Ring tap: [llength $ring_sinks] sinks"
 # TREE BUILDER NETS
 # Given these nets alone, the tree builder leaves the trunk and branches as they are. A
 # gated clock net gets a tree only when it is named.
-set tree_nets [list [$top_net getName] {*}$tap_nets ring_clk [$ring_tap_net getName]]
+set tree_nets [list {*}$tap_nets ring_clk [$ring_tap_net getName]]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "sg13g2_slgcp_1" } {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -175,7 +206,10 @@ foreach inst [$block getInsts] {
 # The tree builder's wires are estimated as sign-off's extraction gave the top's tree nets
 # (1.1 ohm/um and 0.16 fF/um, top-full-1).
 set_wire_rc -clock -resistance 1.1e-3 -capacitance 1.6e-4
-set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "]]
+# Leaves and tree levels take sg13g2_buf_4 as in the partition, and cts.tcl then sizes
+# the leaves to their loads.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none -dont_use_dummy_load \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_4 -clk_nets [join $tree_nets " "]]
 puts "H-tree: [llength $top_sinks] sinks on the top's branch, [llength $tree_nets] nets for the tree builder"

@@ -48,9 +48,8 @@ proc spine_net { net } {
 }
 
 # SPINE
-# Every net from the root buffer to the corner buffers runs along the spine, delay buffers
-# included. The walk stops at the top's own branch, whose tree the global router's guides
-# serve.
+# Every net from the root buffer to the corner buffers and the group feed buffers runs along
+# the spine, delay buffers included.
 set spine_nets {}
 set nets [list [[[$block findInst htree_root] findITerm X] getNet]]
 while { [llength $nets] } {
@@ -62,7 +61,7 @@ while { [llength $nets] } {
     if { ![$iterm isInputSignal] || ![string match htree_* [$inst getName]] } {
       continue
     }
-    if { [string match htree_corner* [$inst getName]] || [$inst getName] eq "htree_top" } {
+    if { [string match htree_corner* [$inst getName]] || [string match htree_feed* [$inst getName]] } {
       continue
     }
     lappend nets [[$inst findITerm X] getNet]
@@ -98,4 +97,36 @@ dict for {index branch} [dict get $plan branches] {
   guide $net Metal5 [expr { $column_x - $column_band }] [expr { $tap_y - $head_band }] \
     [expr { [$pin_box xMax] + $pin_margin }] [expr { $tap_y + $head_band }]
 }
-puts "H-tree guides drawn for [expr { [llength $spine_nets] + [dict size [dict get $plan branches]] }] nets"
+# GROUP FEEDS
+# A feed leaves its buffer in the spine on TopMetal1 up or down its column, and at each
+# tap's height turns onto TopMetal2 to the tap's entry stage.
+set feeds 0
+foreach feed [$block getInsts] {
+  if { ![string match htree_feed* [$feed getName]] } {
+    continue
+  }
+  set net [[$feed findITerm X] getNet]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set feed_box [[$feed findITerm X] getBBox]
+  pin_stack $net $feed_box {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+  lassign [box_center $feed_box] column_x
+  set ys [list $spine_y]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set box [$iterm getBBox]
+    lassign [box_center $box] x y
+    lappend ys $y
+    pin_stack $net $box $stack
+    guide $net TopMetal2 [expr { min($x, $column_x) - $column_band }] [expr { $y - $column_band }] \
+      [expr { max($x, $column_x) + $column_band }] [expr { $y + $column_band }]
+  }
+  guide $net TopMetal1 [expr { $column_x - $column_band }] [expr { [tcl::mathfunc::min {*}$ys] - $column_band }] \
+    [expr { $column_x + $column_band }] [expr { [tcl::mathfunc::max {*}$ys] + $column_band }]
+  incr feeds
+}
+
+puts "H-tree guides drawn for [expr { [llength $spine_nets] + [dict size [dict get $plan branches]] + $feeds }] nets"

@@ -1,5 +1,23 @@
 set ::htree_buffer sg13g2_buf_16
 
+# DELAY CELLS
+# Driving the next stage's input, sg13g2_dlygate4sd3_1 gives 0.71 ns at the slow corner and
+# 0.34 ns at the fast one for 3.7 uW, sg13g2_buf_1 0.19 and 0.09 ns for 1.0 uW, and
+# sg13g2_buf_16 0.18 and 0.10 ns for 12.8 uW (internal power at 115 MHz on the slow
+# corner's Liberty). So the delay cell takes the coarse steps and the small buffer the fine
+# ones, and a group's entry stage is the shorter delay cell.
+set ::delay_coarse sg13g2_dlygate4sd3_1
+set ::delay_fine sg13g2_buf_1
+set ::entry_cell sg13g2_dlygate4sd1_1
+set ::tap_buffer sg13g2_buf_8
+
+# REPEATERS
+# A repeater of the top's own tree drives at most 400 um of Metal2 to Metal5, about 440 ohm
+# and 64 fF at the estimate's 1.1 ohm/um and 0.16 fF/um. With the next repeater's input,
+# sg13g2_buf_4 holds that to about 0.15 ns of slew at the slow corner, and the wire adds
+# some 15 ps, so the repeaters are that size.
+set ::repeater_buffer sg13g2_buf_4
+
 proc to_dbu { um } {
   return [expr { round($um * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
 }
@@ -115,7 +133,8 @@ proc tap_sinks { tap } {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] } {
+      if { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || \
+        [string match sg13g2_dlygate* $master] } {
         set output [$inst findITerm X]
         if { $output eq "NULL" } {
           set output [$inst findITerm Y]
@@ -129,4 +148,40 @@ proc tap_sinks { tap } {
     }
   }
   return $sinks
+}
+
+# GROUP FEEDS
+# A group tap is fed from the spine over TopMetal: on TopMetal1 up or down one of the
+# H-tree's columns, which run in the channels and the west margin, and across on TopMetal2
+# at the tap's height. The column is the nearest one whose run from the spine to the tap's
+# height crosses no partition. The column west of head 2 also serves the top's region above
+# the spine, since head 0 ends west of it.
+proc feed_column { plan x y } {
+  set block [ord::get_db_block]
+  set spine_y [dict get $plan spine_y]
+  set low [expr { min($y, $spine_y) }]
+  set high [expr { max($y, $spine_y) }]
+  set best ""
+  dict for {index branch} [dict get $plan branches] {
+    set column [dict get $branch column_x]
+    set crossed 0
+    foreach head {0 1 2 3} {
+      set box [[$block findInst u_head$head] getBBox]
+      if { $column > [$box xMin] && $column < [$box xMax] && $high > [$box yMin] && $low < [$box yMax] } {
+        set crossed 1
+      }
+    }
+    if { !$crossed && ($best eq "" || abs($column - $x) < abs($best - $x)) } {
+      set best $column
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 953 "no column reaches a tap at ([expr { $x / 1000.0 }], [expr { $y / 1000.0 }])"
+  }
+  return $best
+}
+
+# Length of a feed from the spine at the column to the tap, for the driver's size.
+proc feed_length { plan column x y } {
+  return [expr { abs([dict get $plan spine_y] - $y) + abs($x - $column) }]
 }

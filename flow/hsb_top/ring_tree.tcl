@@ -178,7 +178,7 @@ proc ring_rebuild {} {
         set x $hub_x
         set y [expr { $spine_y + ($hub_y > $spine_y ? 1 : -1) * ($along - $run) }]
       }
-      set repeater [ring_new_buffer ring_regs_g${group_index}_r$k $::htree_buffer $x $y]
+      set repeater [ring_new_buffer ring_regs_g${group_index}_r$k $::repeater_buffer $x $y]
       [$repeater findITerm A] connect $net
       set net [ring_output $repeater]
       incr repeater_count

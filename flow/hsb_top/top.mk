@@ -55,7 +55,7 @@ top-place: top-floorplan
 top-cts: top-place
 	$(STAGE) $(TOP_STAMPS)/cts "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts" \
 	  $(TOP_STAMPS)/place flow/hsb_top/htree.tcl flow/hsb_top/htree_plan.tcl flow/hsb_top/cts.tcl \
-	  flow/hsb_top/ring_tree.tcl flow/hsb_top/far_leaves.tcl $(HEAD_INSERTION)
+	  flow/hsb_top/ring_tree.tcl flow/hsb_top/far_leaves.tcl flow/common/clock_sizes.tcl $(HEAD_INSERTION)
 
 top-grt: top-cts
 	$(STAGE) $(TOP_STAMPS)/grt "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-grt" \
