@@ -18,6 +18,11 @@ proc clock_leaf { inst } {
   if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
     return 0
   }
+  # An SRAM's own clock buffer stays strong: a smaller one clocked the macro later than the
+  # flops that feed it, and its inputs then missed hold on the extraction.
+  if { [string match clkbuf_sram_* [$inst getName]] } {
+    return 0
+  }
   set net [[$inst findITerm X] getNet]
   if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
     return 0

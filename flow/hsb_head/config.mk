@@ -69,7 +69,10 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(HEAD_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(HEAD_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# Hold is repaired with margin before routing, where its buffers route with the rest: with
+# the sized tree, 0.03 ns left 193 hold misses on the routed partition's extraction, and the
+# routed ECO's incremental global route found no room for their 761 nets (GRT-0232).
+export HOLD_SLACK_MARGIN = 0.08
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -71,8 +71,8 @@ dict for {key pins} $sram_nets {
 }
 
 # LEAF SIZES
-# Leaves and SRAM clock buffers hold 0.18 ns of slew at the slow corner, about 0.12 ns at
-# the typical corner, where sign-off allows 0.15 ns.
+# Leaves hold 0.18 ns of slew at the slow corner, about 0.12 ns at the typical corner,
+# where sign-off allows 0.15 ns.
 source $::env(COMMON_FLOW)/clock_sizes.tcl
 size_clock_leaves 0.18
 
