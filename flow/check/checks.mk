@@ -103,6 +103,7 @@ check-link-budget-fails:
 # clock network that a cell belongs to, and by cell.
 POWER_WORK := $(FLAT_WORK)/power
 clock_power = POWER_LEVEL=$(1) POWER_OUT=$(2) POWER_HEAD_OUT=$(SIGNOFF_HEAD_OUT) POWER_TABLE=$(3).tsv \
+  POWER_CLOCK_TARGET_MW=$(POWER_CLOCK_TARGET_MW) POWER_TARGET_MW=$(POWER_TARGET_MW) \
   $(FLAT_RUN) "CLOCK POWER" $(3).log $(FLAT_STA) flow/check/clock_power.tcl
 
 .PHONY: check-clock-power check-clock-power-fails

@@ -282,12 +282,15 @@ if {[llength $missing]} {
 }
 
 # Everything else on the workload, so that the table adds up to power_mw.
-set rest [list 0.0 0.0 0.0 0.0]
-set rest_count 0
 dict for {name values} $power {
   if {[dict exists $stages $name] || [dict exists $sinks $name]} continue
   lassign $values cell internal switching leakage total
   add_row [list - "logic and other cells" -] [list $internal $switching 0.0 $leakage $total]
+}
+
+# Clock buffers, repeaters, delay stages and dummy loads; not the gates, flops or macros.
+proc clock_cell_kind {kind} {
+  return [expr {![regexp {^(flops|SRAMs|partitions|other clock loads|logic and other cells|clock gates)} $kind]}]
 }
 
 file mkdir [file dirname $table_file]
@@ -307,7 +310,7 @@ foreach key [lsort [dict keys $rows]] {
   }
   lassign [dict get $kinds $kind_key] kind_count kind_total kind_wire
   dict set kinds $kind_key [list [expr {$kind_count + $count}] [expr {$kind_total + $total}] [expr {$kind_wire + $wire}]]
-  if {![regexp {^(flops|SRAMs|partitions|other clock loads|logic and other cells|clock gates)} $kind]} {
+  if {[clock_cell_kind $kind]} {
     set clock_cells [expr {$clock_cells + $total}]
   }
   set sum [expr {$sum + $total}]
@@ -363,6 +366,39 @@ foreach unit [lsort [dict keys $units]] {
     [expr {100.0 * $busiest}] [expr {min(100.0, 100.0 * $total)}]]
 }
 close $file
+
+# TARGETS
+# The top's run judges the release's clock power targets: the clock cells of the four
+# partitions and the top together, and the top's power_mw, which counts the partitions.
+if {$level eq "top"} {
+  set head_table [file join [file dirname $table_file] head.tsv]
+  if {![file readable $head_table]} {
+    puts "$check FAIL: top, missing the partition's table $head_table"
+    exit 1
+  }
+  set file [open $head_table]
+  gets $file
+  set head_cells 0.0
+  while {[gets $file line] >= 0} {
+    set fields [split $line "\t"]
+    if {[clock_cell_kind [lindex $fields 2]]} {
+      set head_cells [expr {$head_cells + [lindex $fields 9]}]
+    }
+  }
+  close $file
+  set both [expr {4 * $head_cells + $clock_cells}]
+  puts [format "Clock cells of both levels: 4 x %.3f + %.3f = %.3f mW, target %.3f mW" $head_cells $clock_cells \
+    $both $::env(POWER_CLOCK_TARGET_MW)]
+  puts [format "Top power_mw %.3f, target %.3f" $power_mw $::env(POWER_TARGET_MW)]
+  if {$both > $::env(POWER_CLOCK_TARGET_MW)} {
+    puts [format "$check FAIL: top, clock cells of both levels %.3f mW over the target %.3f" $both $::env(POWER_CLOCK_TARGET_MW)]
+    exit 1
+  }
+  if {$power_mw > $::env(POWER_TARGET_MW)} {
+    puts [format "$check FAIL: top, power_mw %.3f over the target %.3f" $power_mw $::env(POWER_TARGET_MW)]
+    exit 1
+  }
+}
 
 puts [format "$check PASS: %s, %d clock cells and %d clock loads, table in %s" $level \
   [dict size $stages] [dict size $sinks] $table_file]
