@@ -198,6 +198,7 @@ htree_setting = $(strip $(shell sed -n 's/^export $(1) *= *//p' flow/hsb_top/con
 htree:
 	rm -rf $(HTREE_WORK) && mkdir -p $(HTREE_WORK)
 	CTS_CLUSTER_SIZE='$(call htree_setting,CTS_CLUSTER_SIZE)' CTS_BUF_DISTANCE='$(call htree_setting,CTS_BUF_DISTANCE)' \
+	  CTS_CLUSTER_DIAMETER='$(call htree_setting,CTS_CLUSTER_DIAMETER)' \
 	  CTS_BUF_LIST='$(call htree_setting,CTS_BUF_LIST)' HTREE_SOURCE=$(HTREE_SOURCE) HTREE_LIBS='$(TOP_LIBS_SLOW)' \
 	  HTREE_SCRIPT=$(CURDIR)/flow/hsb_top/htree.tcl HTREE_RESULT=$(HTREE_WORK)/4_htree.odb \
 	  $(HANDOFF_OPENROAD) flow/handoff/htree_rebuild.tcl > $(HTREE_WORK)/htree.log 2>&1 || \
