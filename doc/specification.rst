@@ -399,6 +399,125 @@ hold budget for each corner made of that OCV, the 100 ps tap spread and the meas
 difference between the launching and capturing flops. The link flops sit at the same depth
 of the partition's tree. The figures are in *Medick-HSB budgets*, section Neighbor links.
 
+Clock power
+-----------
+
+Release 1.1 spends most of its power on clocks. ``make check-clock-power`` groups sign-off's
+power of each instance on the workload (typical corner) by clock, by the part of the clock
+network that a cell belongs to, and by cell. One partition of release 1.1 (11.25 mW):
+
+=============================================== ======= ========== =====================
+Part                                            Cells   Power (mW) Of which wire (mW)
+=============================================== ======= ========== =====================
+Flops clocked every cycle                       761     3.53
+Leaf buffers of the free tree (``buf_8``)       138     1.99       0.32
+Free tree above the leaves (``buf_8``)          111     1.71       0.37
+SRAMs                                           4       1.88
+Flops behind a clock gate                       4,214   0.66
+Delay stages of the balance (``buf_8``)         27      0.36       0.08
+Dummy loads (27 ``buf_8``, 67 inverters)        94      0.28
+Gated trees and their leaves (``buf_8``)        1,463   0.28       0.06
+Clock gates                                     91      0.16
+``ring_clk`` tree, SRAM clock buffers           52      0.10       0.02
+Logic and other cells                                   0.31
+=============================================== ======= ========== =====================
+
+The top's own cells of release 1.1 (13.42 mW; sign-off adds each partition's own run to
+reach the 58.42 mW of ``power_mw``):
+
+=============================================== ======= ========== =====================
+Part                                            Cells   Power (mW) Of which wire (mW)
+=============================================== ======= ========== =====================
+Delay stages of the balance (``buf_16``)        158     3.36       0.29
+Repeaters to far taps, leaves and ring pins     97      2.31       0.63
+Group trees, free and gated (``buf_8``)         1,036   2.27       0.66
+Flops behind a clock gate                       3,372   1.68
+Flops clocked every cycle                       238     0.98
+Group taps (``buf_16``)                         35      0.71       0.03
+H-tree trunk and branches (``buf_16``)          19      0.59       0.19
+Tree builder's tree to the taps (``buf_8``)     13      0.36       0.19
+``ring_clk`` tree                               67      0.21       0.06
+Clock gates, dummy loads, SRAM                  616     0.16
+Logic and other cells                                   0.81
+=============================================== ======= ========== =====================
+
+The clock buffers, delay stages and dummy loads of one partition take 4.71 mW. Most of it
+goes into the buffers themselves rather than into the wire, since every buffer is an
+``sg13g2_buf_8``: an ``sg13g2_buf_8`` takes 6.4 uW at 115 MHz on its own and an
+``sg13g2_buf_2`` 1.7 uW (slow corner's Liberty). The dummy loads drive nothing.
+
+Sizes
+~~~~~
+
+The clock-pin slew limit is 0.15 ns at the typical corner. The slow corner's slew is about
+1.5 times the typical one for these buffers, so every leaf is held to 0.18 ns at the slow
+corner, which leaves about a fifth for the extraction.
+
+- A leaf ``sg13g2_buf_4`` holds 0.18 ns at the slow corner up to about 100 fF and an
+  ``sg13g2_buf_2`` up to about 50 fF. Eight flops have 24 fF of clock pins (eight clock gates
+  40 fF), which leaves about 60 fF, or about 400 um of clock wire at 0.145 fF/um, for the
+  cluster's net. The clusters are therefore at most 8 sinks and 150 um across.
+- A tree buffer drives two branches of at most 200 um, about 60 fF with the next inputs,
+  which an ``sg13g2_buf_4`` drives with about 0.13 ns of slew at the slow corner. Only the
+  root of each tree is an ``sg13g2_buf_8``.
+- After the tree is built, each leaf takes the smallest of ``sg13g2_buf_2``, ``_4`` and
+  ``_8`` that holds its slew. A leaf drives no buffer, so the balance above it stays. The
+  SRAMs' own clock buffers stay ``sg13g2_buf_8``, since a smaller one clocked a macro after
+  the flops that feed it.
+- No dummy loads are inserted.
+- The top's own trees below the group taps follow the same rules, and so do its repeaters
+  (``sg13g2_buf_4`` every 400 um of Metal2 to Metal5 at most, about 440 ohm and 64 fF).
+
+On the clock stage's estimates, the partition's free tree fell from 4.45 to 2.38 mW at full
+clock activity (clusters of 8 within 150 um, ``sg13g2_buf_4`` levels, sized leaves), and the
+top's clock cells from 10.50 to 4.41 mW (feeds, delay cells, sized leaves).
+
+Targets
+~~~~~~~
+
+Release 1.1's clock buffers, repeaters, delay stages and dummy loads take 28.67 mW,
+4 x 4.71 mW in the partitions and 9.82 mW in the top. On the clock stages' estimates the
+new trees take 47% off the partition's free tree and 58% off the top's clock cells, and the
+dummy loads (0.28 mW a partition) go, so both levels together should come to about
+15 mW. The seam counters' gating takes about 228 x 4.6 uW, 1.05 mW, off each partition's
+flops. SRAMs (1.88 mW a partition), flops behind gates and the logic are out of reach of
+any clock structure, and so are the beat input registers, which take a new bus word
+whenever the aligner sends one. The targets of release 1.2, which ``make
+check-clock-power`` judges on the top's run:
+
+================================================== ============= ========== ==============
+Figure                                             Release 1.1   Estimate   Target
+================================================== ============= ========== ==============
+Clock cells of both levels (4 partitions and top)  28.67 mW      about 15   at most 20.07
+Top ``power_mw`` with the partitions               58.42 mW      about 41   at most 52.58
+================================================== ============= ========== ==============
+
+Gating
+~~~~~~
+
+The flops that no clock gate serves, and the share of the workload's cycles in which they
+take a new value (from sign-off's activity, between the busiest flop of a unit and the sum
+over its flops), in one partition of release 1.1:
+
+=================================== ====== =====================
+Unit                                Flops  Cycles with a change
+=================================== ====== =====================
+``u_beat_input``                    178    13.4% to 100%
+``u_dose_checker``, both seams      124    0% to 18.5%
+Seam counters (four of 57 flops)    228    at most 0.2%
+``u_remap_path`` and its units      109    0.1% to 61.4%
+``u_stitch_blender``                39     0.3% to 9.3%
+``u_regs``                          37     0.7% to 2.3%
+Ring node, reset synchronizers      7      at most 1.4%
+=================================== ====== =====================
+
+The seam counters move only on a clear or an increment, so each counter's count is now
+clocked through a gate enabled by either, and its registered successor and all-ones flag
+through a second gate enabled in the cycle after the count moved. That takes 228 flops of
+each partition off the free clock. The beat input registers take the broadcast bus at the
+partition's edge, where no earlier enable exists. The rest are small, or change in many
+cycles.
+
 Power grid and IR drop
 ----------------------
 

@@ -102,6 +102,11 @@ check-link-budget-fails:
 # Sign-off's power of each instance on the workload, grouped by clock, by the part of the
 # clock network that a cell belongs to, and by cell.
 POWER_WORK := $(FLAT_WORK)/power
+# Release 1.2's targets (specification, section Clock power): the clock cells of the four
+# partitions and the top at most 70% of release 1.1's 28.666 mW, and the top's power_mw at
+# most 90% of release 1.1's 58.421 mW.
+POWER_CLOCK_TARGET_MW ?= 20.066
+POWER_TARGET_MW ?= 52.579
 clock_power = POWER_LEVEL=$(1) POWER_OUT=$(2) POWER_HEAD_OUT=$(SIGNOFF_HEAD_OUT) POWER_TABLE=$(3).tsv \
   POWER_CLOCK_TARGET_MW=$(POWER_CLOCK_TARGET_MW) POWER_TARGET_MW=$(POWER_TARGET_MW) \
   $(FLAT_RUN) "CLOCK POWER" $(3).log $(FLAT_STA) flow/check/clock_power.tcl

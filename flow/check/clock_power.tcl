@@ -73,12 +73,33 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-set file [open $report_file]
-set report [read $file]
-close $file
-if {![regexp {"power_mw"\s*:\s*([0-9.eE+-]+)} $report -> power_mw]} {
-  puts "$check FAIL: $level, no power_mw in $report_file"
-  exit 1
+proc run_power {level report_file} {
+  global check
+  if {![file readable $report_file]} {
+    puts "$check FAIL: $level, missing $report_file"
+    exit 1
+  }
+  set file [open $report_file]
+  set report [read $file]
+  close $file
+  if {![regexp {"power_mw"\s*:\s*([0-9.eE+-]+)} $report -> power_mw]} {
+    puts "$check FAIL: $level, no power_mw in $report_file"
+    exit 1
+  }
+  return $power_mw
+}
+set power_mw [run_power $level $report_file]
+
+# At the top, sign-off gives each partition the power of its own run, which its row leaves
+# at zero, so each row of a partition takes that run's power_mw.
+if {$level eq "top"} {
+  set head_mw [run_power head $::env(POWER_HEAD_OUT)/report.json]
+  dict for {name values} $power {
+    if {[lindex $values 0] eq "hsb_head"} {
+      dict set power $name [list hsb_head 0.0 0.0 0.0 $head_mw]
+      set listed [expr {$listed + $head_mw}]
+    }
+  }
 }
 if {abs($listed - $power_mw) > 0.005 * $power_mw} {
   puts [format "$check FAIL: %s, the instances add up to %.3f mW, the run's power_mw is %.3f" \
@@ -131,7 +152,8 @@ foreach clock_name {clk ring_clk} {
       set name [string map {\\ {}} [get_full_name $cell]]
       set class [cell_class $cell]
       if {$class ni {buffer inverter gate}} {
-        dict set sinks $name [list $clock_name $class $gated]
+        # A partition takes both clocks; its row stands under neither.
+        dict set sinks $name [list [expr {$class eq "partition" ? "-" : $clock_name}] $class $gated]
         continue
       }
       set next_part $part

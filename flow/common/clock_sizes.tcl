@@ -1,3 +1,54 @@
+# CLOCK FANOUT
+# Every tree buffer that drives more than 8 loads gets them split into groups of 8 at most,
+# by halving along the longer side, each behind a new buffer of its type.
+proc split_by_place { iterms limit } {
+  if { [llength $iterms] <= $limit } {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr { [lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis] }
+  }} $axis] $iterms]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_by_place [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+proc split_clock_fanout {} {
+  set split 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] <= 8 } {
+      continue
+    }
+    set part 0
+    foreach group [split_by_place $loads 8] {
+      set pins [lmap iterm $group { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+      set xs [lmap iterm $group { lindex [[$iterm getInst] getLocation] 0 }]
+      set ys [lmap iterm $group { lindex [[$iterm getInst] getLocation] 1 }]
+      insert_buffer -load_pins $pins -buffer_cell [[$inst getMaster] getName] \
+        -buffer_name [$inst getName]_split$part \
+        -location [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0 }] \
+          [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0 }]]
+      incr part
+      incr split
+    }
+  }
+  puts "Clock fanout: $split buffers added behind tree buffers over 8 loads"
+}
+
 # LEAF SIZES
 # Each clock buffer that drives only registers, clock gates, SRAMs or partition pins takes the smallest size
 # whose loads see at most the given slew at the slow corner. A leaf drives no other buffer,

@@ -76,6 +76,11 @@ dict for {key pins} $sram_nets {
 source $::env(COMMON_FLOW)/clock_sizes.tcl
 size_clock_leaves 0.18
 
+# CLOCK FANOUT
+# With clusters up to 150 um across, the roots of two gated trees in the offset
+# interpolator drove 16 leaves (head-power-2).
+split_clock_fanout
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -37,52 +37,9 @@ set plan [htree_plan]
 # CLOCK FANOUT
 # Behind a clock gate, the tree builder's buffers stand every 300 um, more than any gate's
 # flops span, so the root buffer drove all 16 to 32 leaf buffers itself (top-full-1, fanout
-# 32 against 8). Every tree buffer that drives more than 8 gets its loads split into groups
-# of 8 at most, by halving along the longer side, each behind a new buffer of its type.
-proc split_by_place { iterms limit } {
-  if { [llength $iterms] <= $limit } {
-    return [list $iterms]
-  }
-  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
-  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
-  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
-  set sorted [lsort -integer -command [list apply {{axis a b} {
-    expr { [lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis] }
-  }} $axis] $iterms]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [split_by_place [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
-    [split_by_place [lrange $sorted $half end] $limit]]
-}
-set split 0
-foreach inst [$::block getInsts] {
-  if { ![string match clkbuf_* [$inst getName]] } {
-    continue
-  }
-  set net [[$inst findITerm X] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  if { [llength $loads] <= 8 } {
-    continue
-  }
-  set part 0
-  foreach group [split_by_place $loads 8] {
-    set pins [lmap iterm $group { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-    set xs [lmap iterm $group { lindex [[$iterm getInst] getLocation] 0 }]
-    set ys [lmap iterm $group { lindex [[$iterm getInst] getLocation] 1 }]
-    insert_buffer -load_pins $pins -buffer_cell [[$inst getMaster] getName] \
-      -buffer_name [$inst getName]_split$part \
-      -location [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0 }] \
-        [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0 }]]
-    incr part
-    incr split
-  }
-}
-puts "Clock fanout: $split buffers added behind tree buffers over 8 loads"
+# 32 against 8).
+source [file join $::env(COMMON_FLOW) clock_sizes.tcl]
+split_clock_fanout
 
 # RING FLOPS AND FAR SINKS
 # The ring node's flops get a tree of fixed shape, the partitions' ring_clk pins repeaters up
@@ -95,7 +52,6 @@ source [file join [file dirname [info script]] far_leaves.tcl]
 # LEAF SIZES
 # As in the partition, leaves hold 0.18 ns of slew at the slow corner, about 0.12 ns at the
 # typical corner, where sign-off allows 0.15 ns.
-source [file join $::env(COMMON_FLOW) clock_sizes.tcl]
 set_wire_rc -clock -resistance 1.1e-3 -capacitance 1.6e-4
 size_clock_leaves 0.18
 set ::spine_y [dict get $plan spine_y]
