@@ -70,16 +70,18 @@ dict for {key pins} $sram_nets {
   incr count
 }
 
+# CLOCK FANOUT
+# With clusters up to 150 um across, the roots of two gated trees in the offset
+# interpolator drove 16 leaves (head-power-2). The SRAM buffers above were made outside the
+# resizer, so the estimate is made again before it inserts (else EST-0104).
+source $::env(COMMON_FLOW)/clock_sizes.tcl
+estimate_parasitics -placement
+split_clock_fanout
+
 # LEAF SIZES
 # Leaves hold 0.18 ns of slew at the slow corner, about 0.12 ns at the typical corner,
 # where sign-off allows 0.15 ns.
-source $::env(COMMON_FLOW)/clock_sizes.tcl
 size_clock_leaves 0.18
-
-# CLOCK FANOUT
-# With clusters up to 150 um across, the roots of two gated trees in the offset
-# interpolator drove 16 leaves (head-power-2).
-split_clock_fanout
 
 global_connect
 detailed_placement

@@ -121,3 +121,36 @@ if { $round == 30 } {
   utl::error FLW 951 "clock ECO: groups and partitions still apart after 30 rounds"
 }
 puts "Clock ECO: $stages delay stages in $round rounds"
+
+# RING GROUPS
+# The ring node's groups, balanced on estimates in the clock stage, are brought within half
+# a fine step of the latest of them again, by delay cells ahead of each group's hub.
+set hubs {}
+foreach inst [$block getInsts] {
+  if { [regexp {^ring_regs_g[0-9]+_hub$} [$inst getName]] } {
+    dict set hubs [$inst getName] [tap_sinks $inst]
+  }
+}
+set ring_stages 0
+for {set round 0} {$round < 20} {incr round} {
+  set means [dict map {hub sinks} $hubs { mean_of $sinks }]
+  if { $round == 0 } {
+    set ring_target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts [format "Ring ECO round %d: target %.3f ns, groups %s" $round $ring_target \
+    [join [lmap {hub mean} $means { format "%s %.3f" [regsub {^ring_regs_(g[0-9]+)_hub$} $hub {\1}] $mean }] ", "]]
+  set late 0
+  dict for {hub mean} $means {
+    set gap [expr { $ring_target - $mean }]
+    if { $gap > $half_step } {
+      set cell [expr { $gap > $coarse_step - $half_step ? $::delay_coarse : $::delay_fine }]
+      eco_delay_before $hub $cell ${hub}_eco$::env(ECO_ROUND)_$round
+      incr late
+    }
+  }
+  incr ring_stages $late
+  if { !$late } {
+    break
+  }
+}
+puts "Clock ECO: $ring_stages delay stages on the ring groups in $round rounds"

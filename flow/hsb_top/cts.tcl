@@ -105,7 +105,7 @@ foreach inst [$::block getInsts] {
 
 # A group's delay goes just ahead of its tap, a branch's just ahead of its start buffer on
 # the spine, where a small cell drives only the next stage.
-proc delay_before_tap { tap cell count } {
+proc delay_before { tap cell count } {
   lassign [[$::block findInst $tap] getLocation] x y
   set die [$::block getDieArea]
   set side [expr { $x > ([$die xMin] + [$die xMax]) / 2 ? -1 : 1 }]
@@ -149,10 +149,10 @@ for {set count 0} {$count < 40} {incr count} {
   dict for {tap mean} $means {
     set gap [expr { $target - $mean }]
     if { $gap > $coarse_step - $half_step } {
-      delay_before_tap $tap $::delay_coarse $count
+      delay_before $tap $::delay_coarse $count
       incr late
     } elseif { $gap > $half_step } {
-      delay_before_tap $tap $::delay_fine $count
+      delay_before $tap $::delay_fine $count
       incr late
     }
   }
@@ -171,6 +171,43 @@ for {set count 0} {$count < 40} {incr count} {
 }
 if { $count == 40 } {
   utl::error FLW 950 "the top's groups and the partitions' flops are still apart after 40 rounds"
+}
+
+# RING GROUPS
+# The ring node's groups lie at different distances from the ring tap. In release 1.1 the
+# group of the ring reset synchronizer came 0.68 ns before the group of the node's data
+# register at the slow corner, which made most of the 0.696 ns of ring_clk skew. Each
+# group's mean arrival is brought within half a fine step of the latest group's by delay
+# cells ahead of its hub.
+estimate_clock top
+set hubs {}
+foreach inst [$::block getInsts] {
+  if { [regexp {^ring_regs_g[0-9]+_hub$} [$inst getName]] } {
+    dict set hubs [$inst getName] [tap_sinks $inst]
+  }
+}
+set ring_target ""
+for {set count 0} {$count < 20} {incr count} {
+  set means [dict map {hub sinks} $hubs { mean_arrival $sinks }]
+  if { $ring_target eq "" } {
+    set ring_target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts [format "Ring groups %s ns after %d rounds" \
+    [join [lmap {hub mean} $means { format "%s %.3f" [regsub {^ring_regs_(g[0-9]+)_hub$} $hub {\1}] $mean }] ", "] $count]
+  set late 0
+  dict for {hub mean} $means {
+    set gap [expr { $ring_target - $mean }]
+    if { $gap > $coarse_step - $half_step } {
+      delay_before $hub $::delay_coarse $count
+      incr late
+    } elseif { $gap > $half_step } {
+      delay_before $hub $::delay_fine $count
+      incr late
+    }
+  }
+  if { !$late } {
+    break
+  }
 }
 
 # REPAIR
