@@ -352,7 +352,7 @@ from the database and places every buffer and route from them.
   about 2.5 mm of TopMetal, has under 40 ohm against a few hundred for its driver, so no
   feed needs a repeater.
 - A tap farther than 300 um from the tree buffer that drives it, and every partition's
-  ``ring_clk`` pin, gets a chain of ``sg13g2_buf_4`` repeaters at most 400 um apart, along an
+  ``ring_clk`` pin, gets a chain of ``sg13g2_buf_16`` repeaters at most 400 um apart, along an
   L path or down a channel or the west margin. A flop farther than 300 um from its tree
   buffer gets a leaf near it.
 - Delay stages go ahead of each tap, between its entry stage and the tap, and ahead of
@@ -364,12 +364,17 @@ from the database and places every buffer and route from them.
   its ECO and again in its final fix stage, which add stages to each group and each branch
   separately. On the routed top a branch's stage is an ``sg13g2_buf_16`` after its start
   buffer, which takes over the start buffer's TopMetal wire, so that the wire keeps its
-  route.
+  route. Such a stage adds 0.094 ns at the slow corner, so a branch takes one only when it
+  trails the latest branch by over half of that, or when all four trail the target by a
+  whole stage and take one each.
 - ``ring_clk`` gets an ordinary tree in each partition. In the top, a tree from the
   ``ring_clk`` pin feeds a repeater chain to a buffer beside each partition's ``ring_clk``
   pin, along the spine and the margins, and a ring tap at the center of the top's ring node
   flops. Below that tap the flops are split into groups at every gap of over 300 um, and
-  each group gets repeaters, a hub and leaves of at most 8 flops. One delay stage at the
+  each group gets repeaters, a hub and leaves of at most 8 flops. The groups lie at
+  different distances from the tap, so delay cells ahead of each hub bring every group
+  within 0.1 ns of the latest one, at the clock stage and again on the ECO's extraction (in
+  release 1.1 the nearest group came 0.68 ns before the farthest). One delay stage at the
   ring tap holds the top's ring flops inside the partitions' range of ``ring_clk`` arrivals.
 - These structures are built in the clock stage, from the placed database, before the
   delay balance and the repair. The tree builder's wires are estimated at 1.1 ohm/um and
@@ -453,20 +458,25 @@ The clock-pin slew limit is 0.15 ns at the typical corner. The slow corner's sle
 1.5 times the typical one for these buffers, so every leaf is held to 0.18 ns at the slow
 corner, which leaves about a fifth for the extraction.
 
-- A leaf ``sg13g2_buf_4`` holds 0.18 ns at the slow corner up to about 100 fF and an
-  ``sg13g2_buf_2`` up to about 50 fF. Eight flops have 24 fF of clock pins (eight clock gates
-  40 fF), which leaves about 60 fF, or about 400 um of clock wire at 0.145 fF/um, for the
-  cluster's net. The clusters are therefore at most 8 sinks and 150 um across.
+- A leaf ``sg13g2_buf_4`` holds 0.18 ns at the slow corner up to about 100 fF. Eight flops
+  have 24 fF of clock pins (eight clock gates 40 fF), which leaves about 60 fF, or about
+  400 um of clock wire at 0.145 fF/um, for the cluster's net. The clusters are therefore at
+  most 8 sinks and 150 um across.
 - A tree buffer drives two branches of at most 200 um, about 60 fF with the next inputs,
   which an ``sg13g2_buf_4`` drives with about 0.13 ns of slew at the slow corner. Only the
   root of each tree is an ``sg13g2_buf_8``.
-- After the tree is built, each leaf takes the smallest of ``sg13g2_buf_2``, ``_4`` and
-  ``_8`` that holds its slew. A leaf drives no buffer, so the balance above it stays. The
-  SRAMs' own clock buffers stay ``sg13g2_buf_8``, since a smaller one clocked a macro after
-  the flops that feed it.
+- After the tree is built, each leaf that the tree builder made an ``sg13g2_buf_8`` becomes
+  an ``sg13g2_buf_4`` where that holds its slew. Leaves of ``sg13g2_buf_2`` were tried: their
+  delays came apart by load and spread the partition's flop arrivals from 0.394 to
+  0.563 ns, while most of them sit behind clock gates and saved little. The SRAMs' own
+  clock buffers stay ``sg13g2_buf_8``, since a smaller one clocked a macro after the flops
+  that feed it.
 - No dummy loads are inserted.
 - The top's own trees below the group taps follow the same rules, and so do its repeaters
-  (``sg13g2_buf_4`` every 400 um of Metal2 to Metal5 at most, about 440 ohm and 64 fF).
+  to far flops (``sg13g2_buf_4`` every 400 um of Metal2 to Metal5 at most, about 440 ohm and
+  64 fF). The ``ring_clk`` repeaters stay ``sg13g2_buf_16``, since the ring links' hold
+  budgets count on the top driving the partitions' ``ring_clk`` pins hard (0.07 ns at the
+  slow corner), and at 20 MHz they cost little.
 
 On the clock stage's estimates, the partition's free tree fell from 4.45 to 2.38 mW at full
 clock activity (clusters of 8 within 150 um, ``sg13g2_buf_4`` levels, sized leaves), and the

@@ -93,8 +93,13 @@ proc clock_leaf { inst } {
   return [expr { $loads > 0 }]
 }
 
+# The leaves stop at sg13g2_buf_4. With sg13g2_buf_2 allowed, the leaves' delays came apart
+# by load (0.14 to 0.21 ns at the slow corner against 0.11 to 0.13 for sg13g2_buf_8), the
+# partition's flop arrivals spread from 0.394 to 0.563 ns and its ring flops' from 0.073 to
+# 0.181 ns, and the extraction left 0.141 ns of clock slew at the typical corner
+# (head-power-2). Most such leaves are behind clock gates, where they saved little power.
 proc size_clock_leaves { slew } {
-  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  set sizes {sg13g2_buf_4 sg13g2_buf_8}
   estimate_parasitics -placement
   set resized [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

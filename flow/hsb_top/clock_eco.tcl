@@ -75,11 +75,13 @@ foreach inst [$block getInsts] {
   }
 }
 # A fine stage adds about 0.19 ns ahead of a tap and a coarse one 0.71 ns at the slow
-# corner, and a branch stage about 0.07 ns; the partitions' pins are held to 100 ps of
-# spread, so a branch stops within half of its own stage.
+# corner. A branch stage after the start buffer adds 0.094 ns at the slow corner and
+# 0.042 ns at the fast one, so a branch takes one only when it trails the latest branch by
+# over half of that, which keeps the taps within one stage, or when all four trail the
+# target by a whole stage, which they then take together.
 set half_step 0.1
 set coarse_step 0.7
-set branch_half_step 0.035
+set branch_step 0.094
 set stages 0
 for {set round 0} {$round < 30} {incr round} {
   set means [dict map {tap sinks} $taps { mean_of $sinks }]
@@ -104,8 +106,10 @@ for {set round 0} {$round < 30} {incr round} {
       incr late
     }
   }
+  set latest_head [tcl::mathfunc::max {*}$heads]
+  set all_late [expr { $target - $latest_head > $branch_step }]
   foreach index {0 1 2 3} {
-    if { $target - [lindex $heads $index] > $branch_half_step } {
+    if { $all_late || $latest_head - [lindex $heads $index] > $branch_step / 2 } {
       lassign [[$block findInst htree_branch$index] getLocation] x y
       eco_delay_after htree_branch$index htree_branch${index}_eco$::env(ECO_ROUND)_$round \
         [expr { $x + [to_dbu 6.0] * ($round + 1) }] $spine_y

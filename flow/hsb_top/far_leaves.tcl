@@ -74,7 +74,9 @@ proc leaf_route { x0 y0 x1 y1 boxes } {
 
 # Every partition's ring_clk pin gets repeaters from its tree buffer every 400 um or less and
 # a last buffer just outside the pin, and so does every H-tree tap farther than 300 um from
-# the tree buffer that drives it. In top-route-12 one leaf on the spine drove the taps of
+# the tree buffer that drives it. These chains stay sg13g2_buf_16: the ring links' hold
+# budgets count on the top driving the partitions' ring_clk pins harder than the partition's
+# own timing assumes, by 0.07 ns at the slow corner, and sg13g2_buf_4 took that away. In top-route-12 one leaf on the spine drove the taps of
 # link FIFOs 2 and 3 in the south band, 1.5 and 2.5 mm away: the link 2 tap's input took
 # 0.96 ns at the slow corner and 0.59 at the fast, so that those FIFOs' flops fell from the
 # budgets' reference arrival by different amounts at the two corners, and hd2_ready missed
@@ -96,12 +98,12 @@ proc leaf_pin_chain { driver net iterm boxes } {
   set from $net
   set k 0
   foreach point [lindex $best 1] {
-    set repeater [ring_new_buffer ${name}_r$k $::repeater_buffer {*}$point]
+    set repeater [ring_new_buffer ${name}_r$k $::htree_buffer {*}$point]
     [$repeater findITerm A] connect $from
     set from [ring_output $repeater]
     incr k
   }
-  set last [ring_new_buffer ${name}_end $::repeater_buffer $px $py]
+  set last [ring_new_buffer ${name}_end $::htree_buffer $px $py]
   [$last findITerm A] connect $from
   $iterm connect [ring_output $last]
   puts [format "Far leaves: %s, pin at (%.0f, %.0f), %d repeaters (%d on a macro)" \

@@ -9,10 +9,11 @@
 #   ring tap -> root -> root delay -> for each group of flops: repeaters every 400 um or
 #   less along the spine and then up or down to the group -> hub at the group's center ->
 #   leaves of at most 8 flops at their own centers.
-# The groups are the flops split at every gap of over 300 um in x or y. Every path has the
-# same number of stages, so the groups differ only by their wires. The one delay stage at the
-# root holds the top's ring flops inside the partitions' range of ring_clk arrivals (2.60 to
-# 3.39 ns at the slow corner in top-full-2), whose spread the skew target counts.
+# The groups are the flops split at every gap of over 300 um in x or y, and a group gets as
+# many repeaters as its distance needs, so the near groups come early; cts.tcl and the ECO
+# put delay cells ahead of their hubs. The one delay stage at the root holds the top's ring
+# flops inside the partitions' range of ring_clk arrivals (2.60 to 3.39 ns at the slow
+# corner in top-full-2), whose spread the skew target counts.
 # The new buffers stand where the plan puts them; the clock stage legalizes them.
 
 set ring_block [ord::get_db_block]
@@ -178,7 +179,7 @@ proc ring_rebuild {} {
         set x $hub_x
         set y [expr { $spine_y + ($hub_y > $spine_y ? 1 : -1) * ($along - $run) }]
       }
-      set repeater [ring_new_buffer ring_regs_g${group_index}_r$k $::repeater_buffer $x $y]
+      set repeater [ring_new_buffer ring_regs_g${group_index}_r$k $::htree_buffer $x $y]
       [$repeater findITerm A] connect $net
       set net [ring_output $repeater]
       incr repeater_count
