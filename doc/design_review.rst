@@ -331,6 +331,84 @@ the IR estimate sound.
      - ``check-clock-targets``, item utilization
      - passes: 53.1% (head-route-8's placement)
 
+Review of the release 1.2 clock plan
+------------------------------------
+
+Release 1.2 changes the clock trees of both levels for power (specification, sections
+Clocking plan and Clock power). One reviewer who had no part in the change got the
+requirements and the changed plan, and worked the tap spread at both corners with the new
+delay cells, OCV on the neighbor and ring links, IR drop at the clock repeaters, scan shift
+at 25 MHz, ``ring_clk``, the views' insertion and the gated seam counter through it, on the
+clock-stage logs of the top and the routed partition of head-power-2. The rows below are
+the faults that the review showed. It found the clock-stage tap spread (7 ps), the ``clk``
+link budgets (at least 0.118 ns to spare), the IR drop at the feeds and repeaters, the
+partition's shift hold, the views' insertion as a reference, and the gated counter sound.
+It compared the gated counter with the ungated one cycle by cycle over 200,000 cycles in
+Icarus with clears, saturation, resets and test enable. No routed top with the new clock
+existed at the time, so the flat figures were not worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R4-1
+     - With ``sg13g2_buf_4`` ends on the partitions' ``ring_clk`` pins, the top drives the
+       pins as weakly as the partition's own timing assumes. ``ring_in`` and ``scan_in[3]``
+       then need -0.443, -0.399 and -0.370 ns of hold budget (slow, typical, fast) against
+       -0.40, -0.35 and -0.35 ns.
+     - high
+     - The ``ring_clk`` pin chains stay ``sg13g2_buf_16``.
+     - ``check-link-budget`` at three corners
+     - open until the release run
+   * - R4-2
+     - The partitions' ring flops move about 0.74 ns later with ``sg13g2_buf_4`` chains,
+       and the top's nearest ring group barely moves, which takes ``ring_clk`` skew to at
+       least 0.85 ns at the slow corner. The ring tree's groups have 0 to 2 repeaters, not
+       equal paths.
+     - high
+     - The ring chains stay ``sg13g2_buf_16``, and delay cells ahead of each ring group's
+       hub balance the groups at the clock stage and on the ECO's extraction.
+     - ``check-clock-targets``, item ``skew/ring_clk``, both corners
+     - open until the release run
+   * - R4-3
+     - Leaves sized down to ``sg13g2_buf_2`` after the balance spread the partition's flop
+       arrivals from 0.394 to 0.563 ns and its ring flops' from 0.073 to 0.181 ns at the
+       slow corner, and left 0.141 ns of clock slew at the typical corner against 0.15.
+     - medium
+     - Leaves stop at ``sg13g2_buf_4``.
+     - partition sign-off ``clocks`` and ``electrical``, ``check-clock-targets``
+     - head-power-3 runs it
+   * - R4-4
+     - The ECO's branch stage adds 0.094 ns at the slow corner, not the 0.07 ns that its
+       stop rule assumed, so two branches 1 ps apart could end 93 ps apart.
+     - medium
+     - A branch takes a stage only when it trails the latest branch by over half a stage,
+       or when all four trail the target by a whole stage.
+     - ``check-clock-targets``, item ``tap_spread``, both corners
+     - open until the release run
+   * - R4-5
+     - Groups and partitions are balanced at the slow corner. Delay cells scale by 2.2 to
+       2.3 between the corners and the partition's insertion by 2.47, so the groups end
+       about 0.07 to 0.12 ns after the partitions at the fast corner, which takes hold
+       from partition-to-top paths.
+     - low
+     - None in the tree: the top's hold repair works at the fast corner on the
+       extraction, and flat timing judges those paths.
+     - ``check-flat`` at the fast corner
+     - open until the release run
+   * - R4-6
+     - The top's clock-stage figures were made against release 1.1's partition views.
+     - low
+     - The top is built against the new partition's views before any figure is quoted.
+     - the release run
+     - open
+
 Raised and not a fault
 ----------------------
 
