@@ -529,6 +529,39 @@ holds the same files.
      - 0
      - 22,801
      - 500,373
+   * - release-1.1r
+     - both
+     - 7881e9c, fresh clone, ``make signoff THREADS=8``
+     - sign-off of both levels and every own check, ``EXIT 0``; the breakdown of release 1.1's power (record *Clock power*)
+     - partition +0.068, top as release-1.1a
+     - 0
+     - partition +0.012
+     - 0 (42 rounds)
+     - 0
+     - 22,801 and 14,610
+     - 500,370 and 358,720
+   * - head-power-1
+     - hsb_head
+     - dd2d6eb with the gated seam counters (80b3d61)
+     - routed; ECO stopped in global route (GRT-0232) after 192 hold buffers
+     - not run
+     - not run
+     - -0.133 before the ECO (extraction, fast)
+     - 0 (30 rounds)
+     - not run
+     - not run
+     - not run
+   * - head-power-2
+     - hsb_head
+     - f50b4c3 (hold margin 0.08 ns, SRAM clock buffers kept)
+     - sign-off: all pass but ``electrical`` (fanout 16 on two gated trees' roots) and ``record``; power 7.642 mW
+     - +0.007
+     - 0
+     - +0.030
+     - 0 (35 rounds)
+     - 0; sign-off drc passes
+     - not counted
+     - 477,100
 
 Records
 -------
@@ -548,5 +581,8 @@ Records
 - `Release 1.1 run <release_1_1.rst>`_: release-1.1, the ``make signoff`` run of commit
   e9b7f84 from a fresh clone, the cause of its late clock insertion, release-1.1a (the top
   again from its ECO round), the release runs of both levels and the hand-off.
+- `Clock power <clock_power.rst>`_: release-1.1r and its breakdown, the partition's clock
+  stage tries head-cts-A to -M, head-power-1 and head-power-2, the partition's global route,
+  and the top's clock stage tries top-power-cts-1 to -3.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

@@ -45,3 +45,12 @@ value open. The interface now says that the ring reset clears it, and the testbe
 it on every ring cycle in reset. A copy of the RTL with that reset removed fails
 ``+test=ring_reset`` with "ring_out_data is not 0 while ring_rst_n is low"; the real RTL
 passes.
+
+Gated seam counters
+-------------------
+
+With the seam counters clock gated (80b3d61), ``make function`` drew 27 of 30 and 17 of 20
+on the partition and passed on both levels. One new survivor is equivalent:
+``count_moved`` stuck at 1 opens the successor's gate in every cycle, which is what the
+counter did before it was gated. Only the power changes, and no pin shows it. The known
+survivor with a seam counter's clear stuck at 1 was drawn again at the top.

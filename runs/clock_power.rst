@@ -1,0 +1,136 @@
+Clock power
+===========
+
+Release 1.1 spends most of its power on clocks. This record covers the breakdown, the tree
+settings tried on the partition at its clock stage, the top's new group feeds, and the
+first routed partition with both.
+
+Breakdown of release 1.1 (release-1.1r)
+----------------------------------------
+
+Release-1.1r is a clean ``make signoff`` of commit 7881e9c, the release 1.1 commit, run again
+to have the databases and sign-off folders that the breakdown reads. The partition ended
+``SIGNOFF PASS`` with the same figures as release 1.1 (``power_mw=11.249``,
+``setup_slack_ns=0.068``, ``cell_area_um2=5.0037e+05``). ``make check-clock-power`` on its
+sign-off run::
+
+    clk        flops on the free tree                                  722    3.480 mW
+    clk        leaf buffers                                            138    1.988 mW  wire 0.321 mW
+    clk        tree, stage 13                                           23    0.485 mW  wire 0.127 mW
+    clk        delay stages of the balance                              27    0.361 mW  wire 0.078 mW
+    clk        dummy loads                                              94    0.276 mW  wire 0.000 mW
+    Clock buffers, repeaters, delay stages and dummy loads: 4.712 mW of 11.249 mW
+
+Every clock buffer is an ``sg13g2_buf_8``. The tree builder took the stock buffer choice for
+each of the 98 clock nets, and for each gated net built a binary tree with a buffer at
+every level and every 100 um. The 27 ``sg13g2_buf_8`` among the dummy loads drive nothing.
+The 722 flops clocked every cycle take more than the tree: 4.8 uW each against 0.16 uW for
+a flop behind a gate.
+
+The same check read each free flop's output activity from sign-off's workload. The seam
+counters (four of 57 flops) took a new value in at most 0.2% of cycles, the beat input
+registers in 13% to 100%, the rest of the dose checker in at most 18.5%.
+
+Partition tree at its clock stage (head-cts-A to -M)
+----------------------------------------------------
+
+Each try ran the flow's clock stage on the placed partition of 0eb49d0 with the tree
+builder's arguments given, then timed the result at the typical corner with placement
+estimates (``report_power`` with every clock at full activity, so the gated trees count as if
+never gated). The free tree is every buffer reached from a clock port without a gate.
+
+========= ================================================================ ========== =========== ===============
+Try       Arguments beyond clusters of 8                                   Free tree  Clock pins   Slow flops mean
+                                                                           (mW)       over 0.15 ns / max (ns)
+========= ================================================================ ========== =========== ===============
+A         release 1.1: 100 um, ``buf_4 buf_8``                             4.45       2            2.005 / 2.200
+B         ``buf_2`` allowed, sink buffer by capacitance (derate 1.0)        2.97       31           not run
+C         B at 200 um, no dummy loads                                      2.17       38           not run
+E         200 um, ``buf_4`` sinks and levels, ``buf_8`` roots, no dummy    3.02       0            2.230 / 2.454
+E sized   E with every buffer sized down to 0.16 ns of slow slew            2.05       0            2.533 / 2.934
+E leaves  E with leaves sized down to 0.18 ns of slow slew                  2.70       0            2.248 / 2.499
+M         E with clusters up to 150 um across                               2.59       0            2.244 / 2.455
+M leaves  M with leaves sized down to 0.18 ns of slow slew                  2.38       0            2.262 / 2.499
+========= ================================================================ ========== =========== ===============
+
+Smaller sinks by capacitance (B, C) broke the clock-pin slew limit. Sizing every level
+(E sized) saved most but moved the flops' arrivals apart by 0.2 ns and delayed them by
+0.3 ns, since the tree's balance was built for the sizes it had. Sizing only the leaves
+keeps the balance, because a leaf drives no other buffer. M leaves became the partition's
+tree: 47% below release 1.1's free tree, with the mean arrival 0.26 ns later at the slow
+corner. The list ``buf_list`` made no difference (J and K equal E); the tree builder took
+its branch buffers as it chose, and the leaf sizing took care of the leaves.
+
+First routed partition (head-power-1, -2)
+-----------------------------------------
+
+Head-power-1 (dd2d6eb's tree with the gated counters) routed, and its ECO stopped in the
+incremental global route::
+
+    [INFO RSZ-0046] Found 193 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 192 hold buffers.
+    ECO: 761 nets to route again
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+On its extraction at the fast corner the misses sat at the mask SRAM's data inputs, the
+even line-buffer SRAM's address and 45 beat input registers. The SRAM clock buffers had
+been sized down to ``sg13g2_buf_2`` with the leaves, so the macros were clocked after the
+flops that feed them. The beat registers arrived 0.115 ns after the port budgets'
+reference register. The beat registers sit at the north SRAMs' lower edge, in the region
+where the partition's global route is already full.
+
+Head-power-2 (f50b4c3) keeps the SRAM clock buffers at ``sg13g2_buf_8`` and repairs hold
+with 0.08 ns of margin in the clock stage, where the buffers are placed and routed with
+the rest (587 hold buffers there, 274 with 0.03 ns). Its ECO then found 20 endpoints,
+inserted 19 buffers and routed 145 nets. The routed views give a mean flop insertion of
+2.127 ns at the slow corner and 0.861 ns at the fast one (1.798 and 0.762 ns in
+release 1.1).
+
+Global route of the partition
+-----------------------------
+
+The first round of the partition's global route overflows by about ten on Metal5 only,
+and the extra rounds take that to zero:
+
+============== ==================== ================================= ============
+Run            Overflow, round 0    Where                             Extra rounds
+============== ==================== ================================= ============
+release-1.1r   11 (Metal5)          16 gcells at y = 446 um, 5 at 950 42 of 50
+head-power-1   10 (Metal5)          6 gcells at y = 454 um, 5 at 950  30 of 50
+head-power-2   not run              not run                           35 of 50
+============== ==================== ================================= ============
+
+The row at y = 446 to 454 um holds the first segments of the 24 output-buffer entry trees.
+Each entry's flops lie across the whole output buffer, bit by bit, so the tree builder
+starts every entry's tree at the same center and runs its first branches along the same
+row. The smaller trees of head-power-1 took 10 of those gcells away. The row at y = 950 um
+is the even line-buffer SRAM's lower edge, where its pin nets and the beat pins' nets leave
+the macro's shadow. With Metal5 given all its tracks the route still took all 50 rounds
+(probe on head-power-1's clock stage), so the adjustment is not the cause. The entry
+trees' common first segments remain, and are listed as open.
+
+Top at its clock stage (top-power-cts-1 to -3)
+----------------------------------------------
+
+These ran the top's clock stage on 54de7c6's scripts against release-1.1r's routed
+partition views, so that only the top's tree changed. The partitions' taps arrive at
+0.873 ns at the slow corner on the estimate, and the groups, through their TopMetal feeds,
+came within 0.1 ns of the partitions' flops after four rounds of delay cells, at about
+2.7 ns. With the group trees' ``sg13g2_buf_4`` levels and sized leaves (top-power-cts-3) the
+groups came later than the partitions, and the partition branches took delay cells ahead
+of their start buffers, the same cells on each. At full clock activity on the estimate:
+
+========================= ========================= ==========================================
+Run                       Clock cells (mW)          Cells by type
+========================= ========================= ==========================================
+release-1.1r              10.50                     256 ``buf_16``, 1,106 ``buf_8``
+top-power-cts-1           6.35                      53 ``buf_16``, 1,113 ``buf_8``, 5 ``dlygate4sd3``,
+                                                    16 ``dlygate4sd1``, 31 ``buf_1``
+top-power-cts-3           4.41                      18 ``buf_16``, 184 ``buf_8``, 143 ``buf_4``,
+                                                    821 ``buf_2``, 54 ``buf_1``, 11 ``dlygate4sd3``,
+                                                    16 ``dlygate4sd1``
+========================= ========================= ==========================================
+
+The first try of the feeds stopped with ``FLW-0952``: one feed for each tap's own column
+gave 13 feeds on the branch point's buffer, over its fanout of 8. A feed now serves one of
+the H-tree's columns and one side of the spine, which gives four.
