@@ -32,6 +32,9 @@ built by one `make signoff` from a clean checkout of one commit: the partition's
 come from the clean run of commit e9b7f84, and the top's from the same build taken again
 from its ECO round at commit 3f68338 (see Closed and open).
 
+**Release 1.2 is in progress** (clock power, section Release 1.2 below). Its changes to
+the RTL and the flow have landed, and none of its figures is signed off yet.
+
 ## Targets and results
 
 | Target | Specification | Release 1.1 (partition release-1.1, top release-1.1a) | Release 1.0 (release-1) |
@@ -94,6 +97,48 @@ its rows and reshaped so that the width and height chains of the L meet: 1,157.2
 - A stage that finds its inputs unchanged notes the commit beside its stamp, so that the
   hand-off can name one commit for stages built at different commits with the same inputs.
 
+## Release 1.2 (in progress)
+
+Release 1.2 recovers clock power at both levels with the function unchanged. The
+specification's section Clock power gives the breakdown, the derivations and the targets.
+
+- `make check-clock-power` groups sign-off's power of each instance on the workload by
+  clock, by part of the clock network and by cell, lists the flops that no clock gate
+  serves with how often they change, and judges the release's targets on the top's run. It
+  is shown failing on a power table with one clock buffer's row removed.
+- Release 1.1, built again from a fresh clone of commit 7881e9c (release-1.1r), spends
+  28.67 mW of its 58.42 mW on clock buffers, repeaters, delay stages and dummy loads:
+  4 x 4.71 mW in the partitions and 9.82 mW in the top. Its 761 partition flops clocked every
+  cycle take 3.53 mW more.
+- The partition's tree is sized from the slew limit: clusters of 8 within 150 um,
+  `sg13g2_buf_4` levels and leaves, `sg13g2_buf_8` only at the roots, no dummy loads, and
+  hold repaired with 0.08 ns of margin before routing.
+- The seam counters are clock gated: 228 flops of each partition that took a new value in
+  under 1% of the workload's cycles. The locked testbench, coverage and mutants pass, and
+  the scan shift and four-state simulations pass on the placed partition.
+- The top's groups are fed over TopMetal from feed buffers in the spine above the H-tree's
+  columns, delay cells (`sg13g2_dlygate4sd3_1`, `sg13g2_buf_1`) stand ahead of the taps and
+  branches in place of `sg13g2_buf_16` stages, the ring node's groups are balanced, and the
+  repeaters to far flops are `sg13g2_buf_4`.
+- A review of the changed clock plan found six faults (design review, section Review of
+  the release 1.2 clock plan). Its fixes have landed; the runs that cover them are the
+  release run's.
+
+| Figure | Release 1.1 (release-1.1r) | Partition head-power-2 (f50b4c3) | Target |
+|---|---|---|---|
+| Partition `power_mw` | 11.249 | 7.642 | |
+| Partition clock cells | 4.712 mW | 2.241 mW | |
+| Partition flops clocked every cycle | 761, 3.53 mW | 537, 2.37 mW | |
+| Partition setup / hold at sign-off | +0.068 / +0.012 ns | +0.007 / +0.030 ns | |
+| Partition cell area | 500,370 um2 | 477,100 um2 | |
+| Clock cells of both levels | 28.67 mW | not yet built | at most 20.07 mW |
+| Top `power_mw` | 58.42 mW | not yet built | at most 52.58 mW |
+
+Head-power-2 failed sign-off's `electrical` check on the fanout of two gated trees' roots
+(16 against 8), which the partition now splits as the top does, and its figures differ
+from the record. The release run, one `make signoff` from a fresh clone of the release
+commit, is still to be made.
+
 ## Closed and open
 
 Closed:
@@ -132,18 +177,25 @@ Open:
   kit's longest delay cell, leaves 25 of them short of hold at the fast corner (record *Area
   recovery*, section Delay on the neighbor links).
 - The partition's first global route needs 42 of its 50 extra rounds to reach zero overflow
-  (release-1.1).
+  (release-1.1), and 30 to 35 with release 1.2's tree (head-power-1 and -2). The first
+  round overflows by about ten on Metal5, at the row where the 24 output-buffer entry trees
+  start from one center, and at the even line-buffer SRAM's lower edge (record *Clock
+  power*, section Global route of the partition). The entry trees' common first segments
+  are not yet taken apart.
 - The ties of head 3's constant `east_in` pins stand about 600 um from them, since no row
   lies nearer.
 - The kit's extra DRC rules have not run on either level: sign-off leaves them out of a
   release of over 10,000 cells, and says so in its `drc` note.
-- Each strap end of the top carries two overlapping supply pin shapes, one from the power
-  grid step and one from the supply pin script. LVS and DRC pass with them.
-- The top's clock tree from the branch point to its group taps is the tree builder's, on
-  Metal2 to Metal5 with repeaters: 1.8 to 2.3 ns from the branch point to the taps of the
-  west groups at the slow corner (release-1.1's extraction), against about 0.4 ns for the
-  H-tree's TopMetal branches to the partition pins before their delay stages (clock stage's
-  estimate). The partitions' branches are delayed to meet the top's groups. The top's worst `VSS` drop (0.941%) sits at one of its repeaters.
+- Each strap end of the top carries two overlapping supply pin shapes in the GDS, 5 um and
+  2 um long. The database and the supply pin script give one pin a strap end (85 for each
+  net in release-1.1r), and the final DEF's `VDD` pin lists 601 ports, so the second shape
+  comes from the DEF that the flow writes; which step adds it was not found. LVS and DRC
+  pass with them.
+- In release 1.1 the top's clock tree from the branch point to its group taps is the tree
+  builder's, on Metal2 to Metal5 with repeaters: 1.8 to 2.3 ns from the branch point to the
+  taps of the west groups at the slow corner (release-1.1's extraction), and the
+  partitions' branches are delayed to meet it. The top's worst `VSS` drop (0.941%) sits at
+  one of its repeaters. Release 1.2 feeds the groups over TopMetal; it is not yet built.
 
 ## Commands
 
