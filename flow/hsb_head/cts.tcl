@@ -70,6 +70,71 @@ dict for {key pins} $sram_nets {
   incr count
 }
 
+# DELAY CHAINS
+# The tree builder balances its trees with chains of sg13g2_buf_8 (delaybuf_*), about
+# 0.1 ns each at the slow corner, and 7 of them stood at the root of the free tree
+# (head-power-2). In a chain of three or more, all but the last stage make way for delay
+# cells of the same delay at the slow corner: the last keeps driving the tree. The cells
+# scale between the corners about as the buffers do (0.46 against 0.47 for a buf_8 stage).
+proc delay_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if { ![string match delaybuf_* [$inst getName]] } continue
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+    }
+    if { $driver ne "" && [string match delaybuf_* [$driver getName]] } continue
+    set chain [list [$inst getName]]
+    set current $inst
+    while { 1 } {
+      set loads {}
+      foreach iterm [[[$current findITerm X] getNet] getITerms] {
+        if { [$iterm isInputSignal] } { lappend loads [$iterm getInst] }
+      }
+      if { [llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]] } break
+      set current [lindex $loads 0]
+      lappend chain [$current getName]
+    }
+    if { [llength $chain] >= 3 } {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+estimate_parasitics -placement
+set replaced 0
+set cells 0
+foreach chain [delay_chains] {
+  set last [lindex $chain end]
+  set wanted [expr { [get_property [get_pins $last/A] arrival_max_rise] - \
+    [get_property [get_pins [lindex $chain 0]/A] arrival_max_rise] }]
+  remove_buffers {*}[lrange $chain 0 end-1]
+  estimate_parasitics -placement
+  set base [get_property [get_pins $last/A] arrival_max_rise]
+  lassign [[$block findInst $last] getLocation] x y
+  for {set count 0} {$count < 8} {incr count} {
+    set gap [expr { $wanted - ([get_property [get_pins $last/A] arrival_max_rise] - $base) }]
+    if { $gap > 0.6 } {
+      set cell sg13g2_dlygate4sd3_1
+    } elseif { $gap > 0.25 } {
+      set cell sg13g2_dlygate4sd1_1
+    } elseif { $gap > 0.1 } {
+      set cell sg13g2_buf_1
+    } else {
+      break
+    }
+    insert_buffer -load_pins [get_pins $last/A] -buffer_cell $cell -buffer_name ${last}_cell$count \
+      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+    estimate_parasitics -placement
+    incr cells
+  }
+  incr replaced [expr { [llength $chain] - 1 }]
+}
+puts "Delay chains: $replaced sg13g2_buf_8 stages made way for $cells delay cells"
+
 # CLOCK FANOUT
 # With clusters up to 150 um across, the roots of two gated trees in the offset
 # interpolator drove 16 leaves (head-power-2). The SRAM buffers above were made outside the
