@@ -129,10 +129,16 @@ foreach inst [$::block getInsts] {
 }
 # The partitions' flops are estimated with the H-tree's wires, a group with the top's wires
 # below its entry stage and the H-tree's above it.
-# The target is the latest mean before any delay, so that a group that overshoots by less
-# than half a step does not pull the others after it.
+# The estimate gives a group's tree on Metal2 to Metal5 0.3 to 0.9 ns less than the
+# extraction does, and the H-tree's TopMetal branches about 0.3 ns less (top-power-1: the
+# groups balanced to the partitions here came 0 to 0.53 ns after them on the extraction,
+# and the ECO delayed every branch by six sg13g2_buf_16). So the groups aim 0.4 ns before
+# the partitions here, and the ECO brings them up on the extraction with delay cells. The
+# target is set before any delay, so that a group that overshoots by less than half a
+# step does not pull the others after it.
 set half_step 0.1
 set coarse_step 0.7
+set group_lead 0.4
 set target ""
 for {set count 0} {$count < 40} {incr count} {
   estimate_clock top
@@ -141,7 +147,7 @@ for {set count 0} {$count < 40} {incr count} {
   set partitions [head_flops]
   set means [dict map {tap mean} $means { expr { $mean + [arrival [regsub tap $tap entry]/A] } }]
   if { $target eq "" } {
-    set target [tcl::mathfunc::max $partitions {*}[dict values $means]]
+    set target [tcl::mathfunc::max [expr { $partitions - $group_lead }] {*}[dict values $means]]
   }
   puts [format "Partition flops %.3f ns, top groups %s ns after %d rounds" $partitions \
     [join [lmap {tap mean} $means { format "%s %.3f" [regsub htree_tap_ $tap {}] $mean }] ", "] $count]
