@@ -83,6 +83,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(HEAD_FLOW)/global_route.tcl
 # SRAMs' gap within the stock 30 rounds. Giving Metal4 and Metal5 all their tracks made it
 # worse, so the rounds are raised instead.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# No timing repair after global routing: hold is repaired with margin in the clock stage and
+# on the extraction in the ECO. With the sized tree the global route stage added 80 hold
+# buffers near the north SRAMs, and the reroute after its antenna repair then stopped on
+# congestion (GRT-0232, head-power-3).
+export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPORTS
