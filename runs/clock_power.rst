@@ -86,6 +86,19 @@ inserted 19 buffers and routed 145 nets. The routed views give a mean flop inser
 2.127 ns at the slow corner and 0.861 ns at the fast one (1.798 and 0.762 ns in
 release 1.1).
 
+Head-power-3 (72c407c, from a fresh clone) took the review's fixes (leaves stop at
+``sg13g2_buf_4``) and the fanout split. Its global route stage reached zero overflow in 26
+rounds, then its timing repair inserted 80 hold buffers (``-hold_margin 0.08``) and the
+reroute after the antenna repair stopped::
+
+    [INFO RSZ-0032] Inserted 80 hold buffers.
+    [INFO GRT-0015] Inserted 226 diodes.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The partition now skips the timing repair after global routing (``SKIP_INCREMENTAL_REPAIR``,
+124471f): hold is repaired with margin in the clock stage, where the buffers are placed
+before routing, and on the extraction in the ECO.
+
 Global route of the partition
 -----------------------------
 
@@ -98,6 +111,7 @@ Run            Overflow, round 0    Where                             Extra roun
 release-1.1r   11 (Metal5)          16 gcells at y = 446 um, 5 at 950 42 of 50
 head-power-1   10 (Metal5)          6 gcells at y = 454 um, 5 at 950  30 of 50
 head-power-2   not run              not run                           35 of 50
+head-power-3   not run              not run                           26 of 50
 ============== ==================== ================================= ============
 
 The row at y = 446 to 454 um holds the first segments of the 24 output-buffer entry trees.
@@ -134,3 +148,23 @@ top-power-cts-3           4.41                      18 ``buf_16``, 184 ``buf_8``
 The first try of the feeds stopped with ``FLW-0952``: one feed for each tap's own column
 gave 13 feeds on the branch point's buffer, over its fanout of 8. A feed now serves one of
 the H-tree's columns and one side of the spine, which gives four.
+
+Top against the new partition (top-power-1)
+-------------------------------------------
+
+Top-power-1 built the top with the top scripts of 54de7c6 against
+head-power-2's routed views (mean flop insertion 2.127 ns at the slow corner), through its
+ECO round. Its clock stage balanced the groups to the partitions at about 3.0 ns on the
+estimate. On the extraction the partitions' flops came at 3.33 ns and the groups between
+3.30 and 3.86 ns, so the ECO delayed every branch::
+
+    Clock ECO round 0: target 3.864 ns, partitions 3.333 3.332 3.389 3.332, groups control 3.612, ...
+    Clock ECO round 7: target 3.864 ns, partitions 3.832 3.833 3.839 3.833, groups control 3.774, ...
+    Clock ECO: 67 delay stages in 7 rounds
+
+The estimate gives the groups' trees on Metal2 to Metal5 0.3 to 0.9 ns less than the
+extraction, and the TopMetal branches about 0.3 ns less. The clock stage now aims the
+groups 0.4 ns before the partitions, so that the ECO adds delay cells to the groups, which
+cost a twentieth of a branch's ``sg13g2_buf_16`` stages (cbcb72c).
+The ECO kept the global route of 1,065 of 1,260 clock nets and cleared the antennas in four
+rounds.
