@@ -52,6 +52,8 @@ ci-flow:
 	$(MAKE) early-top-synth HEAD_VIEW_DIR=$(HEAD_RESULTS)
 	$(MAKE) check-fourstate
 	$(MAKE) check-fourstate-fails
+	$(MAKE) check-counter
+	$(MAKE) check-counter-fails
 	$(MAKE) check-scan-head
 	$(MAKE) check-scan-head-fails
 

@@ -89,3 +89,19 @@ handoff-repeat-fails:
 	cat $(HANDOFF_CASES)/altered.log
 	grep -q '^HANDOFF REPEAT FAIL: $(HANDOFF_BAD_FILE) differs:' $(HANDOFF_CASES)/altered.log
 	grep -q '^HANDOFF REPEAT FAIL: 1 difference;' $(HANDOFF_CASES)/altered.log
+
+# GATED SEAM COUNTER
+# The gated counter must count as the ungated one did, cycle by cycle, and the comparison
+# must fail when the successor's gate never opens.
+COUNTER_BAD := $(CHECKS)/counter_bad/hsb_dose_counter.sv
+
+.PHONY: check-counter check-counter-fails
+check-counter:
+	bash tests/counter/run.sh $(CHECKS)/counter rtl/head/hsb_dose_counter.sv
+
+check-counter-fails:
+	mkdir -p $(CHECKS)/counter_bad
+	sed "s/\.enable      (count_moved),/.enable      (1'b0),/" rtl/head/hsb_dose_counter.sv > $(COUNTER_BAD)
+	! cmp -s rtl/head/hsb_dose_counter.sv $(COUNTER_BAD)
+	! bash tests/counter/run.sh $(CHECKS)/counter_bad $(COUNTER_BAD)
+	grep '^COUNTER COMPARE FAIL' $(CHECKS)/counter_bad/sim.log
