@@ -205,7 +205,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, partition flow through placement with the plan check, early sign-off of both levels, four-state and scan simulations |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, partition flow through placement with the plan check, early sign-off of both levels, four-state, counter and scan simulations |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make place`, `make final`, `make eco` | partition through placement, to GDS, and the routed ECO |
 | `make views-routed` | the routed partition's LEF and Liberty, one corner a session |
@@ -214,6 +214,8 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
 | `make check-flat`, `make check-clock-targets`, `make check-link-budget` | flat timing, the clock, hold-buffer and utilization targets, and the link hold budgets against the built layout |
 | `make check-plan`, `make check-fourstate`, `make check-scan-head`, `make check-scan-top` | plan check, four-state and scan shift simulations |
+| `make check-clock-power` | the power of each level's clock network by part and cell on sign-off's workload, the free flops' activity, and release 1.2's power targets |
+| `make check-counter` | the gated seam counter against the ungated one, cycle by cycle |
 | `make picture-head`, `make picture-top-routed` | the layout pictures |
 
 Releases are named by their commit, and the repository has no tags. A release is built
