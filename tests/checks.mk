@@ -92,16 +92,21 @@ handoff-repeat-fails:
 
 # GATED SEAM COUNTER
 # The gated counter must count as the ungated one did, cycle by cycle, and the comparison
-# must fail when the successor's gate never opens.
-COUNTER_BAD := $(CHECKS)/counter_bad/hsb_dose_counter.sv
+# must fail when the successor's gate never opens, and when the count's gate stays shut in
+# a reset that starts without an edge.
+COUNTER_BAD := $(CHECKS)/counter_bad
 
 .PHONY: check-counter check-counter-fails
 check-counter:
 	bash tests/counter/run.sh $(CHECKS)/counter rtl/head/hsb_dose_counter.sv
 
 check-counter-fails:
-	mkdir -p $(CHECKS)/counter_bad
-	sed "s/\.enable      (count_moved),/.enable      (1'b0),/" rtl/head/hsb_dose_counter.sv > $(COUNTER_BAD)
-	! cmp -s rtl/head/hsb_dose_counter.sv $(COUNTER_BAD)
-	! bash tests/counter/run.sh $(CHECKS)/counter_bad $(COUNTER_BAD)
-	grep '^COUNTER COMPARE FAIL' $(CHECKS)/counter_bad/sim.log
+	mkdir -p $(COUNTER_BAD)/next $(COUNTER_BAD)/reset
+	sed "s/\.enable      (count_moved || count_reset),/.enable      (1'b0),/" rtl/head/hsb_dose_counter.sv \
+	  > $(COUNTER_BAD)/next/hsb_dose_counter.sv
+	sed "s/ || count_reset;$$/;/" rtl/head/hsb_dose_counter.sv > $(COUNTER_BAD)/reset/hsb_dose_counter.sv
+	for case in next reset; do \
+	  ! cmp -s rtl/head/hsb_dose_counter.sv $(COUNTER_BAD)/$$case/hsb_dose_counter.sv || exit 1; \
+	  ! bash tests/counter/run.sh $(COUNTER_BAD)/$$case $(COUNTER_BAD)/$$case/hsb_dose_counter.sv || exit 1; \
+	  grep '^COUNTER COMPARE FAIL' $(COUNTER_BAD)/$$case/sim.log || exit 1; \
+	done

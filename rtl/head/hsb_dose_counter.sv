@@ -28,10 +28,14 @@ module hsb_dose_counter (
   // the workload's cycles.
   logic count_enable;
   logic count_moved;   // the count's clock ran at the last edge
+  logic count_reset;   // in reset, or its first cycle after
   logic count_clk;
   logic next_clk;
 
-  assign count_enable = clear || increment != 5'd0;
+  // Both gates stay open in reset. The flops clear asynchronously anyway, but a simulator
+  // sees no reset edge when the synchronized reset starts low, and then only a clock edge
+  // during reset clears them.
+  assign count_enable = clear || increment != 5'd0 || count_reset;
 
   hsb_clock_gate u_count_gate (
     .clk         (clk),
@@ -42,7 +46,7 @@ module hsb_dose_counter (
 
   hsb_clock_gate u_next_gate (
     .clk         (clk),
-    .enable      (count_moved),
+    .enable      (count_moved || count_reset),
     .test_enable (test_enable),
     .gated_clk   (next_clk)
   );
@@ -50,8 +54,10 @@ module hsb_dose_counter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_moved <= 1'b0;
+      count_reset <= 1'b1;
     end else begin
       count_moved <= count_enable;
+      count_reset <= 1'b0;
     end
   end
 

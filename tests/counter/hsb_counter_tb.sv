@@ -31,7 +31,8 @@ module hsb_counter_tb;
 
   always @(posedge clk) begin
     #1;
-    if (count_before !== count_after) begin
+    // A count in reset is no port's to read.
+    if (rst_n && count_before !== count_after) begin
       errors = errors + 1;
       if (errors < 10) $display("MISMATCH cycle %0d: before %h after %h", cycle, count_before, count_after);
     end
@@ -46,6 +47,20 @@ module hsb_counter_tb;
     u_after.count_moved = 1'b0;
   endtask
 
+  // Holds the reset low across a few clock edges, with both counters scrambled while it is
+  // already low, as a gate-level simulation starts when the synchronized reset comes up low.
+  // Only clock edges during the reset then clear the flops.
+  task automatic reset_without_edge;
+    @(negedge clk);
+    rst_n = 0;
+    @(negedge clk);
+    u_before.high = $urandom; u_before.low = $urandom; u_before.high_next = $urandom; u_before.high_full = 1'b1;
+    u_after.high = $urandom; u_after.low = $urandom; u_after.high_next = $urandom; u_after.high_full = 1'b1;
+    u_after.count_moved = 1'b0; u_after.count_reset = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1;
+  endtask
+
   initial begin
     cycle = 0;
     #1 rst_n = 0;
@@ -53,6 +68,7 @@ module hsb_counter_tb;
     rst_n = 1;
     for (cycle = 0; cycle < 200000; cycle = cycle + 1) begin
       if (cycle == 50000 || cycle == 120000) near_full;
+      if (cycle == 170000) reset_without_edge;
       if (cycle == 90000 || cycle == 150001) begin
         @(negedge clk); #2 rst_n = 0; #3 rst_n = 1;
       end
