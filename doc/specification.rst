@@ -472,11 +472,11 @@ corner, which leaves about a fifth for the extraction.
   clock buffers stay ``sg13g2_buf_8``, since a smaller one clocked a macro after the flops
   that feed it.
 - No dummy loads are inserted.
-- The top's own trees below the group taps follow the same rules, and so do its repeaters
-  to far flops (``sg13g2_buf_4`` every 400 um of Metal2 to Metal5 at most, about 440 ohm and
-  64 fF). The ``ring_clk`` repeaters stay ``sg13g2_buf_16``, since the ring links' hold
-  budgets count on the top driving the partitions' ``ring_clk`` pins hard (0.07 ns at the
-  slow corner), and at 20 MHz they cost little.
+- The top's own trees below the group taps follow the same rules. Its repeaters stay
+  ``sg13g2_buf_16``. With ``sg13g2_buf_4`` the ring links' hold budgets lost what the top's
+  strong drive of the partitions' ``ring_clk`` pins gives them (0.07 ns at the slow corner),
+  and the reset synchronizer, behind two repeaters to far flops, came 0.53 ns after the
+  mean of the top's port registers against 0.5 ns allowed (top-power-1).
 
 On the clock stage's estimates, the partition's free tree fell from 4.45 to 2.38 mW at full
 clock activity (clusters of 8 within 150 um, ``sg13g2_buf_4`` levels, sized leaves), and the

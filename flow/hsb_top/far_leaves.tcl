@@ -7,7 +7,7 @@
 # slew at typical against 150 (19 pins, run top-probe-1).
 # Here every flop or gate clock pin farther than 300 um from the tree buffer that drives it
 # is moved to a buffer of its own group: the far pins are split at every gap of over 300 um,
-# and each group gets repeaters every 400 um or less from the driver, along
+# and each group gets sg13g2_buf_16 repeaters every 400 um or less from the driver, along
 # the path that leaf_route picks, and sg13g2_buf_8 leaves of at most 8 pins at their own centers. In the clock stage of
 # top-route-12, 57 pins below 16 tree buffers were far.
 
@@ -183,7 +183,7 @@ proc leaf_repair {} {
       set name [$driver getName]_far$group_index
       set k 0
       foreach point [lindex $best 1] {
-        set repeater [ring_new_buffer ${name}_r$k $::repeater_buffer {*}$point]
+        set repeater [ring_new_buffer ${name}_r$k $::htree_buffer {*}$point]
         [$repeater findITerm A] connect $from
         set from [ring_output $repeater]
         incr k

@@ -11,13 +11,6 @@ set ::delay_fine sg13g2_buf_1
 set ::entry_cell sg13g2_dlygate4sd1_1
 set ::tap_buffer sg13g2_buf_8
 
-# REPEATERS
-# A repeater of the top's own tree drives at most 400 um of Metal2 to Metal5, about 440 ohm
-# and 64 fF at the estimate's 1.1 ohm/um and 0.16 fF/um. With the next repeater's input,
-# sg13g2_buf_4 holds that to about 0.15 ns of slew at the slow corner, and the wire adds
-# some 15 ps, so the repeaters are that size.
-set ::repeater_buffer sg13g2_buf_4
-
 proc to_dbu { um } {
   return [expr { round($um * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
 }

@@ -118,8 +118,7 @@ specification's section Clock power gives the breakdown, the derivations and the
   the scan shift and four-state simulations pass on the placed partition.
 - The top's groups are fed over TopMetal from feed buffers in the spine above the H-tree's
   columns, delay cells (`sg13g2_dlygate4sd3_1`, `sg13g2_buf_1`) stand ahead of the taps and
-  branches in place of `sg13g2_buf_16` stages, the ring node's groups are balanced, and the
-  repeaters to far flops are `sg13g2_buf_4`.
+  branches in place of `sg13g2_buf_16` stages, and the ring node's groups are balanced.
 - A review of the changed clock plan found six faults (design review, section Review of
   the release 1.2 clock plan). Its fixes have landed; the runs that cover them are the
   release run's.
