@@ -562,6 +562,28 @@ holds the same files.
      - 0; sign-off drc passes
      - not counted
      - 477,100
+   * - head-power-3
+     - hsb_head
+     - 72c407c, fresh clone
+     - global route stage stopped (GRT-0232) after its 80 hold buffers
+     - not run
+     - not run
+     - not run
+     - 0 (26 rounds), then congestion in the antenna reroute
+     - not run
+     - not run
+     - not run
+   * - top-power-1
+     - hsb_top
+     - top scripts of 54de7c6 against head-power-2's views
+     - final fix and sign-off: fails ``gatesim``, ``clocks`` (port skew 0.532 ns), ``levels``, ``record``; power 38.36 mW; clock targets fail (skew, insertion 5.101 ns, tap spread 100 ps)
+     - +0.052 (sign-off)
+     - 0
+     - +0.006 (sign-off); flat -0.019 fast
+     - 0
+     - 0; sign-off drc passes
+     - not counted
+     - 331,890
 
 Records
 -------
@@ -582,7 +604,7 @@ Records
   e9b7f84 from a fresh clone, the cause of its late clock insertion, release-1.1a (the top
   again from its ECO round), the release runs of both levels and the hand-off.
 - `Clock power <clock_power.rst>`_: release-1.1r and its breakdown, the partition's clock
-  stage tries head-cts-A to -M, head-power-1 and head-power-2, the partition's global route,
-  and the top's clock stage tries top-power-cts-1 to -3.
+  stage tries head-cts-A to -M, head-power-1 to head-power-3, the partition's global route,
+  the top's clock stage tries top-power-cts-1 to -3, and top-power-1 through sign-off.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

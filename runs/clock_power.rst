@@ -168,3 +168,45 @@ groups 0.4 ns before the partitions, so that the ECO adds delay cells to the gro
 cost a twentieth of a branch's ``sg13g2_buf_16`` stages (cbcb72c).
 The ECO kept the global route of 1,065 of 1,260 clock nets and cleared the antennas in four
 rounds.
+
+The final fix stage balanced again on its own extraction, with 30 ``sg13g2_buf_1`` fine
+stages ahead of taps, and ended with the partitions' pins 94 ps apart at the slow corner.
+Sign-off of the top (``-j 6``) against head-power-2's run, and the own checks on both:
+
+====================================== ================= ======================================
+Figure                                 release-1.1r      top-power-1
+====================================== ================= ======================================
+Top ``power_mw``                       58.42             38.36
+Clock cells of both levels             28.67 mW          13.19 mW (4 x 2.24 + 4.22)
+Top cell area (um2)                    358,720           331,890
+Top setup / hold at sign-off (ns)      +0.204 / +0.027   +0.052 / +0.006
+Flat setup slow, hold fast (ns)        +0.167 / +0.012   +0.007 / -0.019
+Insertion at the slow corner (ns)      4.591             5.101
+Tap spread at the slow corner (ps)     29                100
+Skew ``clk`` / ``ring_clk``, slow (ns) 0.606 / 0.696     1.239 / 1.517
+====================================== ================= ======================================
+
+Sign-off failed ``gatesim`` on the synthesized netlists (seed 2 of four tests), ``clocks``
+(port skew 0.532 ns at ``u_core_reset/second_stage``, limit 0.5), ``levels`` (the
+partition's run had failed) and ``record``. The causes, and what changed after this run:
+
+- Gatesim: the seam counter's gated flops clear only on a clock edge in reset when the
+  synchronized reset starts low, as it does with some random initial states. The counter's
+  gates now stay open in reset (0e0cd5e).
+- Port skew: the reset synchronizer's two flops hang on a far-flop chain of
+  ``sg13g2_buf_4`` repeaters below the aligner's tap. The top's repeaters are
+  ``sg13g2_buf_16`` again.
+- ``clk`` skew: the top's flops spread from 3.862 to 5.101 ns, the latest behind far-flop
+  chains of ``sg13g2_buf_4``, and the partitions' flops over 0.59 ns each (0.40 in release
+  1.1), from the ``sg13g2_buf_2`` leaves. Leaves now stop at ``sg13g2_buf_4``.
+- ``ring_clk`` skew: the top's ring flops from 2.462 to 3.388 ns against the partitions'
+  3.406 to 3.979 ns, with the ``sg13g2_buf_4`` ring chains and no balance of the ring node's
+  groups, the review's finding R4-2. The ring chains are ``sg13g2_buf_16`` again and the
+  groups are balanced.
+- Tap spread: the ECO's branch stages came out 0.094 ns each against the 0.07 ns assumed
+  (R4-4); the rule now keeps the taps within one stage of the latest.
+- Insertion: the ECO delayed every branch by six ``sg13g2_buf_16`` to meet groups that the
+  estimate had put too early. The clock stage now aims the groups 0.4 ns before the
+  partitions.
+
+None of these fixes has run through a routed top yet.
