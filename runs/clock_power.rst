@@ -169,8 +169,10 @@ cost a twentieth of a branch's ``sg13g2_buf_16`` stages (cbcb72c).
 The ECO kept the global route of 1,065 of 1,260 clock nets and cleared the antennas in four
 rounds.
 
-The final fix stage balanced again on its own extraction, with 30 ``sg13g2_buf_1`` fine
-stages ahead of taps, and ended with the partitions' pins 94 ps apart at the slow corner.
+The final fix stage balanced again on its own extraction and ended with the partitions'
+pins 94 ps apart at the slow corner. The ECO and the final fix left 114 delay stages of the
+balance: 77 ``sg13g2_buf_1``, 27 ``sg13g2_buf_16`` on the branches and 10
+``sg13g2_dlygate4sd3_1`` (breakdown of the top's sign-off run).
 Sign-off of the top (``-j 6``) against head-power-2's run, and the own checks on both:
 
 ====================================== ================= ======================================
