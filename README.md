@@ -123,20 +123,28 @@ specification's section Clock power gives the breakdown, the derivations and the
   the release 1.2 clock plan). Its fixes have landed; the runs that cover them are the
   release run's.
 
-| Figure | Release 1.1 (release-1.1r) | Partition head-power-2 (f50b4c3) | Target |
+| Figure | Release 1.1 (release-1.1r) | Preview: head-power-2 (f50b4c3) and top-power-1 | Target |
 |---|---|---|---|
-| Partition `power_mw` | 11.249 | 7.642 | |
+| Top `power_mw` (four partitions and the top) | 58.42 mW | 38.36 mW | at most 52.58 mW |
+| Clock cells of both levels | 28.67 mW | 13.19 mW | at most 20.07 mW |
+| Partition `power_mw` | 11.249 mW | 7.642 mW | |
 | Partition clock cells | 4.712 mW | 2.241 mW | |
 | Partition flops clocked every cycle | 761, 3.53 mW | 537, 2.37 mW | |
-| Partition setup / hold at sign-off | +0.068 / +0.012 ns | +0.007 / +0.030 ns | |
-| Partition cell area | 500,370 um2 | 477,100 um2 | |
-| Clock cells of both levels | 28.67 mW | not yet built | at most 20.07 mW |
-| Top `power_mw` | 58.42 mW | not yet built | at most 52.58 mW |
+| Cell area, partition / top | 500,370 / 358,720 um2 | 477,100 / 331,890 um2 | |
+| Flat setup slow / hold fast | +0.167 / +0.012 ns | +0.007 / -0.019 ns | 0 |
+| Insertion, slow | 4.591 ns | 5.101 ns | 5.1 ns |
+| Skew `clk` / `ring_clk`, slow | 0.606 / 0.696 ns | 1.239 / 1.517 ns | 0.8 ns |
+| Tap spread, slow | 29 ps | 100 ps | 100 ps |
 
-Head-power-2 failed sign-off's `electrical` check on the fanout of two gated trees' roots
-(16 against 8), which the partition now splits as the top does, and its figures differ
-from the record. The release run, one `make signoff` from a fresh clone of the release
-commit, is still to be made.
+The preview is not a release: the partition is the first one routed with the new tree
+(before the review's fixes) and the top was built with the top scripts of commit 54de7c6
+against it. It shows the power that the new trees save, and it misses the clock targets,
+flat hold at the fast corner, sign-off's `gatesim` (seed 2, the gated counters in reset),
+the top's port skew (0.532 ns against 0.5) and, on the partition, `electrical` (two gated
+trees' roots drove 16 leaves, which the partition now splits). The causes and the fixes that followed are
+in the record *Clock power*, section Top against the new partition; none of the fixes has
+yet run through a routed top. The release run, one `make signoff` from a fresh clone of
+the release commit, is still to be made.
 
 ## Closed and open
 
