@@ -146,6 +146,19 @@ in the record *Clock power*, section Top against the new partition; none of the 
 yet run through a routed top. The release run, one `make signoff` from a fresh clone of
 the release commit, is still to be made.
 
+Open for release 1.2:
+- The release run and its `make handoff-repeat` and `signoff run --release` on each level,
+  with the before-and-after table against release 1.1 (power by part, leakage, clock cells
+  by type, clock wire by layer, insertion, spread, skew, link delay cells, hold buffers,
+  setup and hold, IR drop).
+- The link hold budgets derived again from the new tree's clock paths at each corner, and
+  the links' delay put in one cell where two stand now (37 of 54 inputs in release 1.1).
+- The beat input registers (178 flops a partition, a new word in 13% to 100% of cycles) stay
+  on the free clock: they take the broadcast bus at the partition's edge, where no earlier
+  enable exists. The rest of the free flops are small groups or change often.
+- The groups are balanced to the partitions at the slow corner only; at the fast corner
+  they may end up to about 0.12 ns after them (review finding R4-5), which flat hold judges.
+
 ## Closed and open
 
 Closed:
