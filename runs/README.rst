@@ -584,6 +584,17 @@ holds the same files.
      - 0; sign-off drc passes
      - not counted
      - 331,890
+   * - head-power-4
+     - hsb_head
+     - 124471f, fresh clone
+     - global route stage stopped in the antenna reroute (GRT-0232); run again from its clock stage with Metal5 at full tracks (f412477): passes in 2 rounds
+     - not run
+     - not run
+     - not run
+     - 0 (34 rounds), then 1 in the antenna reroute; 0 (2 rounds) with Metal5 full
+     - not run
+     - not run
+     - not run
 
 Records
 -------
@@ -604,7 +615,7 @@ Records
   e9b7f84 from a fresh clone, the cause of its late clock insertion, release-1.1a (the top
   again from its ECO round), the release runs of both levels and the hand-off.
 - `Clock power <clock_power.rst>`_: release-1.1r and its breakdown, the partition's clock
-  stage tries head-cts-A to -M, head-power-1 to head-power-3, the partition's global route,
+  stage tries head-cts-A to -M, head-power-1 to head-power-4, the partition's global route,
   the top's clock stage tries top-power-cts-1 to -3, and top-power-1 through sign-off.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

@@ -112,7 +112,27 @@ release-1.1r   11 (Metal5)          16 gcells at y = 446 um, 5 at 950 42 of 50
 head-power-1   10 (Metal5)          6 gcells at y = 454 um, 5 at 950  30 of 50
 head-power-2   not run              not run                           35 of 50
 head-power-3   not run              not run                           26 of 50
+head-power-4   not run              not run                           34 of 50
+Metal5 full    not run              not run                           2 of 50
 ============== ==================== ================================= ============
+
+Head-power-4 (124471f, from a fresh clone, without the timing repair after global routing)
+still stopped in the reroute after the antenna repair, on one gcell::
+
+    [INFO GRT-0015] Inserted 234 diodes.
+    [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 0%
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+    violation type: Horizontal congestion
+        srcs: net:in_data[52] net:in_data[42] net:in_data[40]
+        comment: capacity:2 usage:3 overflow:1
+        bbox = (741.6000, 1065.6000) - (748.8000, 1072.8000) on Layer -
+
+The gcell lies at the mask SRAM's west edge, above the gap between the north SRAMs. Over
+the SRAMs, which block Metal1 to Metal4, Metal5 is the only horizontal layer, and the beat
+pins' nets turn west on it to drop through the gap. The global route stage run again on
+head-power-4's clock tree with Metal5 at its full tracks took 2 extra rounds and passed,
+against 34 rounds and the stop with 15% held back (f412477).
 
 The row at y = 446 to 454 um holds the first segments of the 24 output-buffer entry trees.
 Each entry's flops lie across the whole output buffer, bit by bit, so the tree builder

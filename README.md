@@ -197,11 +197,12 @@ Open:
   kit's longest delay cell, leaves 25 of them short of hold at the fast corner (record *Area
   recovery*, section Delay on the neighbor links).
 - The partition's first global route needs 42 of its 50 extra rounds to reach zero overflow
-  (release-1.1), and 30 to 35 with release 1.2's tree (head-power-1 and -2). The first
-  round overflows by about ten on Metal5, at the row where the 24 output-buffer entry trees
-  start from one center, and at the even line-buffer SRAM's lower edge (record *Clock
-  power*, section Global route of the partition). The entry trees' common first segments
-  are not yet taken apart.
+  in release-1.1, and 26 to 35 with release 1.2's tree, whose antenna reroute then stopped
+  on one gcell at the mask SRAM's west edge (head-power-3 and -4). Over the north SRAMs
+  Metal5 is the only horizontal layer; with all its tracks the global route stage of
+  head-power-4's clock tree took 2 extra rounds and passed (record *Clock power*, section
+  Global route of the partition). No partition has been routed in detail with that setting
+  yet.
 - The ties of head 3's constant `east_in` pins stand about 600 um from them, since no row
   lies nearer.
 - The kit's extra DRC rules have not run on either level: sign-off leaves them out of a
