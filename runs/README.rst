@@ -595,6 +595,17 @@ holds the same files.
      - not run
      - not run
      - not run
+   * - head-power-5
+     - hsb_head
+     - f412477, fresh clone
+     - routed views and sign-off: every check passes but ``record``; power 7.786 mW
+     - +0.032
+     - 0
+     - +0.028
+     - 0 (2 rounds)
+     - 0; sign-off drc passes
+     - not counted
+     - 482,360
 
 Records
 -------
@@ -615,7 +626,7 @@ Records
   e9b7f84 from a fresh clone, the cause of its late clock insertion, release-1.1a (the top
   again from its ECO round), the release runs of both levels and the hand-off.
 - `Clock power <clock_power.rst>`_: release-1.1r and its breakdown, the partition's clock
-  stage tries head-cts-A to -M, head-power-1 to head-power-4, the partition's global route,
+  stage tries head-cts-A to -M, head-power-1 to head-power-5, the partition's global route,
   the top's clock stage tries top-power-cts-1 to -3, and top-power-1 through sign-off.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

@@ -232,3 +232,25 @@ partition's run had failed) and ``record``. The causes, and what changed after t
   partitions.
 
 None of these fixes has run through a routed top yet.
+
+Partition with the review's fixes (head-power-5)
+------------------------------------------------
+
+Head-power-5 is a fresh clone of f412477 built through its routed views
+(``make views-routed``), with sign-off (``-j 12``). Its global route took 2 extra rounds,
+its ECO inserted 2 hold buffers and routed 243 nets, and sign-off passed every check but
+``record``, whose figures are release 1.1's:
+
+================================== ============= ============= =============
+Figure                             release-1.1r  head-power-2  head-power-5
+================================== ============= ============= =============
+``power_mw``                       11.249        7.642         7.786
+Clock cells (check-clock-power)    4.712 mW      2.241 mW      2.342 mW
+Flops clocked every cycle          761, 3.53 mW  537, 2.37 mW  541, 2.42 mW
+Setup / hold at sign-off (ns)      +0.068/+0.012 +0.007/+0.030 +0.032/+0.028
+Cell area (um2)                    500,370       477,100       482,360
+Mean flop insertion, slow / fast   1.798 / 0.762 2.127 / 0.861 1.915 / 0.779
+Delay stages of the balance        27, 0.36 mW   30, 0.38 mW   23, 0.26 mW
+================================== ============= ============= =============
+
+No top has been built against head-power-5.

@@ -136,6 +136,11 @@ specification's section Clock power gives the breakdown, the derivations and the
 | Skew `clk` / `ring_clk`, slow | 0.606 / 0.696 ns | 1.239 / 1.517 ns | 0.8 ns |
 | Tap spread, slow | 29 ps | 100 ps | 100 ps |
 
+Head-power-5 (f412477, fresh clone) is the partition with the review's fixes: sign-off
+passes every check but `record` (release 1.1's figures), with 7.786 mW, clock cells of
+2.342 mW, setup +0.032 ns and hold +0.028 ns, and a mean flop insertion of 1.915 ns at the
+slow corner. No top has been built against it.
+
 The preview is not a release: the partition is the first one routed with the new tree
 (before the review's fixes) and the top was built with the top scripts of commit 54de7c6
 against it. It shows the power that the new trees save, and it misses the clock targets,
@@ -201,8 +206,9 @@ Open:
   on one gcell at the mask SRAM's west edge (head-power-3 and -4). Over the north SRAMs
   Metal5 is the only horizontal layer; with all its tracks the global route stage of
   head-power-4's clock tree took 2 extra rounds and passed (record *Clock power*, section
-  Global route of the partition). No partition has been routed in detail with that setting
-  yet.
+  Global route of the partition), and so did head-power-5's, which then routed and passed
+  every sign-off check but `record`. The 24 output-buffer entry trees still start from one
+  center.
 - The ties of head 3's constant `east_in` pins stand about 600 um from them, since no row
   lies nearer.
 - The kit's extra DRC rules have not run on either level: sign-off leaves them out of a
