@@ -144,3 +144,24 @@ report-clock-wire:
 report-clock-wire-fails:
 	! $(call clock_wire,head,$(FLAT_PLACED),$(WIRE_WORK)/cases/placed)
 	grep '^CLOCK WIRE FAIL: head, no routed clock wire' $(WIRE_WORK)/cases/placed.log
+
+# RELEASE TABLE
+# The before-and-after table of two releases from their build folders, as `make signoff`
+# leaves them (see release_table.py). The after build is this one.
+RELEASE_BEFORE_NAME ?= release-1.1r
+RELEASE_BEFORE_BUILD ?=
+RELEASE_AFTER_NAME ?= this build
+RELEASE_TABLE := $(FLAT_WORK)/release_table.rst
+
+.PHONY: report-release-table report-release-table-fails
+report-release-table:
+	test -n "$(RELEASE_BEFORE_BUILD)" || { echo "RELEASE TABLE FAIL: RELEASE_BEFORE_BUILD is not set"; exit 1; }
+	python3 flow/check/release_table.py "$(RELEASE_BEFORE_NAME)" $(RELEASE_BEFORE_BUILD) "$(RELEASE_AFTER_NAME)" build > $(RELEASE_TABLE); \
+	  status=$$?; tail -1 $(RELEASE_TABLE); exit $$status
+
+# With the tap spread line taken out of the after build's slow clock targets, the table must fail.
+report-release-table-fails:
+	python3 tests/cases/flat_cases.py drop-line build $(FLAT_WORK)/cases/release \
+	  flatcheck/top/slow/clock_targets.log '^PASS tap_spread'
+	! python3 flow/check/release_table.py before build after $(FLAT_WORK)/cases/release > $(FLAT_WORK)/cases/release.log
+	grep '^RELEASE TABLE FAIL: no tap_spread line in' $(FLAT_WORK)/cases/release.log

@@ -153,6 +153,33 @@ def dropped_power_row(args):
     print(f"dropped {dropped[0]}, {total:.4f} mW")
 
 
+# The files that the release table reads, linked into a new folder, with one of them copied
+# without the lines that match a pattern.
+TABLE_FILES = ["signoff/head_full/report.json", "signoff/top_full/report.json",
+               "flatcheck/power/head.tsv", "flatcheck/power/top.tsv",
+               "flatcheck/wire/head.tsv", "flatcheck/wire/top.tsv"] + [
+    "flatcheck/top/%s/%s" % (corner, name) for corner in ("slow", "fast")
+    for name in ("clock_targets.log", "flat_timing.log")]
+
+
+def drop_line(args):
+    fresh(args.out)
+    if args.file not in TABLE_FILES:
+        sys.exit("not a file of the release table: " + args.file)
+    for name in TABLE_FILES:
+        if name != args.file:
+            link(os.path.join(args.build, name), os.path.join(args.out, name))
+    with open(os.path.join(args.build, args.file)) as file:
+        lines = file.readlines()
+    kept = [line for line in lines if not re.search(args.pattern, line)]
+    if len(kept) == len(lines):
+        sys.exit("no line of %s matches %s" % (args.file, args.pattern))
+    os.makedirs(os.path.dirname(os.path.join(args.out, args.file)), exist_ok=True)
+    with open(os.path.join(args.out, args.file), "w") as file:
+        file.writelines(kept)
+    print(f"dropped {len(lines) - len(kept)} lines of {args.file}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -182,6 +209,13 @@ def main():
     power.add_argument("signoff_out")
     power.add_argument("out")
     power.set_defaults(run=dropped_power_row)
+
+    dropped = commands.add_parser("drop-line")
+    dropped.add_argument("build")
+    dropped.add_argument("out")
+    dropped.add_argument("file")
+    dropped.add_argument("pattern")
+    dropped.set_defaults(run=drop_line)
 
     args = parser.parse_args()
     args.run(args)

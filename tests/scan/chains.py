@@ -101,7 +101,8 @@ def clock_root(cells, drivers, net):
         master, pins = cells[name]
         if master.startswith("sg13g2_slgcp_") or master.startswith("sg13g2_lgcp_"):
             net = pins["CLK"]
-        elif master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_"):
+        elif master.startswith(("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")):
+            # Buffers, delay cells (the balance's delay stages) and inverters pass the clock.
             net = pins["A"]
         else:
             return f"{master} {name}"
