@@ -365,7 +365,7 @@ existed at the time, so the flat figures were not worked.
      - high
      - The ``ring_clk`` pin chains stay ``sg13g2_buf_16``.
      - ``check-link-budget`` at three corners
-     - open until the release run
+     - closed: passes at three corners in release-1.2
    * - R4-2
      - The partitions' ring flops move about 0.74 ns later with ``sg13g2_buf_4`` chains,
        and the top's nearest ring group barely moves, which takes ``ring_clk`` skew to at
@@ -375,7 +375,7 @@ existed at the time, so the flat figures were not worked.
      - The ring chains stay ``sg13g2_buf_16``, and delay cells ahead of each ring group's
        hub balance the groups at the clock stage and on the ECO's extraction.
      - ``check-clock-targets``, item ``skew/ring_clk``, both corners
-     - open until the release run
+     - closed: 0.529 / 0.226 ns in release-1.2
    * - R4-3
      - Leaves sized down to ``sg13g2_buf_2`` after the balance spread the partition's flop
        arrivals from 0.394 to 0.563 ns and its ring flops' from 0.073 to 0.181 ns at the
@@ -383,7 +383,7 @@ existed at the time, so the flat figures were not worked.
      - medium
      - Leaves stop at ``sg13g2_buf_4``.
      - partition sign-off ``clocks`` and ``electrical``, ``check-clock-targets``
-     - head-power-3 runs it
+     - closed: partition sign-off ``clocks`` and ``electrical`` pass in release-1.2
    * - R4-4
      - The ECO's branch stage adds 0.094 ns at the slow corner, not the 0.07 ns that its
        stop rule assumed, so two branches 1 ps apart could end 93 ps apart.
@@ -391,7 +391,7 @@ existed at the time, so the flat figures were not worked.
      - A branch takes a stage only when it trails the latest branch by over half a stage,
        or when all four trail the target by a whole stage.
      - ``check-clock-targets``, item ``tap_spread``, both corners
-     - open until the release run
+     - closed: 27 / 50 ps in release-1.2
    * - R4-5
      - Groups and partitions are balanced at the slow corner. Delay cells scale by 2.2 to
        2.3 between the corners and the partition's insertion by 2.47, so the groups end
@@ -401,13 +401,13 @@ existed at the time, so the flat figures were not worked.
      - None in the tree: the top's hold repair works at the fast corner on the
        extraction, and flat timing judges those paths.
      - ``check-flat`` at the fast corner
-     - open until the release run
+     - closed: flat hold +0.032 ns at the fast corner in release-1.2
    * - R4-6
      - The top's clock-stage figures were made against release 1.1's partition views.
      - low
      - The top is built against the new partition's views before any figure is quoted.
      - the release run
-     - open
+     - closed: release-1.2 builds the top against its own partition
 
 Raised and not a fault
 ----------------------

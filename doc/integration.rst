@@ -8,11 +8,12 @@ the two inner edges of that notch, the four head drivers on the south edge, and 
 resets, register ring and test pins on the west edge. The supply comes in on TopMetal2 at
 the strap ends on the west and east edges. Nothing of the block lies in the notch.
 
-This note describes release 1.1. Its outline, pin, supply and partition figures come from
-release-1.1, the ``make signoff`` run of commit e9b7f84 from a clean checkout, and its clock,
-IR drop and power figures of the top from release-1.1a, which took the top of that build
-again from its ECO round at commit 3f68338. The outline, pins, supply and the placed top are
-the same in both runs.
+This note describes release 1.2. Its clock, timing reference, IR drop, power and scan figures
+come from release-1.2, one ``make signoff`` of commit 1bbff45 from a fresh clone. Release
+1.2 changed the clock trees of both levels and the seam counters' clock gating; the outline,
+pins and supply are those of release 1.1, and the outline and pin figures below come from
+release-1.1, the ``make signoff`` run of commit e9b7f84 from a clean checkout (release-1.1a
+took the top of that build again from its ECO round at commit 3f68338).
 Release 1.1 changed the outline and the partition, so a figure that names release-1 (the
 sign-off run of release 1.0, commit 4757224) or an earlier run (top-route-13, top-full-6,
 top-place-5, head-full-5) was measured on release 1.0's layout or an earlier one and has not
@@ -150,12 +151,12 @@ and setup at the far end) must then fit in the budget, and its minimum delay mus
 least 0 ns. An offset between the chip's port registers and the reference arrival moves
 time between setup and hold, and the chip's timing must count it. Sign-off's clock check
 holds every port register of the top within 0.5 ns of the mean arrival, and it passes in
-release-1.1a (0.182 ns at the slow corner, 0.090 ns at the fast one).
+release-1.2 (0.264 ns at the slow corner, 0.127 ns at the fast one; 0.182 and 0.090 ns in
+release-1.1a).
 
-In release-1.1a the reference register is ``u_link3/gen_slot[3].entry_q[19]`` at the slow
-corner and ``u_link1/gen_slot[0].entry_q[34]`` at the fast one, with the mean clock arrival
-of the top's registers at 4.009 ns after the ``clk`` pin at the slow corner and 1.755 ns at
-the fast one. It
+In release-1.2 the mean clock arrival of the top's registers is 3.280 ns after the ``clk``
+pin at the slow corner and 1.318 ns at the fast one (4.009 and 1.755 ns in release-1.1a).
+The reference register is the one nearest that mean. It
 depends on the top's clock tree as routed and balanced, and sign-off's timing reports it at
 each corner with the register that it picked.
 
@@ -178,16 +179,15 @@ synchronizer or a handshake through one. In ``shift`` the tester runs both at 25
 fixed phase.
 
 The clock targets were measured across both levels with extracted parasitics
-(``make check-clock-targets`` on the sign-off runs of release-1.1 for the partition and
-release-1.1a for the top):
+(``make check-clock-targets`` on the sign-off runs of release-1.2):
 
 ======================= =========== =========== ========== ==================
 Figure                  Slow        Fast        Limit      Run
 ======================= =========== =========== ========== ==================
-``clk`` insertion       4.591 ns    2.019 ns    5.1 ns     release-1.1a
-Tap spread              29 ps       27 ps       100 ps     release-1.1a
-``clk`` skew            0.606 ns    0.289 ns    0.8 ns     release-1.1a
-``ring_clk`` skew       0.696 ns    0.317 ns    0.8 ns     release-1.1a
+``clk`` insertion       3.826 ns    1.580 ns    5.1 ns     release-1.2
+Tap spread              27 ps       50 ps       100 ps     release-1.2
+``clk`` skew            0.700 ns    0.357 ns    0.8 ns     release-1.2
+``ring_clk`` skew       0.529 ns    0.226 ns    0.8 ns     release-1.2
 ======================= =========== =========== ========== ==================
 
 Insertion runs from the ``clk`` pin to any flop of either level. The tap spread is the
@@ -246,15 +246,16 @@ TopMetal2 for the top.
 Figure                              Partition              Top                       Run
 =================================== ====================== ========================= ===========
 IR drop limit                       1%                     2%
-IR drop, sign-off ``ir``            0.057% (``VSS``)       0.941% (``VSS``)          release-1.1 / 1.1a
-Power on the workload, typical      11.25 mW               58.42 mW                  release-1.1 / 1.1a
+IR drop, sign-off ``ir``            0.030% (``VDD``)       0.434% (``VSS``)          release-1.2
+Power on the workload, typical      7.79 mW                38.88 mW                  release-1.2
 =================================== ====================== ========================= ===========
 
-Sign-off counts each partition copy at the top with its own run's power. In release-1.1 the
-partition dropped 0.042% on ``VDD`` and 0.057% on ``VSS``, each at a clock buffer. In
-release-1.1a the top dropped 0.321% on ``VDD``, at a delay stage of the H-tree's branch 1
-on the spine, and 0.941% on ``VSS``, at a repeater of the top's clock tree in the channel
-between heads 2 and 3 (x = 2,482.8 um, y = 1,107.9 um).
+Sign-off counts each partition copy at the top with its own run's power. In release-1.2 the
+partition dropped 0.030% on ``VDD`` and 0.028% on ``VSS``, each at a buffer near the root of
+its ``clk`` tree. The top dropped 0.232% on ``VDD``, at a cell of the H-tree's branch 0 on the
+spine (x = 1,310 um, y = 1,361 um), and 0.434% on ``VSS``, at a far-leaf repeater of the
+link 3 groups in the channel between heads 2 and 3 (x = 2,483 um, y = 858 um). In release
+1.1 the worst drops were 0.057% and 0.941%, both on ``VSS``.
 
 Keep-outs
 ---------
@@ -331,16 +332,15 @@ lockup latch is needed.
 ======= ============ ============ ================== ===================
 Chain   Clock        Head flops   Top segment flops  Chain length
 ======= ============ ============ ================== ===================
-0       ``clk``      1,619        1,163              7,639
-1       ``clk``      1,621        1,161              7,645
-2       ``clk``      1,619        1,161              7,637
+0       ``clk``      1,622        1,162              7,650
+1       ``clk``      1,624        1,161              7,657
+2       ``clk``      1,621        1,162              7,646
 3       ``ring_clk`` 116          125                589
 ======= ============ ============ ================== ===================
 
-The counts are those of the scan shift simulation (*Scan shift simulation*, section Results),
-whose top segments are run top-place-5's. The same simulation on the routed netlists of
-release-1.1 (partition) and release-1.1a (top) passes all four chains of both levels in both
-simulators.
+The counts are those of the scan shift simulation on the routed netlists of release-1.2
+(``make check-scan-head check-scan-top`` at commit a599fe8 on the release databases), which
+passes all four chains of both levels in both simulators.
 
 In mode ``shift``, ``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` are held at 1 and
 both clocks run at 25 MHz. ``test_mode`` also enables every clock gate and hands the reset

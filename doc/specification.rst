@@ -495,12 +495,15 @@ any clock structure, and so are the beat input registers, which take a new bus w
 whenever the aligner sends one. The targets of release 1.2, which ``make
 check-clock-power`` judges on the top's run:
 
-================================================== ============= ========== ==============
-Figure                                             Release 1.1   Estimate   Target
-================================================== ============= ========== ==============
-Clock cells of both levels (4 partitions and top)  28.67 mW      about 15   at most 20.07
-Top ``power_mw`` with the partitions               58.42 mW      about 41   at most 52.58
-================================================== ============= ========== ==============
+================================================== ============= ========== ============== ===========
+Figure                                             Release 1.1   Estimate   Target         release-1.2
+================================================== ============= ========== ============== ===========
+Clock cells of both levels (4 partitions and top)  28.67 mW      about 15   at most 20.07  13.55 mW
+Top ``power_mw`` with the partitions               58.42 mW      about 41   at most 52.58  38.88 mW
+================================================== ============= ========== ============== ===========
+
+Release-1.2 is the release run of release 1.2 (one ``make signoff`` of its commit from a
+fresh clone); both targets are met.
 
 Gating
 ~~~~~~

@@ -672,6 +672,17 @@ holds the same files.
      - not run
      - not counted
      - not counted
+   * - release-1.2
+     - both
+     - 1bbff45, fresh clone, ``make signoff THREADS=8`` (148 min); record runs and ``--release`` runs at a599fe8 on its build
+     - sign-off of both levels; every own check; scan checks failed in the chain trace and passed at a599fe8; ``--release``: RELEASE_ROW
+     - partition +0.032, top +0.113, flat +0.067
+     - 0
+     - partition +0.028, top +0.032, flat +0.032 fast
+     - 0 (2 rounds), top 0 (15 rounds)
+     - 0
+     - 22,420 and 13,904
+     - 482,362 and 336,900
 
 Records
 -------
@@ -694,6 +705,9 @@ Records
 - `Clock power <clock_power.rst>`_: release-1.1r and its breakdown, the partition's clock
   stage tries head-cts-A to -M, head-power-1 to head-power-5, the partition's global route,
   the top's clock stage tries top-power-cts-1 to -3, top-power-1 through sign-off, and
-  top-power-2 with the final fix stage's tries top-power-2b to -2d.
+  top-power-2 with the final fix stage's tries top-power-2b to -2f.
+- `Release 1.2 run <release_1_2.rst>`_: release-1.2, the ``make signoff`` run of commit
+  1bbff45 from a fresh clone, its record and release runs, the before-and-after table
+  against release-1.1r and the hand-off.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.

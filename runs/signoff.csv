@@ -1,29 +1,29 @@
 name,figure,value
 hsb_head,bench_row_cycles,116
-hsb_head,cell_area_um2,500373
+hsb_head,cell_area_um2,482362
 hsb_head,core_area_um2,1.33617e+06
 hsb_head,die_area_um2,1.36485e+06
-hsb_head,excepted_endpoints,592
+hsb_head,excepted_endpoints,588
 hsb_head,exceptions,16
-hsb_head,hold_slack_ns,0.011694
+hsb_head,hold_slack_ns,0.027878
 hsb_head,max_delays_ns,8.695
 hsb_head,period_ns,8.695
-hsb_head,power_mw,11.2492
-hsb_head,setup_slack_ns,0.068845
-hsb_head,synth_cells,17212
-hsb_head,timed_endpoints,21382
-hsb_head,wire_length_um,1.39937e+06
+hsb_head,power_mw,7.78585
+hsb_head,setup_slack_ns,0.032407
+hsb_head,synth_cells,17280
+hsb_head,timed_endpoints,21428
+hsb_head,wire_length_um,1.39358e+06
 hsb_top,bench_row_cycles,116
-hsb_top,cell_area_um2,358720
+hsb_top,cell_area_um2,336900
 hsb_top,core_area_um2,1.03438e+07
 hsb_top,die_area_um2,1.03932e+07
-hsb_top,excepted_endpoints,396
+hsb_top,excepted_endpoints,386
 hsb_top,exceptions,12
-hsb_top,hold_slack_ns,0.027201
+hsb_top,hold_slack_ns,0.032146
 hsb_top,max_delays_ns,8.695
 hsb_top,period_ns,8.695
-hsb_top,power_mw,58.4213
-hsb_top,setup_slack_ns,0.204057
+hsb_top,power_mw,38.8785
+hsb_top,setup_slack_ns,0.112832
 hsb_top,synth_cells,7113
-hsb_top,timed_endpoints,17290
-hsb_top,wire_length_um,2.94156e+06
+hsb_top,timed_endpoints,17285
+hsb_top,wire_length_um,2.84824e+06

@@ -12,57 +12,48 @@ once and placed four times, with 17 SRAM macros in all.
 
 ![Routed partition hsb_head: four SRAMs along the north and south edges, logic between](doc/images/hsb_head_routed.png)
 
-The pictures show release-1.1a's routed top after its final fix stage
-(`make picture-top-routed`) and release-1.1's routed partition (`make picture-head`). The
-partition's figures below come from release-1.1, the `make signoff` run of commit e9b7f84
-from a clean checkout; the top's come from release-1.1a, which took the top of that build
-again from its ECO round at commit 3f68338 (the partition's stages found their inputs
-unchanged). Both runs are recorded in `runs/release_1_1.rst`. Figures of release 1.0 name
-release-1.
+The pictures show release-1.2's routed top after its final fix stage (`make
+picture-top-routed`) and its routed partition (`make picture-head`). Release 1.2's figures
+below come from release-1.2, one `make signoff` of commit 1bbff45 from a fresh clone with
+an empty build folder, and its release runs (record *Release 1.2 run* in `runs/`).
+Release 1.1's come from release-1.1 and release-1.1a (record *Release 1.1 run*), and
+release 1.0's name release-1.
 
-**Status: release 1.1 is signed off at both levels.** `signoff run --release` ends in
-SIGNOFF PASS on the partition (30 checks, release-1.1's build) and on the top (31 checks,
-release-1.1a's), both run from the project folder, so `lock` was checked too. Every own
-check passes: flat timing at both corners, tap spread, insertion (4.591 ns at slow), skew
-of `clk` and `ring_clk`, hold buffers, utilization, the link budgets, the four-state
-simulation and the scan shift of both levels. `make handoff-repeat` built the hand-off
-twice from the two release runs (34 files, databases of commit 6539ca6) and found every
-file equal. The release was not
-built by one `make signoff` from a clean checkout of one commit: the partition's figures
-come from the clean run of commit e9b7f84, and the top's from the same build taken again
-from its ECO round at commit 3f68338 (see Closed and open).
-
-**Release 1.2 is in progress** (clock power, section Release 1.2 below). Its changes to
-the RTL and the flow have landed, and none of its figures is signed off yet.
+**Status: release 1.2 is signed off at both levels.** `signoff run --release` ends in
+SIGNOFF PASS on the partition (30 checks) and on the top (31 checks, `lock`, `levels` and
+`record` included), both on the build of release-1.2 in a folder where `lock` applies, with
+the figures recorded from that build. Every own check passes on it, and both power targets
+are met. The scan shift checks failed inside the release run on a fault of the check's
+chain trace, and passed on the same databases after its fix (see Open). HANDOFF_STATUS
 
 ## Targets and results
 
-| Target | Specification | Release 1.1 (partition release-1.1, top release-1.1a) | Release 1.0 (release-1) |
+| Target | Specification | Release 1.2 (release-1.2) | Release 1.1 (partition release-1.1, top release-1.1a) |
 |---|---|---|---|
-| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition sign-off setup +0.069 ns, hold +0.012 ns; top sign-off setup +0.204 ns, hold +0.027 ns; flat setup +0.167 ns slow, hold +0.012 ns fast | partition +0.037 / +0.007; top +0.108 / +0.008; flat +0.054 / +0.008 |
+| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition sign-off setup +0.032 ns, hold +0.028 ns; top sign-off setup +0.113 ns, hold +0.032 ns; flat setup +0.067 ns slow, hold +0.032 ns fast | partition +0.069 / +0.012; top +0.204 / +0.027; flat +0.167 / +0.012 |
 | Row time | at most 116 input cycles | 116 | 116 |
-| Cells | about 76,000 as placed, 17 SRAM macros | 17,212 + 7,113 at synthesis (unchanged RTL); 22,801 a routed partition (676 tie cells), 14,610 in the routed top (524 tie cells), 105,814 in all | 27,257 a partition (5,141 tie cells), 17,865 top, 126,893 in all |
-| Standard-cell area | | partition 500,373 um2, top 358,720 um2 | 532,376 and 384,983 um2 |
-| Utilization of the partition's rows | 53% within one point | 53.1% | 53.0% |
-| Partition outline | | 1,157.28 x 1,179.36 um (1,364,850 um2) | 1,150.08 x 1,239.84 um (1,425,915 um2) |
-| Die rectangle / L | | 3,675.84 x 2,827.44 um, 10.39 / 7.79 mm2 | 3,833.28 x 2,948.40 um, 11.30 / 8.48 mm2 |
-| Die area (locked goal) | 11,302,043 um2 top, 1,425,920 um2 partition | 1.0393e7 and 1.3648e6 um2; sign-off `goals` passes | 1.1302e7 and 1.4259e6 um2 |
-| Wire length | | partition 1.399 m, top 2.942 m | 1.434 m and 3.041 m |
+| Cells | about 76,000 as placed, 17 SRAM macros | 17,280 + 7,113 at synthesis; 22,420 a routed partition, 13,904 in the routed top, 103,584 in all | 17,212 + 7,113 at synthesis; 22,801 a routed partition, 14,610 in the routed top, 105,814 in all |
+| Standard-cell area | | partition 482,362 um2, top 336,900 um2 | 500,373 and 358,720 um2 |
+| Utilization of the partition's rows | 53% within one point | 53.3% | 53.1% |
+| Partition outline | | 1,157.28 x 1,179.36 um (1,364,850 um2), as release 1.1 | 1,157.28 x 1,179.36 um |
+| Die rectangle / L | | 3,675.84 x 2,827.44 um, 10.39 / 7.79 mm2, as release 1.1 | same |
+| Die area (locked goal) | 10,393,218 um2 top, 1,364,850 um2 partition | 1.0393e7 and 1.3648e6 um2; sign-off `goals` passes | same |
+| Wire length | | partition 1.394 m, top 2.848 m | 1.399 m and 2.942 m |
 | Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; sign-off `sdc` passes on both levels | same |
-| Tap arrival spread | 100 ps at both corners | 29 ps slow, 27 ps fast | 28 and 43 ps |
-| Insertion delay | 5.1 ns, clock pin to any flop | 4.591 ns slow, 2.019 ns fast | 4.645 and 2.045 ns |
-| Skew across the hierarchy | 0.8 ns | `clk` 0.606 ns slow, 0.289 ns fast; `ring_clk` 0.696 ns slow, 0.317 ns fast | `clk` 0.597 / 0.324, `ring_clk` 0.496 / 0.215 |
-| Hold buffers | under 10% of cell area | partition 1.75% (536 cells); top 0.75% (168 cells) | 1.47% and 1.53% |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.057%, top 0.941%; sign-off `ir` passes | 0.052% and 0.372% |
-| Power, workload at the typical corner | | partition 11.25 mW, top 58.42 mW (leakage 7.6 and 5.4 uW) | 11.44 and 60.34 mW |
+| Tap arrival spread | 100 ps at both corners | 27 ps slow, 50 ps fast | 29 and 27 ps |
+| Insertion delay | 5.1 ns, clock pin to any flop | 3.826 ns slow, 1.580 ns fast | 4.591 and 2.019 ns |
+| Skew across the hierarchy | 0.8 ns | `clk` 0.700 ns slow, 0.357 ns fast; `ring_clk` 0.529 ns slow, 0.226 ns fast | `clk` 0.606 / 0.289, `ring_clk` 0.696 / 0.317 |
+| Hold buffers | under 10% of cell area | partition 2.41% (712 cells); top 1.43% (299 cells) | 1.75% and 0.75% |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.030%, top 0.434%; sign-off `ir` passes | 0.057% and 0.941% |
+| Power, workload at the typical corner | release 1.2: top at most 52.58 mW, clock cells of both levels at most 20.07 mW | partition 7.786 mW, top 38.879 mW (leakage 6.9 and 4.7 uW); clock cells 13.55 mW | 11.249 and 58.421 mW; clock cells 28.67 mW |
 | Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | sign-off `mutants` and `coverage` pass on both levels | pass |
 
 The sign-off figures come from `signoff run signoff/hsb_head.toml -j 4 --out
-build/signoff/head_full` (release-1.1, started by `make signoff`) and `signoff run
-signoff/hsb_top.toml -j 8 --out build/signoff/top_full` (release-1.1a, `make signoff-top`),
-and the release runs `signoff run ... --release` on both levels printed the same figures.
-The own checks' figures come from `make check-flat check-clock-targets check-link-budget`
-on release-1.1a.
+build/signoff/head_full` and `signoff run signoff/hsb_top.toml -j 8 --out
+build/signoff/top_full` in release-1.2's `make signoff`, and the release runs printed
+the same figures (`--release`, `-j 8`, into `build/signoff/head_release` and
+`build/signoff/top_release`). The own checks' figures come from `make check-flat check-clock-targets
+check-link-budget check-clock-power report-clock-wire` in the same `make signoff`.
 
 ## Release 1.1
 
@@ -97,112 +88,105 @@ its rows and reshaped so that the width and height chains of the L meet: 1,157.2
 - A stage that finds its inputs unchanged notes the commit beside its stamp, so that the
   hand-off can name one commit for stages built at different commits with the same inputs.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 recovers clock power at both levels with the function unchanged. The
 specification's section Clock power gives the breakdown, the derivations and the targets.
+Release note:
 
-- `make check-clock-power` groups sign-off's power of each instance on the workload by
-  clock, by part of the clock network and by cell, lists the flops that no clock gate
-  serves with how often they change, and judges the release's targets on the top's run. It
-  is shown failing on a power table with one clock buffer's row removed.
-- Release 1.1, built again from a fresh clone of commit 7881e9c (release-1.1r), spends
-  28.67 mW of its 58.42 mW on clock buffers, repeaters, delay stages and dummy loads:
-  4 x 4.71 mW in the partitions and 9.82 mW in the top. Its 761 partition flops clocked every
-  cycle take 3.53 mW more.
+- Power on the workload at the typical corner: the top's `power_mw` (four partitions and
+  the top) falls from 58.42 to 38.88 mW (-33%, target at most 52.58 mW), and the clock
+  buffers, repeaters, delay stages and dummy loads of both levels from 28.67 to 13.55 mW
+  (-53%, target at most 20.07 mW).
 - The partition's tree is sized from the slew limit: clusters of 8 within 150 um,
   `sg13g2_buf_4` levels and leaves, `sg13g2_buf_8` only at the roots, no dummy loads, and
   hold repaired with 0.08 ns of margin before routing.
-- The seam counters are clock gated: 228 flops of each partition that took a new value in
-  under 1% of the workload's cycles. The locked testbench, coverage and mutants pass, and
-  the scan shift and four-state simulations pass on the placed partition.
+- The seam counters are clock gated (RTL change after freeze, for this power report): 228
+  flops of each partition that took a new value in under 1% of the workload's cycles. The
+  locked testbench, coverage, mutants, equivalence, scan shift and four-state pass.
 - The top's groups are fed over TopMetal from feed buffers in the spine above the H-tree's
-  columns, delay cells (`sg13g2_dlygate4sd3_1`, `sg13g2_buf_1`) stand ahead of the taps and
-  branches in place of `sg13g2_buf_16` stages, and the ring node's groups are balanced.
+  columns, delay cells (`sg13g2_dlygate4sd3_1`, `sg13g2_dlygate4sd1_1`, `sg13g2_buf_1`)
+  stand ahead of the taps and branches in place of `sg13g2_buf_16` stages, and the ring
+  node's groups are balanced. `sg13g2_buf_16` in the top's clock falls from 319 to 77.
+- The final fix stage puts diodes beside the inputs of the cells that it adds before its
+  route and keeps clock nets on TopMetal in the antenna rounds' global route, so the trunk
+  of the H-tree stays on TopMetal (the tap spread was 121 ps without it in a preview).
+- The top's supply pins are written by one step, one shape a strap end.
+- New reports: `make check-clock-power` (clock power by part and cell, the free flops'
+  activity, the release's targets), `make report-clock-wire` (clock wire by layer, delay
+  cells on the link inputs) and `make report-release-table` (the before-and-after table of
+  two builds), each shown failing on a bad input.
+- The scan chain check traces clocks through delay cells, which the partition's balance
+  now puts on clock nets.
 - A review of the changed clock plan found six faults (design review, section Review of
-  the release 1.2 clock plan). Its fixes have landed; the runs that cover them are the
-  release run's.
+  the release 1.2 clock plan); the release run covers each.
 
-| Figure | Release 1.1 (release-1.1r) | Preview: head-power-5 (f412477) and top-power-2 (40cfd90) | Target |
+Before and after, from release-1.1r (a clean `make signoff` of release 1.1's commit
+7881e9c) and release-1.2, by `make report-release-table`; the full table, with power by
+kind and clock cells by type at each level, is in record *Release 1.2 run*:
+
+| Figure | Release 1.1 (release-1.1r) | Release 1.2 (release-1.2) | Change |
 |---|---|---|---|
-| Top `power_mw` (four partitions and the top) | 58.42 mW | 38.89 mW (-33%) | at most 52.58 mW |
-| Clock cells of both levels | 28.67 mW | 13.56 mW (4 x 2.343 + 4.186), -53% | at most 20.07 mW |
-| Partition `power_mw` | 11.249 mW | 7.786 mW | |
-| Partition clock cells | 4.712 mW | 2.343 mW | |
-| Partition flops clocked every cycle | 761, 3.53 mW | 541, 2.42 mW | |
-| Cell area, partition / top | 500,370 / 358,720 um2 | 482,362 / 336,687 um2 | |
-| Sign-off setup / hold, partition | +0.068 / +0.012 ns | +0.032 / +0.028 ns | 0 |
-| Sign-off setup / hold, top | +0.204 / +0.027 ns | +0.100 / +0.032 ns | 0 |
-| Flat setup slow / hold fast | +0.167 / +0.012 ns | +0.067 / +0.032 ns | 0 |
-| Insertion, slow / fast | 4.591 / 2.019 ns | 3.961 / 1.735 ns | 5.1 ns |
-| Skew `clk`, slow / fast | 0.606 / 0.289 ns | 0.699 / 0.395 ns | 0.8 ns |
-| Skew `ring_clk`, slow / fast | 0.696 / 0.317 ns | 0.529 / 0.226 ns | 0.8 ns |
-| Tap spread, slow / fast | 29 / 27 ps | 121 / 111 ps | 100 ps |
-| Hold buffers, top / partition | 0.75% / 1.75% | 1.43% / 2.41% | under 10% |
-| Top IR drop (sign-off `ir`) | 0.941% | 0.434% | 2% |
-| Clock wire, partition / top | 255,085 / 238,684 um | 256,776 / 218,997 um | |
+| Top `power_mw`, four partitions and top | 58.421 mW | 38.879 mW | -33% |
+| Partition `power_mw` | 11.249 mW | 7.786 mW | -31% |
+| Top's own cells | 13.425 mW | 7.735 mW | -42% |
+| Clock cells of both levels | 28.667 mW | 13.549 mW | -53% |
+| Clock cells, partition / top | 4.712 / 9.817 mW | 2.343 / 4.179 mW | -50% / -57% |
+| Partition clock cells by type | 1,812 `buf_8`, 231 small inverters | 1,251 `buf_4`, 162 `buf_8`, 6 `buf_1`, 2 `dlygate4sd1` | |
+| Top clock cells by type | 319 `buf_16`, 1,106 `buf_8`, 565 inverters | 77 `buf_16`, 184 `buf_8`, 906 `buf_4`, 97 `buf_1`, 20 delay cells | |
+| Partition flops on the free tree | 722, 3.481 mW | 502, 2.371 mW | |
+| Leakage, partition / top | 7.63 / 5.40 uW | 6.90 / 4.67 uW | |
+| Clock wire, partition | 255,085 um | 256,776 um | +1% |
+| Clock wire, top | 238,684 um (TopMetal1 2,811, TopMetal2 5,639) | 219,078 um (TopMetal1 8,000, TopMetal2 12,232) | -8% |
+| Link inputs with two delay cells | 51 of 54 | 54 of 54 | |
+| Hold buffers, partition / top | 1.75% / 0.75% | 2.41% / 1.43% | |
+| Sign-off setup / hold, partition | +0.069 / +0.012 ns | +0.032 / +0.028 ns | |
+| Sign-off setup / hold, top | +0.204 / +0.027 ns | +0.113 / +0.032 ns | |
+| Flat setup slow / hold fast | +0.167 / +0.012 ns | +0.067 / +0.032 ns | |
+| Insertion, slow / fast | 4.591 / 2.019 ns | 3.826 / 1.580 ns | |
+| Tap spread, slow / fast | 29 / 27 ps | 27 / 50 ps | |
+| Skew `clk`, slow / fast | 0.606 / 0.289 ns | 0.700 / 0.357 ns | |
+| Skew `ring_clk`, slow / fast | 0.696 / 0.317 ns | 0.529 / 0.226 ns | |
+| IR drop, top `VSS` | 0.941% at a `buf_16` of the tree to the link 3 groups (2483, 1108) | 0.434% at a far-leaf repeater of the link 3 groups (2483, 858) | |
+| IR drop, partition `VSS` | 0.057% at a tree buffer (662, 658) | 0.028% at the `clk` root buffer (582, 673) | |
 
-Top-power-2 is the first top built against head-power-5, the partition with the review's
-fixes: the top's sign-off passed every check but `levels` (the partition's run fails
-`record`) and `record` (release 1.1's figures), with `clocks` (port skew) and `gatesim`
-passing, and every own check passed but the tap spread. The partition pins were 121 ps apart
-at the slow corner because the final fix stage's antenna repair routed the H-tree's trunk
-again, onto 1.8 mm of Metal3 (record *Clock power*, section Top against head-power-5). The
-final fix stage now puts diodes beside the inputs of the cells that it adds before its
-route and keeps clock nets on TopMetal in the global route of any antenna round after it;
-on top-power-2's ECO result that gave 27 / 50 ps (top-power-2f; the record gives the other
-tries). No whole top and no release run has been made with these changes.
-
-Open for release 1.2:
-- The release run (one `make signoff` from a fresh clone of the release commit) and its
-  `make handoff-repeat` and `signoff run --release` on each level, with the before-and-after
-  table against release 1.1 from that run. The figures above are previews.
-- The tap spread with the changed final fix stage, through a whole top (top-power-2 missed
-  it at 121 ps; the fix stage's tries on its ECO result are in the record).
-- The H-tree's branches to heads 0 and 2 leave TopMetal2 in the top's ECO, which routes every
-  net again (992 and 1,146 um of Metal3 in top-power-2); the final fix balances them on the
-  ECO's extraction.
-- Link budgets: derived again from top-power-2 by the budgets' rule (worst path with the tap
-  term at its limit, rounded down to 0.05 ns), `clk` would take -0.45, -0.30 and -0.25 ns
-  at the slow, typical and fast corners against -0.50, -0.35 and -0.30 now, and `ring_clk`
-  -0.35 ns at all three against -0.40, -0.35 and -0.35. They are left as they are: 0.05 ns
-  less at the fast corner would not let one delay cell do the work under the partition's
-  hold margin of 0.08 ns, and all 54 link inputs of head-power-5 carry two (51 of 54 in
-  release-1.1r's final database, `make report-clock-wire`).
-- The beat input registers (178 flops a partition, a new word in 13% to 100% of cycles) stay
-  on the free clock: they take the broadcast bus at the partition's edge, where no earlier
-  enable exists. The rest of the free flops are small groups or change often.
-- The groups are balanced to the partitions at the slow corner only; at the fast corner
-  they may end up to about 0.12 ns after them (review finding R4-5), which flat hold judges
-  (+0.032 ns in top-power-2).
+Setup margin fell at both levels. The partition's worst path at sign-off is now a neighbor
+link input (`east_in_word[2]` to the east dose checker's link register, +0.032 ns), whose
+input delay is the link budget's, and the top's a ready input into link FIFO 1 (+0.113 ns).
+`clk` skew is set by the top's own flops, which arrive from 3.127 to 3.826 ns at the slow
+corner (3.985 to 4.591 ns in release-1.1a's run); the partitions' flops span 3.159 to
+3.691 ns (`make check-clock-targets`).
 
 ## Closed and open
 
 Closed:
 - Specification, interface, review table, budgets, floorplan and integration notes in `doc/`,
-  with the release 1.1 outline and the review of the changed floorplan (design review,
-  section Review of the release 1.1 floorplan).
+  with the release 1.1 outline, the review of the changed floorplan (design review, section
+  Review of the release 1.1 floorplan) and the review of the release 1.2 clock plan.
 - RTL of both levels, the reference model and the self-checking testbench (the testbench
   files equal the locked ones), a partition bench for the neighbor-link faults, and coverage
   in CI.
-- The partition from RTL to GDS and sign-off on the new outline: SIGNOFF PASS in
-  release-1.1, with the same figures as head-full-9, and in its `--release` run.
-- Shared tie cells at both levels (floorplan notes, section Tie cells) and the outline
-  derived again, with the review of the changed floorplan.
-- The top from RTL to GDS on the new outline: SIGNOFF PASS in the `--release` run of
-  release-1.1a, `antenna` and `record` included, with the top's figures recorded from that
-  build.
-- Insertion at the slow corner: 4.591 ns against 5.1 ns (release-1.1a; 5.503 ns in
-  release-1.1). The cause was a clock net of the top's tree rerouted round head 2 by the
-  ECO's global route (record *Release 1.1 run*, section Insertion at the slow corner).
-- Flat timing across both levels at both corners, the link hold budgets at three corners,
-  scan shift through every chain of both levels in both simulators, and the four-state
-  simulation (release-1.1 and release-1.1a).
-- The flat reference register trails the views' one by 0.038 ns at the slow corner
-  (`reference_arrival.tcl` on release-1.1a), inside the final fix stage's 0.05 ns margin.
-- `make handoff-repeat` and `make check-link-budget`, each shown failing on a bad input, and
+- Release 1.2 built by one `make signoff` of commit 1bbff45 from a fresh clone with an empty
+  build folder, where sign-off's `lock` check applies (release-1.2, 148 min at 8 threads).
+  `signoff run --release`: SIGNOFF PASS on both levels, with `lock`, `levels` and `record`.
+- Release 1.2's power targets: top `power_mw` 38.879 mW against at most 52.58 mW, clock
+  cells of both levels 13.549 mW against at most 20.07 mW (`make check-clock-power`).
+- Every own check on release-1.2: flat timing at both corners, tap spread, insertion, skew
+  of `clk` and `ring_clk` at both corners, hold buffers, utilization, the link budgets at
+  three corners, the four-state simulation, and the scan shift of both levels in both
+  simulators (run at a599fe8 on the release databases, see Open).
+- The top's tree no longer reaches its groups through a Metal2 to Metal5 tree with
+  repeaters: the groups are fed over TopMetal, the top's worst `VSS` drop fell from 0.941% to
+  0.434%, and `sg13g2_buf_16` in the top's clock from 319 to 77.
+- The H-tree's trunk stays on TopMetal through the final fix stage (tap spread 27 / 50 ps).
+- One supply pin shape a strap end at the top, written by one step.
+- `ring_clk` skew back to 0.529 ns at the slow corner (0.696 ns in release 1.1): the ring
+  pin chains stay `sg13g2_buf_16` and the ring node's groups are balanced.
+- Release 1.1 (partition release-1.1, top release-1.1a) stays buildable from its commit
+  (Commands).
+- `make handoff-repeat`, `make check-link-budget`, `make check-clock-power`, `make
+  report-clock-wire` and `make report-release-table`, each shown failing on a bad input, and
   the hand-off's check of stage commits shown failing on stamps of another commit.
-- The layout pictures take their height from the layout.
 
 Open:
 - Release 1.1 has not been built by one `make signoff` from a clean checkout of one
@@ -210,32 +194,35 @@ Open:
   taken again from its ECO round at commit 3f68338, whose change reaches only the top's ECO
   stage; every earlier stage found its inputs unchanged. Such a run takes about 5.5 hours on
   this machine.
-- 37 of the 54 neighbor-link inputs carry two delay cells. One `sg13g2_dlygate4sd3_1`, the
-  kit's longest delay cell, leaves 25 of them short of hold at the fast corner (record *Area
-  recovery*, section Delay on the neighbor links).
-- The partition's first global route needs 42 of its 50 extra rounds to reach zero overflow
-  in release-1.1, and 26 to 35 with release 1.2's tree, whose antenna reroute then stopped
-  on one gcell at the mask SRAM's west edge (head-power-3 and -4). Over the north SRAMs
-  Metal5 is the only horizontal layer; with all its tracks the global route stage of
-  head-power-4's clock tree took 2 extra rounds and passed (record *Clock power*, section
-  Global route of the partition), and so did head-power-5's, which then routed and passed
-  every sign-off check but `record`. The 24 output-buffer entry trees still start from one
-  center.
+- The scan checks of release-1.2's `make signoff` failed in the chain trace, which took the
+  delay cells of the partition's balance on clock nets for a foreign clock source; commit
+  a599fe8 corrects the trace, and both scan checks passed on the release databases in a run
+  of their own, not in the release run.
+- All 54 neighbor-link inputs carry two delay cells (51 in release-1.1r). One
+  `sg13g2_dlygate4sd3_1`, the kit's longest delay cell, does not cover the fast corner's
+  hold under the partition's 0.08 ns hold margin. Link budgets derived again from the new
+  tree by the budgets' rule (-0.45 / -0.30 / -0.25 ns on `clk`, -0.35 ns on `ring_clk`) are
+  not taken, since 0.05 ns less at the fast corner would not let one cell do the work.
+- The H-tree's branches to heads 0 and 2 leave TopMetal in the top's ECO, which routes every
+  net again (1,203 and 1,204 um below TopMetal in release-1.2); the final fix stage balances
+  them on the ECO's extraction. Why the stock antenna round would reroute the trunk, which
+  the final fix stage now prevents by holding clock layers, was not found.
+- The beat input registers (178 flops a partition, a new word in 13% to 100% of cycles) stay
+  on the free clock: they take the broadcast bus at the partition's edge, where no earlier
+  enable exists.
+- The groups are balanced to the partitions at the slow corner only; at the fast corner
+  they may end up to about 0.12 ns after them (review finding R4-5), which flat hold judges
+  (+0.032 ns in release-1.2).
+- The partition's first global route took 2 extra rounds in release-1.2 (42 in
+  release-1.1r) with Metal5 given all its tracks over the north SRAMs; the 24 output-buffer
+  entry trees still start from one center.
+- Sign-off's equivalence check of the partition rests 2 of its 16,029 compare points
+  (`none_increment[1]` of the east and west dose counters) on 20,000 random cycles, not a
+  proof; it passes with that note, as in release 1.1.
 - The ties of head 3's constant `east_in` pins stand about 600 um from them, since no row
   lies nearer.
 - The kit's extra DRC rules have not run on either level: sign-off leaves them out of a
   release of over 10,000 cells, and says so in its `drc` note.
-- Each strap end of the top carries two overlapping supply pin shapes in release 1.1, 5 um and
-  2 um long: pdngen leaves one pin of 84 shapes a net at the ends of the straps that it
-  extends to the outline, though the grid names no pin layers, and the supply pin script added
-  its own. From commit 50dd30b the script removes the grid step's shapes and writes one a
-  strap end (84 a net on release 1.1's tapcell database); no routed top has been built with
-  it yet.
-- In release 1.1 the top's clock tree from the branch point to its group taps is the tree
-  builder's, on Metal2 to Metal5 with repeaters: 1.8 to 2.3 ns from the branch point to the
-  taps of the west groups at the slow corner (release-1.1's extraction), and the
-  partitions' branches are delayed to meet it. The top's worst `VSS` drop (0.941%) sits at
-  one of its repeaters. Release 1.2 feeds the groups over TopMetal; it is not yet built.
 
 ## Commands
 
@@ -256,26 +243,37 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make check-plan`, `make check-fourstate`, `make check-scan-head`, `make check-scan-top` | plan check, four-state and scan shift simulations |
 | `make check-clock-power` | the power of each level's clock network by part and cell on sign-off's workload, the free flops' activity, and release 1.2's power targets |
 | `make report-clock-wire` | routed clock wire by layer at each level and the delay cells on the partition's link inputs, from the final databases |
+| `make report-release-table` | the before-and-after table of this build against another (`RELEASE_BEFORE_BUILD`) |
 | `make check-counter` | the gated seam counter against the ungated one, cycle by cycle |
 | `make picture-head`, `make picture-top-routed` | the layout pictures |
 
 Releases are named by their commit, and the repository has no tags. A release is built
 again from a checkout of its commit with `build` empty or linked to a new folder, so that
-every stage runs and stamps its result with that commit. Release 1.0 is commit 4757224. Release 1.1's databases are those of commit 6539ca6
-(the partition built at e9b7f84 and the top's ECO and fix stages at 3f68338, every stage
-found current at 6539ca6):
+every stage runs and stamps its result with that commit. Release 1.0 is commit 4757224.
+Release 1.1's databases are those of commit 6539ca6 (the partition built at e9b7f84 and the
+top's ECO and fix stages at 3f68338, every stage found current at 6539ca6). Release 1.2's
+are those of commit 1bbff45, built by one `make signoff` (release-1.2):
 
 ```
-git checkout 6539ca6      # or 4757224 for release 1.0
+git checkout 1bbff45      # or 6539ca6 for release 1.1, 4757224 for release 1.0
 make signoff THREADS=8
 make handoff HANDOFF_HEAD_OUT=build/signoff/head_full HANDOFF_TOP_OUT=build/signoff/top_full
 ```
+
+At 1bbff45 `make signoff` ends as release-1.2 did: runs/signoff.csv still holds release
+1.1's figures, so both sign-off runs fail `record` (and the top's `levels`), and the scan
+checks' chain trace fails on the delay cells that the partition's balance puts on clock
+nets. A checkout of the commit that records release 1.2 builds the same databases, since
+none of its changes since 1bbff45 is read by a stage, and its sign-off runs compare with
+release 1.2's recorded figures; a whole `make signoff` of that commit has not been run (its
+record, release and scan runs were made on release-1.2's build).
 
 A later commit that changes only documents, records, tests or the hand-off scripts can hand
 off that build with `HANDOFF_BUILD_COMMIT` set to the release commit. A stage whose inputs a
 later commit leaves unchanged does not run again and notes that commit beside its stamp, and
 the hand-off accepts a stamp so noted. Release 1.1's hand-off was made with
 `make handoff-repeat HANDOFF_HEAD_OUT=build/signoff/head_release HANDOFF_TOP_OUT=build/signoff/top_release`
-at commit 6539ca6.
+at commit 6539ca6, and release 1.2's likewise at HANDOFF_COMMIT (record *Release 1.2 run*,
+section Hand-off).
 
 Runs and their records are in `runs/`.
