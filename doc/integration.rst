@@ -380,8 +380,11 @@ without a driving cell on any port, because the model would otherwise count the 
 driver into every arc.
 
 The hand-off's branch table (``clock/htree_branches.txt``) times each H-tree branch on
-sign-off's extraction. In the hand-off of release-1.1a each branch holds 17 or 18
-``sg13g2_buf_16``, most of them delay stages of the clock balance, and 3,553 to 4,766 um of
-wire, mostly on TopMetal2 and TopMetal1 (head 2's branch carries 3,187 um of TopMetal2 where
-the others carry 1,044 to 1,981 um, and head 3's 1,450 um of Metal5). The root-to-tap delay
-is 2.423 to 2.452 ns at the slow corner and 1.131 to 1.159 ns at the fast one.
+sign-off's extraction. In the hand-off of release-1.2 each branch holds 9 or 10
+``sg13g2_buf_16``, five or six of them delay stages that the ECO and the final fix stage
+added at the branch point, and 3,228 to 4,517 um of wire counted from the root with the
+shared trunk. The branches to heads 1 and 3 run mostly on TopMetal1 and TopMetal2 (head 3's
+with 645 um of Metal5); those to heads 0 and 2 carry 1,032 and 1,240 um of Metal3, where the
+ECO routed them again. The root-to-tap delay is 1.462 to 1.489 ns at the slow corner and
+0.637 to 0.687 ns at the fast one (spread 27 and 50 ps). In release-1.1a each branch held
+17 or 18 ``sg13g2_buf_16`` and took 2.423 to 2.452 ns at the slow corner.

@@ -675,7 +675,7 @@ holds the same files.
    * - release-1.2
      - both
      - 1bbff45, fresh clone, ``make signoff THREADS=8`` (148 min); record runs and ``--release`` runs at a599fe8 on its build
-     - sign-off of both levels; every own check; scan checks failed in the chain trace and passed at a599fe8; ``--release``: RELEASE_ROW
+     - sign-off of both levels; every own check; scan checks failed in the chain trace and passed at a599fe8; ``--release``: SIGNOFF PASS on both levels; hand-off built twice and equal
      - partition +0.032, top +0.113, flat +0.067
      - 0
      - partition +0.028, top +0.032, flat +0.032 fast

@@ -346,7 +346,24 @@ taken out of the slow corner's clock target log.
 Hand-off
 --------
 
-HANDOFF
+At commit e5669b7, which records the release, ``make views-routed top-fix THREADS=8`` found
+every stage's inputs unchanged and noted the commit beside each stamp, and the hand-off was
+built twice on the release build from the two release runs (14:52 to 15:08)::
+
+    make handoff-repeat HANDOFF_THREADS=4 HANDOFF_HEAD_OUT=build/signoff/head_release \
+      HANDOFF_TOP_OUT=build/signoff/top_release HANDOFF_HEAD_RUN=release-1.2 HANDOFF_TOP_RUN=release-1.2
+    HANDOFF PROVENANCE PASS: commit e5669b780cc973fa092fde5e6ba67485a3c45d28
+    HANDOFF PASS: build/handoff, 34 files of commit e5669b7
+    handoff 1 took 454 s
+    handoff 2 took 445 s
+    HANDOFF REPEAT PASS: 15 made files equal (0 apart from volatile lines), 19 copied files equal (0 apart from volatile lines)
+
+The manifest names each stamp with the commit that built it and the commit at which it was
+found current, for example ``stamp top:fix build/flow/hsb_top/stamps/fix 1bbff45... clean
+current at e5669b7...``, and both sign-off runs with their verdict (PASS). The hand-off's
+H-tree table gives 9 or 10 ``sg13g2_buf_16`` a branch (17 or 18 in release-1.1a), 3,228 to
+4,517 um of wire counted from the root, and 1.462 to 1.489 ns from root to tap at the slow
+corner (spread 27 ps; 50 ps at the fast corner).
 
 Not run or not checked
 ----------------------

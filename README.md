@@ -24,7 +24,9 @@ SIGNOFF PASS on the partition (30 checks) and on the top (31 checks, `lock`, `le
 `record` included), both on the build of release-1.2 in a folder where `lock` applies, with
 the figures recorded from that build. Every own check passes on it, and both power targets
 are met. The scan shift checks failed inside the release run on a fault of the check's
-chain trace, and passed on the same databases after its fix (see Open). HANDOFF_STATUS
+chain trace, and passed on the same databases after its fix (see Open). `make handoff-repeat` built the hand-off twice
+from the two release runs (34 files, databases of commit 1bbff45 found current at e5669b7)
+and found every file equal.
 
 ## Targets and results
 
@@ -273,7 +275,7 @@ off that build with `HANDOFF_BUILD_COMMIT` set to the release commit. A stage wh
 later commit leaves unchanged does not run again and notes that commit beside its stamp, and
 the hand-off accepts a stamp so noted. Release 1.1's hand-off was made with
 `make handoff-repeat HANDOFF_HEAD_OUT=build/signoff/head_release HANDOFF_TOP_OUT=build/signoff/top_release`
-at commit 6539ca6, and release 1.2's likewise at HANDOFF_COMMIT (record *Release 1.2 run*,
+at commit 6539ca6, and release 1.2's likewise at commit e5669b7 (record *Release 1.2 run*,
 section Hand-off).
 
 Runs and their records are in `runs/`.
