@@ -54,6 +54,7 @@ ci-flow:
 	$(MAKE) check-fourstate-fails
 	$(MAKE) check-counter
 	$(MAKE) check-counter-fails
+	$(MAKE) check-throughput
 	$(MAKE) check-scan-head
 	$(MAKE) check-scan-head-fails
 

@@ -71,7 +71,8 @@
       "+test=code15",
       "+test=sof",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=short_runs"
     ]
   },
   "spec": "doc/interface.rst",

@@ -110,3 +110,17 @@ check-counter-fails:
 	  ! bash tests/counter/run.sh $(COUNTER_BAD)/$$case $(COUNTER_BAD)/$$case/hsb_dose_counter.sv || exit 1; \
 	  grep '^COUNTER COMPARE FAIL' $(COUNTER_BAD)/$$case/sim.log || exit 1; \
 	done
+
+# HEAD THROUGHPUT
+# Rows at full rate must pass through the partition 116 cycles apart at every accepted
+# output buffer depth while the head driver takes 64 beats every 116 cycles, and the check
+# must fail when the driver takes only 60.
+THROUGHPUT_RTL ?= rtl
+
+.PHONY: check-throughput check-throughput-fails
+check-throughput:
+	bash tests/throughput/run.sh $(CHECKS)/throughput $(THROUGHPUT_RTL)
+
+check-throughput-fails:
+	! bash tests/throughput/run.sh $(CHECKS)/throughput_slow $(THROUGHPUT_RTL) +ready_cycles=60
+	grep '^THROUGHPUT FAIL: 64 of 64 runs failed' $(CHECKS)/throughput_slow/sim.log
