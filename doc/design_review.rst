@@ -150,7 +150,7 @@ layout rows wait for the routed top and flat timing.
        never served and the node stays busy.
      - high
      - A core reset sets a ring-domain core-down flag in every node. While it is set the
-       node answers every access at once with an error, and it clears once the core is out
+       node answers every access with an error within three ring cycles, and it clears once the core is out
        of reset and has seen the request low (interface, Core handshake).
      - ``+test=core_reset``
      - passes
@@ -408,6 +408,75 @@ existed at the time, so the flat figures were not worked.
      - The top is built against the new partition's views before any figure is quoted.
      - the release run
      - closed: release-1.2 builds the top against its own partition
+
+Ring node, core reset and output buffer repairs
+-----------------------------------------------
+
+Four faults of the release 1.2 RTL were found at the ports and in the crossings of the core
+reset, after layout. Each row gives the failing case and the repair. Rows R5-2 and R5-3 are
+timing hazards of the reset, which a zero-delay simulation cannot show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R5-1
+     - A read is pending in node 1. Runs of five bytes to node 1, each followed by one idle
+       cycle, keep the node frozen, since a run that ends early leaves the frame active up
+       to the idle cycle and the next run's byte 0 freezes the node again. A collect after
+       40 such runs still reads busy, 242 ring cycles after byte 7.
+     - high
+     - The node freezes its completion only while a byte of a frame to it is in its input
+       stage (interface, Frame start and Core handshake).
+     - ``+test=short_runs``, every node, runs of 1 to 7 bytes
+     - passes
+   * - R5-2
+     - The core reset sets ``core_down`` and clears ``request`` between ring edges, and both
+       reached the next state of ``pending``, ``done_flag``, ``error_flag`` and the data
+       register's clock gate. A reset in the setup window of a ring edge could clear
+       ``pending`` without ``done``, so software polling for ``done`` waits forever, or
+       report a dropped write as done without error.
+     - high
+     - The completion logic takes ``core_down`` and ``request`` through two-flop
+       synchronizers in the ring domain, and the request toward the core keeps its
+       asynchronous clear. The error completion comes at the third ring edge after the
+       reset (interface, Core handshake). A flag set while the synchronized ``core_down``
+       is high keeps the failure, and holds the request low, until the access ends. Without
+       it, a short reset that ended while a frame held the completion let the node raise
+       the request and fail the access at one edge, and the core then made the write.
+     - ``+test=core_reset``, with a collect at that edge in every node
+     - passes
+   * - R5-3
+     - A ring write to the idle mask bank waits behind a data-path read when ``rst_n``
+       falls. ``beat_valid`` clears before ``mask_req``, so the macro's write enable rises
+       while its address moves from the data path's to the ring's, and a clock edge then
+       writes at an address made of bits of both, possibly in the active bank. The grid and
+       seed ports have the same structure.
+     - high
+     - Every flop that drives a table macro's enable, write or address clears at a clock
+       edge: ``beat_valid``, the mask port's wait flags and ``mask_req``; the grid fetch
+       state, the grid port's flags and ``grid_req``; the aligner's row start and panel
+       flags, the seed port's flags, the next seed index and ``seed_req``. The line buffers
+       need nothing, since their contents are cleared data anyway.
+     - ``+test=core_reset``, table contents read back after resets during table writes
+     - passes
+   * - R5-4
+     - With ``OUTBUF_DEPTH`` = 8 and a driver ready in 64 evenly spread cycles of 116, rows
+       start about 127 cycles apart. In the 32 write cycles of a row the reads stall and the
+       driver takes about 18 beats, more than the output buffer and the top's link FIFO
+       hold with the credit loop's latency.
+     - medium
+     - The output buffer holds ``OUTBUF_DEPTH`` + 8 entries, and the delivered depth is 16,
+       which keeps the 24 entries of release 1.2 (specification, Per-row budget and Sizes
+       and margins).
+     - ``make check-throughput``, depths 8, 12, 16 and 24, both link FIFO models
+     - passes: 64 of 64 runs
 
 Raised and not a fault
 ----------------------

@@ -44,9 +44,9 @@ have no reset, and ring-domain state is kept.
 - After a core reset the aligner discards beats until one with ``rast_sof`` = 1. That beat
   is beat 0 of row 0 of a new panel. Discarded beats are accepted (``rast_ready`` = 1) and
   have no effect.
-- A ring access that is pending when ``rst_n`` falls completes with an error. So does every
-  access started while the core is in reset or has not yet seen the request line low since
-  it left reset (see `Core handshake`_).
+- A ring access that is pending when ``rst_n`` falls completes with an error within three
+  ring cycles. So does every access started while the core is in reset or has not yet seen
+  the request line low since it left reset (see `Core handshake`_).
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -203,8 +203,11 @@ the cycle in which it first sees the request.
 - The data path has priority at a table port. It holds a table port for at most 4
   consecutive core cycles, so a ring access waits at most 4 core cycles for its port.
 - ``rst_n`` low asynchronously sets a ring-domain flag in every node. While the flag is set
-  the node holds its request low, and it completes the pending access and every new one with
-  ``error`` = 1 at once. The flag is cleared through a synchronizer once the core is out of
+  the node holds its request low. The node's completion logic sees the flag through a
+  two-flop synchronizer, and it completes the pending access and every new one with
+  ``error`` = 1 at the third ``ring_clk`` edge after ``rst_n`` falls, or once a frame to the
+  node that is passing then has gone. An access whose acknowledge the node has taken before
+  then completes without error. The flag is cleared through a synchronizer once the core is out of
   reset and has seen the request low. A core reset pulse shorter than a ring cycle sets the
   flag too.
 - After a core reset the core takes no request until its synchronized request has been low

@@ -64,7 +64,10 @@ Line-buffer reads                   64
 Spare, for pipeline bubbles         20
 =================================== ==========
 
-The output buffer only smooths the read stalls, so throughput does not depend on its depth.
+Reads stall in the 32 write cycles of a row, and in that time a head driver takes about 18
+beats. The output buffer therefore holds ``OUTBUF_DEPTH`` + 8 entries. The 8 fixed entries
+and the top's link FIFO carry the link through the write cycles, so throughput does not
+depend on ``OUTBUF_DEPTH`` anywhere in its accepted range of 8 to 24.
 A head driver must take 64 beats every 116 cycles on average. If it takes fewer, the output
 buffer and then the row slots fill, and the aligner waits at the next row boundary.
 
@@ -105,7 +108,7 @@ Remapper            interpolates the offset field and shifts the read  offset gr
                     words to the output group                          1P 256x32
 Dose checker        exchanges overlap decisions with both neighbors    flop FIFOs
                     and counts pixels kept by both or by neither
-Output buffer       ``OUTBUF_DEPTH`` entries of 64 data bits and       flops
+Output buffer       ``OUTBUF_DEPTH`` + 8 entries of 64 data bits and   flops
                     ``hd_last`` onto the credit link
 Ring node           registers, table access and status, with the       none
                     core handshake
@@ -169,8 +172,8 @@ aligned in time. Each side has a receive FIFO of 8 words that absorbs the skew, 
 that finds it full is dropped and flagged. The neighbor links carry no logic and have no
 ready.
 
-The output buffer is a flop FIFO whose depth is the design's sizing parameter (see `Sizes
-and margins`_). It feeds the top's link FIFO over the credit link, starting with 8 credits,
+The output buffer is a flop FIFO of ``OUTBUF_DEPTH`` + 8 entries, and ``OUTBUF_DEPTH`` is the
+design's sizing parameter (see `Sizes and margins`_). It feeds the top's link FIFO over the credit link, starting with 8 credits,
 one for each entry of the link FIFO.
 
 Register ring
@@ -238,7 +241,8 @@ interface* and listed here with the hazard that each removes.
 
 - **Core-down flag.** A core reset asynchronously sets a ring-domain flag in every node.
   While it is set, the node holds its request low and completes the pending access and
-  every new one at once with an error. It is cleared through a synchronizer once the core
+  every new one with an error, within three ring cycles of the reset, since the completion
+  logic sees the flag through a synchronizer. It is cleared through a synchronizer once the core
   is out of reset and has seen the request low. Without it, a ring access started during a
   core reset hangs its node.
 - **Offset saturation.** The integer row offset is saturated to 0 to 6 rows and the integer
@@ -564,10 +568,11 @@ As placed, 4 heads + top about 76,000
 
 The output buffer depth moves the size most. An entry is 65 flops with their share of the
 read multiplexer, about 130 cells in a head and about 520 as placed (an estimate). The
-accepted range of 8 to 24 entries therefore moves the total by about 4,200 cells either way
-of the planned 16. We count at the first synthesis of each level, with the flow's own
-synthesis script, and set the depth in 8 to 24 that brings the total of four heads and the
-top nearest 76,000 cells.
+accepted range of 8 to 24 for ``OUTBUF_DEPTH`` therefore moves the total by about 4,200
+cells either way of the planned 16. We count at the first synthesis of each level, with the
+flow's own synthesis script, and set the depth in 8 to 24 that brings the total of four
+heads and the top nearest 76,000 cells. The buffer holds 8 entries more than
+``OUTBUF_DEPTH`` (see `Per-row budget`_), so the entry counts below are ``OUTBUF_DEPTH`` + 8.
 
 The first synthesis gives these figures. Cell counts include the SRAM macros; the top's
 count leaves out the four head instances.
@@ -582,13 +587,13 @@ Output buffer cells per entry                   135, from two plain Yosys runs o
 ``hsb_top`` cells (flow)                        7,260
 Total at 16 entries                             about 71,900
 Total at 24 entries                             76,244
-``OUTBUF_DEPTH`` set                            24
+``OUTBUF_DEPTH`` set                            16, which gives the 24 entries
 =============================================== ================================================
 
 As placed the count is higher than at synthesis. The placed partition holds 24,482 cells,
 of which 5,141 are tie cells (one for each reset pin of a flop without a reset) and 3,133
 are buffers added by repair. The placed top holds about 12,750 cells. The throughput does
-not depend on the depth, so the choice has no functional effect.
+not depend on ``OUTBUF_DEPTH``, so the choice has no functional effect.
 
 Verification plan
 -----------------

@@ -54,3 +54,20 @@ on the partition and passed on both levels. One new survivor is equivalent:
 ``count_moved`` stuck at 1 opens the successor's gate in every cycle, which is what the
 counter did before it was gated. Only the power changes, and no pin shows it. The known
 survivor with a seam counter's clear stuck at 1 was drawn again at the top.
+
+Ring node, core reset and output buffer repairs
+-----------------------------------------------
+
+With the repairs of review rows R5-1 to R5-4, ``make function`` drew new mutants, since the
+text of eight modules changed, and passed on both levels. Seven survivors are of the kinds
+above: the mask SRAM's read enable held during writes (both levels), a seam counter's clear
+stuck at 1, ``core_ready`` stuck at 1, ``count_moved`` stuck at 1, and the grid fetch's
+yield to a waiting ring access taken out, which delays that access by a few core cycles.
+Two are new:
+
+- ``low_sum[8]`` inverted in the seam counter's saturation test changes the count only
+  once the upper 24 bits are full, after about 2^32 counts.
+- ``grid_closing`` stuck at 0 changes nothing, because the head's registers clear
+  ``grid_req`` at the edge that ends ``grid_done``, so the port never sees the old request
+  again. The flag is kept for a request that a later change may hold longer.
+

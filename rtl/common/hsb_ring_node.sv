@@ -101,6 +101,9 @@ module hsb_ring_node (
   logic        request;          // request to the core
   logic        acknowledge_ring; // core acknowledge, synchronized
   logic        core_down;        // the core is in reset or has not yet seen the request low
+  logic        core_down_ring;   // core_down, synchronized
+  logic        core_lost;        // the core was down while the access was pending
+  logic        request_ring;     // request, synchronized
   logic        core_ready_ring;
   logic        core_error;
   logic [31:0] core_rdata;
@@ -118,21 +121,31 @@ module hsb_ring_node (
   logic complete_fail;
   logic raise_request;
 
-  // Completion waits while a frame to this node passes, so that the frame's
-  // status and data bytes all show the state in which it arrived.
-  assign frozen = (frame_active && frame_addressed) || (byte_zero && node_match);
+  // Completion waits while a byte of a frame to this node is in the input
+  // stage, so that the frame's status and data bytes all show the state in
+  // which it arrived.
+  assign frozen = own_byte || (byte_zero && node_match);
 
+  // The core reset changes core_down and request between ring edges, so the
+  // completion flops and the data register's gate see them only through
+  // synchronizers. An error completion therefore comes three edges after
+  // the core reset asserts. A short reset can end while a frame holds the
+  // completion, so core_lost keeps the failure until the access ends, and
+  // the request is not raised again for it.
   assign start_access = own_status && !pending && (frame_operation == OP_READ || frame_operation == OP_WRITE);
-  assign complete_fail = pending && core_down && !frozen;
-  assign complete_ack = pending && request && acknowledge_ring && !core_down && !frozen;
-  assign raise_request = pending && !request && !acknowledge_ring && !core_down;
+  assign complete_fail = pending && (core_down_ring || core_lost) && !frozen;
+  assign complete_ack = pending && request_ring && acknowledge_ring && !core_down_ring && !core_lost && !frozen;
+  assign raise_request = pending && !request && !acknowledge_ring && !core_down_ring && !core_lost;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       pending <= 1'b0;
       done_flag <= 1'b0;
       error_flag <= 1'b0;
+      core_lost <= 1'b0;
     end else begin
+      core_lost <= pending && !(complete_ack || complete_fail) && (core_lost || core_down_ring);
+
       if (start_access) begin
         pending <= 1'b1;
         done_flag <= 1'b0;
@@ -160,6 +173,13 @@ module hsb_ring_node (
     end
   end
 
+  hsb_sync2 u_request_ring_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (request),
+    .q     (request_ring)
+  );
+
   // The core-down flag sets at once with the core reset, even one shorter
   // than a ring cycle, and clears only through the synchronizer.
   hsb_sync2 u_core_ready_sync (
@@ -176,6 +196,13 @@ module hsb_ring_node (
       core_down <= !core_ready_ring;
     end
   end
+
+  hsb_sync2 u_core_down_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (core_down),
+    .q     (core_down_ring)
+  );
 
   hsb_sync2 u_acknowledge_sync (
     .clk   (ring_clk),

@@ -71,7 +71,9 @@ module hsb_beat_input (
   assign head_beat = in_beat_q - first_beat;
   assign selected = in_valid_q && head_beat[6:5] == 2'b00;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The beat valid drives the mask macro's enable and address, so it is
+  // cleared at a clock edge and never moves between edges with the reset.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin

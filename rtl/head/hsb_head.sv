@@ -1,6 +1,6 @@
 // Head partition: blends, buffers, remaps and sends one head's strip, with its register ring node.
 module hsb_head #(
-  parameter int OUTBUF_DEPTH = 24
+  parameter int OUTBUF_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         ring_clk,

@@ -93,8 +93,6 @@ module hsb_head_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      grid_req <= 1'b0;
-      mask_req <= 1'b0;
       access_done <= 1'b0;
       access_error <= 1'b0;
     end else begin
@@ -104,6 +102,18 @@ module hsb_head_regs (
         busy <= 1'b0;
       end
 
+      access_done <= (take && !is_grid && !is_mask) || table_done;
+      access_error <= take && (!mapped || (access_write && read_only)) && !is_grid && !is_mask;
+    end
+  end
+
+  // The table requests drive the macros' enables, so a core reset clears
+  // them at a clock edge and never between edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grid_req <= 1'b0;
+      mask_req <= 1'b0;
+    end else begin
       if (take && is_grid) begin
         grid_req <= 1'b1;
       end else if (grid_done) begin
@@ -115,9 +125,6 @@ module hsb_head_regs (
       end else if (mask_done) begin
         mask_req <= 1'b0;
       end
-
-      access_done <= (take && !is_grid && !is_mask) || table_done;
-      access_error <= take && (!mapped || (access_write && read_only)) && !is_grid && !is_mask;
     end
   end
 

@@ -49,7 +49,9 @@ module hsb_offset_interp #(
   assign fetch_start = fetch_active && !stage_valid[1] && (items_reserved != 2'(ITEM_DEPTH)) && !(ring_waiting && stage_valid[2]);
   assign fetch_open = !fetch_active && (stage_valid[3:1] == 3'b000) && (fetch_seq != rows_started);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The fetch state drives the grid macro's enable and address, so a core
+  // reset clears it at a clock edge and never between edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
       fetch_seq <= '0;
@@ -109,8 +111,9 @@ module hsb_offset_interp #(
 
   // TABLE PORT
   // The request may still be high in the cycles after grid_done, so a new
-  // access waits until it has been seen low.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // access waits until it has been seen low. These flops are cleared at a
+  // clock edge, as the fetch state is.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       grid_pending <= 1'b0;
       grid_done <= 1'b0;

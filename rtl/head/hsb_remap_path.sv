@@ -27,6 +27,11 @@ module hsb_remap_path #(
 
   localparam int GROUP_DEPTH = 4;
 
+  // The line buffer's 32 write cycles of a row stall the reads, and in that time a driver at
+  // 64 beats in 116 cycles takes about 18 beats. Eight entries beyond OUTBUF_DEPTH, with the
+  // top's link FIFO, carry the link through them at every depth.
+  localparam int BURST_ENTRIES = 8;
+
   // ROW SEQUENCE
   // Rows take slots by their arrival count modulo 8, not by row index, so
   // that the first row of a panel never lands on a slot that the last row
@@ -195,7 +200,7 @@ module hsb_remap_path #(
 
   // OUTPUT BUFFER
   hsb_output_buffer #(
-    .DEPTH   (OUTBUF_DEPTH),
+    .DEPTH   (OUTBUF_DEPTH + BURST_ENTRIES),
     .CREDITS (LINK_CREDITS)
   ) u_output_buffer (
     .clk         (clk),

@@ -85,7 +85,9 @@ module hsb_stitch_blender (
     .rdata  (sram_rdata)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // These flops drive the macro's enable and address, so a core reset
+  // clears them at a clock edge and never between edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_wait <= 1'b0;
       table_sent <= 1'b0;

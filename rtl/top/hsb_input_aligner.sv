@@ -136,15 +136,23 @@ module hsb_input_aligner (
     if (!rst_n) begin
       a_valid_q <= 1'b0;
       a_zero_q <= 1'b0;
-      a_start_q <= 1'b0;
-      a_panel_q <= 1'b0;
       a_end_q <= 1'b0;
     end else begin
       a_valid_q <= emit;
       a_zero_q <= pad;
+      a_end_q <= row_done;
+    end
+  end
+
+  // The row start and panel flags drive the seed macro's enable and address,
+  // so a core reset clears them at a clock edge and never between edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_start_q <= 1'b0;
+      a_panel_q <= 1'b0;
+    end else begin
       a_start_q <= (row_take & ~in_row_q) | release_held;
       a_panel_q <= (row_take & ~in_row_q & rast_sof) | release_held;
-      a_end_q <= row_done;
     end
   end
 

@@ -41,17 +41,25 @@ module hsb_row_sequencer (
   // power-up clears them without an edge of a gated clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_index_q <= 9'd0;
       row_index_q <= 7'd0;
       row_first_q <= 1'b0;
       row_bank_q <= 1'b0;
       row_count_q <= 32'd0;
     end else if (row_start) begin
-      next_index_q <= index + 9'd1;
       row_index_q <= index[6:0];
       row_first_q <= row_panel_start;
       row_bank_q <= mask_bank;
       row_count_q <= row_count_q + 32'd1;
+    end
+  end
+
+  // The next index is the seed macro's address, so a core reset clears it at a
+  // clock edge and never between edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_index_q <= 9'd0;
+    end else if (row_start) begin
+      next_index_q <= index + 9'd1;
     end
   end
 
@@ -87,7 +95,9 @@ module hsb_row_sequencer (
     .rdata  (sram_rdata)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // These flops drive the macro's enable, so a core reset clears them at a
+  // clock edge and never between edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_busy_q <= 1'b0;
       table_go_q <= 1'b0;

@@ -63,9 +63,17 @@ module hsb_top_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
-      seed_req_q <= 1'b0;
     end else begin
       busy_q <= (busy_q | start) & access_valid;
+    end
+  end
+
+  // The seed request drives the seed macro's enable, so a core reset clears
+  // it at a clock edge and never between edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seed_req_q <= 1'b0;
+    end else begin
       seed_req_q <= (seed_req_q | (start & is_seed)) & ~seed_done;
     end
   end
