@@ -56,6 +56,7 @@ core-domain registers and tables are kept. A core-domain access already in progr
 completed by the core and its result is dropped. A frame whose first byte is sampled at E4
 or later, with ``ring_in_valid`` low at the edge before it, is executed. A frame that was
 already running when the node left reset is dropped at that node (see `Frame start`_).
+These rules hold at the ring ports of either level.
 
 Rasterizer input
 ----------------
@@ -80,6 +81,7 @@ every accepted beat.
   holds it, drops ``rast_ready``, sends beats ``b`` to 115 of the current row with all
   pixels 0, and sets ``STATUS.sof_in_row`` in the top node. After the usual slot check it
   sends the held beat as beat 0 of row 0 of a new panel and raises ``rast_ready`` again.
+  That row's seed and bank are taken when the held beat is sent.
   ``rast_ready`` comes from a flop and never depends on ``rast_valid`` or ``rast_sof`` in
   the same cycle.
 - The row index is 16 bits and wraps, with no effect but on the seed address and the mask
@@ -215,6 +217,9 @@ the cycle in which it first sees the request.
 - A ring reset clears the request. The core finishes an access that it has already copied,
   raises its acknowledge and lowers it again when it sees the request low.
 
+An access completes within 16 ring cycles of byte 7 of the frame that started it, or 24 for
+the first access after a ring reset.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -255,7 +260,8 @@ Address      Name           Access   Contents
 ============ ============== ======== ===================================================
 
 The four counters are 32 bits and saturate. A write of any value clears a counter (WC). All
-core-domain registers are cleared by ``rst_n``.
+core-domain registers are cleared by ``rst_n``. Bits not listed read 0, and a write to them
+changes nothing.
 
 Row broadcast and mask banks
 ----------------------------
@@ -374,9 +380,10 @@ strobe                             reached the core uses the old bank, a later o
                                    but all four heads use the same bank
 ``SEED[k]`` write and the row      the row's read goes first and sees the old word; a write
 start that reads ``SEED[k]``       completed earlier is seen
-``GRID`` write during traffic      rows within one row of the write may use old words, new
-                                   words or a mix; software writes the grid while the data
-                                   path is idle when this matters
+``GRID`` write during traffic      the rows in flight when the write reaches the core, and
+                                   the row after them, may use old words, new words or a
+                                   mix; software writes the grid while the data path is idle
+                                   when this matters
 ``MASK`` write to a bank in use    see `Row broadcast and mask banks`_
 line-buffer write and read         the write goes first and the read stalls
 sticky status bit set and cleared  the bit stays set
@@ -387,12 +394,13 @@ in one cycle
 ================================== =========================================================
 
 A collect or read frame returns the data of the last completed read. That register has no
-reset, so its value before the first read is undefined. After a ring reset ``error``,
-``done`` and ``busy`` are 0. A run of valid bytes shorter than eight starts no access, but if
+reset, so its value before the first read is undefined. After a read that ends with an error
+the data bytes are undefined until the next read that ends without one. After a ring reset
+``error``, ``done`` and ``busy`` are 0. A run of valid bytes shorter than eight starts no access, but if
 it addressed the node its data bytes may already have been replaced.
 
-The dose checker pairs words within a row. At a row's first overlap word, any of the
-previous row's own words still unpaired are discarded.
+The dose checker pairs words within a row. At a row's first overlap word of a seam, any of
+the previous row's own words of that seam still unpaired are discarded.
 
 A head lowers ``slot_ready`` when beat 0 of its strip reaches its line buffer. The aligner
 reads ``slot_ready`` at the next row boundary, so the delay from the aligner taking a beat
@@ -451,6 +459,9 @@ Port                 Direction  Function
 ``ring_out_valid``   out        ring byte out
 ``ring_out_data``    out [7:0]
 ==================== ========== ==============================================================
+
+``row_seed``, ``row_index``, ``row_first`` and ``row_bank`` are read only in the cycle of
+``row_strobe``.
 
 The partition starts with ``LINK_CREDITS`` = 8 credits and spends one on each ``hd_valid``
 beat. The top's link FIFO for each head holds 8 entries. The beat bus carries every beat of

@@ -69,7 +69,9 @@ beats. The output buffer therefore holds ``OUTBUF_DEPTH`` + 8 entries. The 8 fix
 and the top's link FIFO carry the link through the write cycles, so throughput does not
 depend on ``OUTBUF_DEPTH`` anywhere in its accepted range of 8 to 24.
 A head driver must take 64 beats every 116 cycles on average. If it takes fewer, the output
-buffer and then the row slots fill, and the aligner waits at the next row boundary.
+buffer and then the row slots fill, and the aligner waits at the next row boundary. Full rate
+needs a driver that is ready at an even pace of at least 64 cycles in 116, as a serializer at
+the data rate is; with its ready cycles bunched the row time is not specified.
 
 Top units
 ---------
@@ -195,8 +197,8 @@ cycles in a node. The frame format, the register map and the exact cycle rules a
   of either domain then cannot change the data that the other side is about to use.
 - The data path has priority at a table port and holds it for at most 4 consecutive core
   cycles, so the wait of a ring access for its port is bounded.
-- A frame starts only where valid rises after at least one idle ring cycle. A frame whose
-  start a node missed is passed on and not executed.
+- A frame starts only where valid rises after at least one idle ring cycle. A node that
+  missed a frame's start holds the rest of that frame back.
 
 Clocks, resets and modes
 ------------------------
