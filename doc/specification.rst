@@ -621,7 +621,11 @@ Run                What it must check
                    the first accepting cycle after it
 ``sof``            ``rast_sof`` at beats 1, 50 and 115, once with ``hd0_ready`` held low
 ``core_reset``     core reset alone in every phase of the handshake and in mid-traffic,
-                   an access in the first cycle after it
+                   an access in the first cycle after it, the error completion at the
+                   third ring edge in every node, every scratch table word read back
+                   after resets during seed, grid and mask writes
+``short_runs``     runs of 1 to 7 bytes to each node behind a read, then a collect that
+                   must find the read done
 ``code15``         weight code 15, every seam pixel kept by exactly one head
 ``bank_busy``      ``STATUS.bank_busy`` against rows in flight after a bank switch
 ================== ======================================================================
@@ -632,15 +636,16 @@ The project's own checks cover what the sign-off command does not:
 - a short four-state simulation (Icarus) in which no control output is unknown after reset,
 - flat timing across both levels with extracted parasitics at both corners, which also
   measures the tap spread, the insertion and skew across levels and the neighbor-link hold,
-- the hold buffer share of cell area.
+- the hold buffer share of cell area,
+- the row time of one partition at every accepted ``OUTBUF_DEPTH`` with a driver ready in
+  64 evenly spread cycles of 116 (``make check-throughput``).
 
 Sign-off is the ``signoff`` command, configured in ``signoff/`` for ``hsb_head`` and
 ``hsb_top``. The design is signed off when one rebuild from a clean checkout gives a pass at
 both levels and the project's own checks pass.
 
 The testbench runs pass on the RTL, and a bench of one partition adds the neighbor-link
-faults that the top's pins cannot reach. The project's own checks listed above have not
-been written yet.
+faults that the top's pins cannot reach.
 
 RTL freeze
 ----------

@@ -683,6 +683,28 @@ holds the same files.
      - 0
      - 22,420 and 13,904
      - 482,362 and 336,900
+   * - repair-0
+     - both
+     - work tree with the RTL of the first port repair (before ``core_lost``), ``make signoff THREADS=8``
+     - stopped in the top's flow after 56 min, when ``+test=core_reset`` failed on that RTL
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not counted
+     - not measured
+   * - repair-1
+     - both
+     - work tree with the RTL, flow and sign-off files of 7203df6, empty build folder, ``make signoff THREADS=8``; partition sign-off from 329e9a0 on its build
+     - partition: routed, ECO, views, SIGNOFF PASS (``head_record``); top: stopped in detailed route's third antenna round
+     - partition +0.088
+     - 0
+     - partition +0.026 fast
+     - partition 0
+     - partition 0
+     - 22,565 (partition)
+     - 485,336 (partition)
 
 Records
 -------
@@ -711,3 +733,6 @@ Records
   against release-1.1r and the hand-off.
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.
+- `Port repairs run <port_repairs.rst>`_: the four RTL faults and their tests, repair-0,
+  repair-1 with the partition's sign-off, the partition stages rebuilt by mistake, and the
+  top's stopped detailed route.

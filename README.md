@@ -12,50 +12,66 @@ once and placed four times, with 17 SRAM macros in all.
 
 ![Routed partition hsb_head: four SRAMs along the north and south edges, logic between](doc/images/hsb_head_routed.png)
 
-The pictures show release-1.2's routed top after its final fix stage (`make
-picture-top-routed`) and its routed partition (`make picture-head`). Release 1.2's figures
-below come from release-1.2, one `make signoff` of commit 1bbff45 from a fresh clone with
-an empty build folder, and its release runs (record *Release 1.2 run* in `runs/`).
-Release 1.1's come from release-1.1 and release-1.1a (record *Release 1.1 run*), and
-release 1.0's name release-1.
+The partition picture shows the routed partition of the port repairs (run repair-1, `make
+picture-head`), the top picture release 1.2's routed top after its final fix stage (`make
+picture-top-routed`), since the top of the repaired RTL has not been routed to the end yet.
 
-**Status: release 1.2 is signed off at both levels.** `signoff run --release` ends in
-SIGNOFF PASS on the partition (30 checks) and on the top (31 checks, `lock`, `levels` and
-`record` included), both on the build of release-1.2 in a folder where `lock` applies, with
-the figures recorded from that build. Every own check passes on it, and both power targets
-are met. The scan shift checks failed inside the release run on a fault of the check's
-chain trace, and passed on the same databases after its fix (see Open). `make handoff-repeat` built the hand-off twice
-from the two release runs (34 files, databases of commit 1bbff45 found current at e5669b7)
-and found every file equal.
+**Status: the port repairs (commit 7203df6) are signed off at the partition only.** Run
+repair-1, `make signoff THREADS=8` of a work tree with the RTL, flow and sign-off files of
+7203df6, built the partition again from an empty build folder, and `signoff run
+signoff/hsb_head.toml -j 4 --record --out build/signoff/head_record` at 329e9a0 (testbench
+with the new runs) ends in SIGNOFF PASS (29 checks, `lock` included). The top of the repaired
+RTL was still in its detailed route's antenna rounds when this commit was made, so it has no
+sign-off, flat timing or top-level own check yet, and `runs/signoff.csv` still holds release
+1.2's top figures. Release 1.2 (commit 1bbff45) was signed off at both levels, as recorded
+below, with the RTL that has the four faults.
 
 ## Targets and results
 
-| Target | Specification | Release 1.2 (release-1.2) | Release 1.1 (partition release-1.1, top release-1.1a) |
+| Target | Specification | Port repairs (repair-1, partition) | Release 1.2 (release-1.2) |
 |---|---|---|---|
-| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition sign-off setup +0.032 ns, hold +0.028 ns; top sign-off setup +0.113 ns, hold +0.032 ns; flat setup +0.067 ns slow, hold +0.032 ns fast | partition +0.069 / +0.012; top +0.204 / +0.027; flat +0.167 / +0.012 |
-| Row time | at most 116 input cycles | 116 | 116 |
-| Cells | about 76,000 as placed, 17 SRAM macros | 17,280 + 7,113 at synthesis; 22,420 a routed partition, 13,904 in the routed top, 103,584 in all | 17,212 + 7,113 at synthesis; 22,801 a routed partition, 14,610 in the routed top, 105,814 in all |
-| Standard-cell area | | partition 482,362 um2, top 336,900 um2 | 500,373 and 358,720 um2 |
-| Utilization of the partition's rows | 53% within one point | 53.3% | 53.1% |
-| Partition outline | | 1,157.28 x 1,179.36 um (1,364,850 um2), as release 1.1 | 1,157.28 x 1,179.36 um |
-| Die rectangle / L | | 3,675.84 x 2,827.44 um, 10.39 / 7.79 mm2, as release 1.1 | same |
-| Die area (locked goal) | 10,393,218 um2 top, 1,364,850 um2 partition | 1.0393e7 and 1.3648e6 um2; sign-off `goals` passes | same |
-| Wire length | | partition 1.394 m, top 2.848 m | 1.399 m and 2.942 m |
-| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; sign-off `sdc` passes on both levels | same |
-| Tap arrival spread | 100 ps at both corners | 27 ps slow, 50 ps fast | 29 and 27 ps |
-| Insertion delay | 5.1 ns, clock pin to any flop | 3.826 ns slow, 1.580 ns fast | 4.591 and 2.019 ns |
-| Skew across the hierarchy | 0.8 ns | `clk` 0.700 ns slow, 0.357 ns fast; `ring_clk` 0.529 ns slow, 0.226 ns fast | `clk` 0.606 / 0.289, `ring_clk` 0.696 / 0.317 |
-| Hold buffers | under 10% of cell area | partition 2.41% (712 cells); top 1.43% (299 cells) | 1.75% and 0.75% |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.030%, top 0.434%; sign-off `ir` passes | 0.057% and 0.941% |
-| Power, workload at the typical corner | release 1.2: top at most 52.58 mW, clock cells of both levels at most 20.07 mW | partition 7.786 mW, top 38.879 mW (leakage 6.9 and 4.7 uW); clock cells 13.55 mW | 11.249 and 58.421 mW; clock cells 28.67 mW |
-| Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | sign-off `mutants` and `coverage` pass on both levels | pass |
+| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition sign-off setup +0.088 ns, hold +0.026 ns (fast corner); top not signed off | partition +0.032 / +0.028; top +0.113 / +0.032; flat +0.067 slow / +0.032 fast |
+| Row time | at most 116 input cycles | 116 (bench); 116 at `OUTBUF_DEPTH` 8, 12, 16 and 24 with a paced driver (`make check-throughput`) | 116 (bench) |
+| Cells | about 76,000 as placed, 17 SRAM macros | 17,209 at synthesis; 22,565 a routed partition | 17,280 + 7,113 at synthesis; 22,420 a routed partition, 13,904 in the routed top, 103,584 in all |
+| Standard-cell area | | partition 485,336 um2 | partition 482,362 um2, top 336,900 um2 |
+| Utilization of the partition's rows | 53% within one point | 53.2% (`make check-clock-targets FLAT_LEVEL=head`) | 53.3% |
+| Partition outline | | 1,157.28 x 1,179.36 um, as release 1.2 | 1,157.28 x 1,179.36 um (1,364,850 um2) |
+| Die rectangle / L | | as release 1.2 | 3,675.84 x 2,827.44 um, 10.39 / 7.79 mm2 |
+| Wire length | | partition 1.397 m | partition 1.394 m, top 2.848 m |
+| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; partition `sdc` passes | both levels pass `sdc` |
+| Tap arrival spread | 100 ps at both corners | top not built | 27 ps slow, 50 ps fast |
+| Insertion delay | 5.1 ns, clock pin to any flop | top not built | 3.826 ns slow, 1.580 ns fast |
+| Skew across the hierarchy | 0.8 ns | top not built | `clk` 0.700 / 0.357 ns, `ring_clk` 0.529 / 0.226 ns |
+| Hold buffers | under 10% of cell area | partition 3.08% (917 cells); top not built | partition 2.41%, top 1.43% |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.051%; `ir` passes | partition 0.030%, top 0.434% |
+| Power, workload at the typical corner | release 1.2: top at most 52.58 mW, clock cells of both levels at most 20.07 mW | partition 7.877 mW | partition 7.786 mW, top 38.879 mW; clock cells 13.55 mW |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | partition 96.7% and 85.0%, lines 99.7%, branches 99.1%; `make function` passes on both levels | pass on both levels |
 
-The sign-off figures come from `signoff run signoff/hsb_head.toml -j 4 --out
-build/signoff/head_full` and `signoff run signoff/hsb_top.toml -j 8 --out
-build/signoff/top_full` in release-1.2's `make signoff`, and the release runs printed
-the same figures (`--release`, `-j 8`, into `build/signoff/head_release` and
-`build/signoff/top_release`). The own checks' figures come from `make check-flat check-clock-targets
-check-link-budget check-clock-power report-clock-wire` in the same `make signoff`.
+The repair-1 figures come from `build/signoff/head_record` (above), `make function` at
+7203df6's files (both levels) and `make check-throughput`. Release 1.2's come from
+release-1.2, one `make signoff` of commit 1bbff45 from a fresh clone, and its release runs
+(record *Release 1.2 run* in `runs/`); release 1.1's, which earlier versions of this table
+gave, are in record *Release 1.1 run*.
+
+## Port repairs
+
+Commit 7203df6 repairs four faults of release 1.2's RTL, each with a test that failed on
+the old RTL first (commit 7aa66c6, design review rows R5-1 to R5-4, record *Port repairs
+run*):
+
+- A run of ring bytes shorter than a frame no longer holds a pending access off in the
+  addressed node (`+test=short_runs`, every node).
+- The ring node's completion takes `core_down` and `request` through synchronizers, so a
+  core reset ends a pending access with an error at the third ring edge, and a flag holds
+  the failure and the request until the access ends (`+test=core_reset`).
+- Every flop that drives a table macro's enable, write or address clears at a clock edge,
+  so a core reset cannot write a table at a mixed address.
+- The output buffer holds `OUTBUF_DEPTH` + 8 entries, which carry a paced head driver
+  through the line buffer's write cycles at every accepted depth. The delivered depth is
+  16, which keeps release 1.2's 24 entries and size (`make check-throughput`).
+
+The documents state the error completion's latency and the buffer's sizing, and commit
+329e9a0 closes ten gaps of the interface and the specification.
 
 ## Release 1.1
 
@@ -165,9 +181,18 @@ Closed:
 - Specification, interface, review table, budgets, floorplan and integration notes in `doc/`,
   with the release 1.1 outline, the review of the changed floorplan (design review, section
   Review of the release 1.1 floorplan) and the review of the release 1.2 clock plan.
-- RTL of both levels, the reference model and the self-checking testbench (the testbench
-  files equal the locked ones), a partition bench for the neighbor-link faults, and coverage
-  in CI.
+- RTL of both levels, the reference model and the self-checking testbench (the model
+  equals the locked one), a partition bench for the neighbor-link faults, and coverage in
+  CI.
+- The port repairs of 7203df6 (design review rows R5-1 to R5-4), each with a test that
+  failed on release 1.2's RTL: `+test=short_runs`, the error latency and table read-back of
+  `+test=core_reset`, and `make check-throughput` (in CI). `make function` passes on both
+  levels with the repaired RTL.
+- The repaired partition: built again by run repair-1 and signed off (SIGNOFF PASS, 29
+  checks, `build/signoff/head_record`), with the scan shift of its routed netlist in both simulators (`make check-scan-head`
+  on the ECO's database) and the partition-alone clock targets and utilization.
+- The interface and specification gaps of commit 329e9a0 (access bound, row group timing,
+  data after a failed read, unlisted bits, and the others listed there).
 - Release 1.2 built by one `make signoff` of commit 1bbff45 from a fresh clone with an empty
   build folder, where sign-off's `lock` check applies (release-1.2, 148 min at 8 threads).
   `signoff run --release`: SIGNOFF PASS on both levels, with `lock`, `levels` and `record`.
@@ -191,6 +216,20 @@ Closed:
   the hand-off's check of stage commits shown failing on stamps of another commit.
 
 Open:
+- The top of the repaired RTL: run repair-1 was in the top's detailed route, in its
+  antenna rounds, when this commit was made. The top's sign-off, flat timing at both
+  corners, tap spread, insertion, skew, the link budgets, the clock power targets, the top's
+  scan shift and the hand-off of the repaired design have not run. The top figures in
+  `runs/signoff.csv` and the release 1.2 column are those of release 1.2's RTL.
+- The release 1.2 items below were measured on release 1.2's build and have not been
+  measured again on the repaired RTL, except where the port repairs' column gives a figure.
+- A stage of the build is stamped with the hash of its inputs' paths as well as their
+  content, and the paths are absolute, so a checkout in another folder rebuilds every stage
+  after synthesis. A `make picture-head` from a second checkout rebuilt the partition's
+  floorplan to global route in repair-1's build folder at 4 threads and was stopped in
+  detailed route; those stages were then built again from repair-1's work tree at 8 threads,
+  and the rebuilt route equals the one the final stage had taken, byte for byte (record *Port
+  repairs run*).
 - Release 1.1 has not been built by one `make signoff` from a clean checkout of one
   commit. The partition comes from such a run of commit e9b7f84 and the top from that build
   taken again from its ECO round at commit 3f68338, whose change reaches only the top's ECO
@@ -247,6 +286,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make report-clock-wire` | routed clock wire by layer at each level and the delay cells on the partition's link inputs, from the final databases |
 | `make report-release-table` | the before-and-after table of this build against another (`RELEASE_BEFORE_BUILD`) |
 | `make check-counter` | the gated seam counter against the ungated one, cycle by cycle |
+| `make check-throughput` | one partition at `OUTBUF_DEPTH` 8, 12, 16 and 24 with a head driver ready in 64 evenly spread cycles of 116, against 116 cycles a row |
 | `make picture-head`, `make picture-top-routed` | the layout pictures |
 
 Releases are named by their commit, and the repository has no tags. A release is built
