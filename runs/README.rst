@@ -697,7 +697,7 @@ holds the same files.
    * - repair-1
      - both
      - work tree with the RTL, flow and sign-off files of 7203df6, empty build folder, ``make signoff THREADS=8``; partition sign-off from 329e9a0 on its build
-     - partition: routed, ECO, views, SIGNOFF PASS (``head_record``); top: stopped in detailed route's third antenna round
+     - partition: routed, ECO, views, SIGNOFF PASS (``head_record``); top: routed, ECO round clean of antennas, final fix stage failed (FLW-0951)
      - partition +0.088
      - 0
      - partition +0.026 fast

@@ -54,7 +54,9 @@ Run repair-1
 
 Run repair-1 is ``make signoff THREADS=8`` of a work tree whose RTL, flow scripts,
 constraints and sign-off configurations equal those of commit 7203df6 (its testbench was
-still release 1.2's), started at 02:44 with an empty build folder.
+still release 1.2's), started at 02:44 with an empty build folder. At 04:48 its parent
+``make signoff`` was stopped, so that the sign-off runs and own checks would run with the
+new testbench instead; its ``make top-fix`` went on to the end.
 
 =========================================== ========= ======================================
 Stage                                       Ended     Took
@@ -66,24 +68,44 @@ Partition GDS                               03:25     3 min
 Partition ECO round                         03:41     16 min
 Partition routed views                      03:44     3 min
 Top synthesis to global route               03:53     9 min
-Top detailed route                          not ended over 1 h 50 min, see below
+Top detailed route with 5 antenna rounds     05:46     1 h 53 min
+Top GDS                                     05:49     3 min
+Top ECO round, 5 antenna rounds             06:51     1 h 2 min
+Top final fix stage                         06:59     failed (FLW-0951)
 =========================================== ========= ======================================
 
-The top's detailed route ended its first pass with 0 violations after about 1 h 20 min,
-three times as long as in release-1.2, while other work loaded the machine. The stock
-antenna repair then found 8 nets and started its second and third rounds of routing. In
-the third round the router reached 66 violations after its fourth optimization pass::
+The top's detailed route took three times as long as in release-1.2, on a machine loaded
+by other work. Its first pass ended with 0 violations after 19 min, and the stock antenna
+repair then found 85, 53, 39, 16 and 8 nets in five rounds, each a new routing pass of 10
+to 18 min, and left 16 nets for the ECO round and the final fix stage. In the fifth round
+one maze-routing worker of the router's guide-tiles pass ran alone on one thread for about
+20 minutes (``FlexDR::guideTilesFlow``, ``FlexGridGraph::search`` in a stack sample)::
 
     [INFO DRT-0199]   Number of violations = 66.
     [INFO DRT-0195] Start 4th guides tiles iteration.
 
-and from 05:21 spent over 20 minutes on one thread in a single maze-routing worker of that
-guide-tiles pass (``FlexDR::guideTilesFlow``, ``FlexGridGraph::search`` in a stack sample).
-The run was stopped there so that the work could land; the top's final, ECO and fix stages,
-its sign-off and every top-level own check did not run. The same stage took 39 min in all
-in release-1.2 on the same top flow, so the cause is not known: the repaired RTL changes
-the top's netlist only in the ring node, the aligner, the row sequencer and the top's
-registers.
+The top's ECO round's antenna repair found 41, 12, 6 and 2 nets and ended with none::
+
+    ECO: 0 nets over an antenna rule after 5 rounds of repair
+
+The final fix stage then stopped in its clock balance::
+
+    Clock ECO round 0: target 3.757 ns, partitions 3.757 3.687 3.628 3.723, groups control 3.486, aligner 3.410, ...
+    Clock ECO round 1: target 3.757 ns, partitions 3.757 3.776 3.721 3.723, groups control 3.569, aligner 3.485, ...
+    Clock ECO round 2: target 3.757 ns, partitions 3.757 3.776 3.819 3.813, groups control 3.659, aligner 3.575, ...
+    Clock ECO round 29: target 3.757 ns, partitions 4.630 4.658 4.701 4.694, groups control 3.659, ...
+    [ERROR FLW-0951] clock ECO: groups and partitions still apart after 30 rounds
+
+The four taps started 129 ps apart (3.628 to 3.757 ns), against 27 ps in release-1.2's
+run. A branch that trails the latest by over half a stage takes a stage of about 0.095 ns
+(design review, row R4-4), and with the taps that far apart each stage put its branch past
+the others, so from round 2 on the partitions took turns to pass each other and rose above
+the target by about 0.1 ns a round, while the groups stopped just under it. The rule needs a
+stop for a branch that is already at or past the target; it was not changed in this run.
+The top's sign-off and every top-level own check therefore did not run. The repaired RTL
+changes the top's own netlist only in the ring node, the aligner, the row sequencer and the
+top's registers; why the taps came 129 ps apart, and why the top's route needed five
+antenna rounds, was not found.
 
 Partition stages rebuilt by mistake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,7 +184,7 @@ Timed endpoints                 21,428           21,421
 Not run or not checked
 ----------------------
 
-- Everything above the partition: the top's route, ECO and fix stages, its sign-off, flat
+- Everything above the partition after the top's ECO round: the final fix stage, sign-off, flat
   timing, tap spread, insertion and skew across levels, link budgets at three corners,
   clock power, the top's scan shift, the hand-off and its repeat.
 - The access completion bound of the interface (16 ring cycles after byte 7, 24 for the

@@ -21,8 +21,9 @@ repair-1, `make signoff THREADS=8` of a work tree with the RTL, flow and sign-of
 7203df6, built the partition again from an empty build folder, and `signoff run
 signoff/hsb_head.toml -j 4 --record --out build/signoff/head_record` at 329e9a0 (testbench
 with the new runs) ends in SIGNOFF PASS (29 checks, `lock` included). The top of the repaired
-RTL was still in its detailed route's antenna rounds when this commit was made, so it has no
-sign-off, flat timing or top-level own check yet, and `runs/signoff.csv` still holds release
+RTL was routed and its ECO round ended clean of antenna faults, but the final fix stage
+stopped in its clock balance (FLW-0951, the four taps 129 ps apart before it and leapfrogging
+past the target after it), so the top has no sign-off, flat timing or top-level own check yet, and `runs/signoff.csv` still holds release
 1.2's top figures. Release 1.2 (commit 1bbff45) was signed off at both levels, as recorded
 below, with the RTL that has the four faults.
 
@@ -216,8 +217,12 @@ Closed:
   the hand-off's check of stage commits shown failing on stamps of another commit.
 
 Open:
-- The top of the repaired RTL: run repair-1 was in the top's detailed route, in its
-  antenna rounds, when this commit was made. The top's sign-off, flat timing at both
+- The top of the repaired RTL: run repair-1 routed it (1 h 53 min, five antenna rounds)
+  and ran its ECO round (five more antenna rounds, none left), and the final fix stage
+  failed with FLW-0951 after 30 rounds of clock balance: the taps came 129 ps apart
+  from the ECO, and the rule of review row R4-4 lets each branch's stage carry it past the
+  others and the target (record *Port repairs run*). The balance needs a stop for a
+  branch at or past the target. The top's sign-off, flat timing at both
   corners, tap spread, insertion, skew, the link budgets, the clock power targets, the top's
   scan shift and the hand-off of the repaired design have not run. The top figures in
   `runs/signoff.csv` and the release 1.2 column are those of release 1.2's RTL.
