@@ -36,6 +36,17 @@ global_route -start_incremental
 # on this extraction once more. Stages are only ever added, after a tap or a branch buffer.
 source [file join [file dirname [info script]] clock_eco.tcl]
 
+# PORT BUDGETS FROM THE BALANCED TREE
+# The SDC counts each port budget from the register nearest the mean clock arrival, which it
+# picks when it is read. The balance moves the groups' arrivals and not the mean, so the
+# register picked before it can be far from the mean after it: in repair-2's first final
+# fix, u_node/access_wdata[11] came 0.14 ns later, the budgets started that much later than
+# sign-off's, and a rasterizer input that the repairs timed at +0.18 ns of hold missed by
+# 0.021 ns at sign-off. The SDC is read again here, on the balanced tree.
+read_sdc $::env(FIX_SDC)
+set_propagated_clock [all_clocks]
+report_state "AFTER THE CLOCK BALANCE"
+
 # SIZING, THEN BUFFERS
 # Every repair here is timed on the extraction of this routed database. A net that it makes
 # has no extraction, and the resizer refuses estimates mixed with it (EST-0104), so a new
@@ -133,8 +144,11 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # new wires to come, that check holds: the delay cell that took hd2_ready's setup in
 # top-probe-5 came from a round that routed the whole top again after it. The rasterizer
 # inputs keep most of their setup budget and can take a delay cell (top-route-13 missed
-# hold on six of them by up to 11 ps with every port net held).
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.05
+# hold on six of them by up to 11 ps with every port net held). The margin is 0.08 ns:
+# the balance's new clock nets count no wire here, and in repair-2's first final fix the
+# two stages that it put ahead of the aligner's gate tap came 0.067 ns later at sign-off
+# than timed here, which a capture flop below that tap loses from its hold.
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.05
 
 # ANTENNA DIODES
 # In top-power-2's final fix, ten nets into new hold delay cells on rasterizer and beat-bus
