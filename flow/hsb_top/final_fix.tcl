@@ -129,17 +129,16 @@ dict for {name net} $nets {
   }
 }
 puts "Final fix: $split nets over a limit after sizing got a buffer behind their driver"
-# Setup is repaired to 0.05 ns. Flat timing counts the port budgets from a reference register
-# nearer the mean of both levels' flops. With ideal clock edges in the partition's views that
-# register arrived 0.054 ns after the views' one (top-route-13); the views now take the
-# H-tree's edge at the pin, which leaves the balance's residual of about 0.01 ns, and the
-# routing of the changed nets took up to 0.014 ns more.
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+# Setup is repaired to 0.1 ns. Sign-off counts the port budgets from the register nearest
+# the mean clock arrival of the finished layout, and this stage's own changes move that
+# mean: in repair-2's second final fix the rasterizer input rast_valid into the aligner's
+# count kept at least 0.05 ns here and ended at +0.009 ns at sign-off.
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 
 # HOLD
-# No delay cell goes where it would leave less than 0.05 ns of setup slack, so that hold
+# No delay cell goes where it would leave less than 0.08 ns of setup slack, so that hold
 # repair never spends a port's setup budget. Timed here on the extraction, with only short
 # new wires to come, that check holds: the delay cell that took hd2_ready's setup in
 # top-probe-5 came from a round that routed the whole top again after it. The rasterizer
@@ -148,7 +147,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # the balance's new clock nets count no wire here, and in repair-2's first final fix the
 # two stages that it put ahead of the aligner's gate tap came 0.067 ns later at sign-off
 # than timed here, which a capture flop below that tap loses from its hold.
-repair_timing -hold -hold_margin 0.08 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.08
 
 # ANTENNA DIODES
 # In top-power-2's final fix, ten nets into new hold delay cells on rasterizer and beat-bus
