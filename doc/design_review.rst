@@ -389,9 +389,10 @@ existed at the time, so the flat figures were not worked.
        stop rule assumed, so two branches 1 ps apart could end 93 ps apart.
      - medium
      - A branch takes a stage only when it trails the latest branch by over half a stage,
-       or when all four trail the target by a whole stage.
+       or when all four trail the target by a whole stage. This rule did not converge on
+       the layout of the port repairs and was replaced (row R5-5).
      - ``check-clock-targets``, item ``tap_spread``, both corners
-     - closed: 27 / 50 ps in release-1.2
+     - closed: 27 / 50 ps in release-1.2; replaced by R5-5
    * - R4-5
      - Groups and partitions are balanced at the slow corner. Delay cells scale by 2.2 to
        2.3 between the corners and the partition's insertion by 2.47, so the groups end
@@ -413,8 +414,9 @@ Ring node, core reset and output buffer repairs
 -----------------------------------------------
 
 Four faults of the release 1.2 RTL were found at the ports and in the crossings of the core
-reset, after layout. Each row gives the failing case and the repair. Rows R5-2 and R5-3 are
-timing hazards of the reset, which a zero-delay simulation cannot show.
+reset, after layout, and two faults of the top's final fix stage in the layout of their
+repair. Each row gives the failing case and the repair. Rows R5-2 and R5-3 are timing
+hazards of the reset, which a zero-delay simulation cannot show.
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +479,26 @@ timing hazards of the reset, which a zero-delay simulation cannot show.
        and margins).
      - ``make check-throughput``, depths 8, 12, 16 and 24, both link FIFO models
      - passes: 64 of 64 runs
+   * - R5-5
+     - The top's final fix stage stopped in its clock balance (FLW-0951) after the layout of
+       the repairs: a branch took a stage whenever it trailed the latest branch by half a
+       stage, so with the four taps 129 ps apart the partitions passed each other in turn
+       and ran past the target.
+     - high
+     - The four branches' stages are chosen together, once, from one timing of the
+       extraction, for the smallest tap spread at the worse corner (specification,
+       section Clock); the groups then take stages up to a fixed target.
+     - ``check-clock-targets``, item ``tap_spread``, both corners
+     - passes: tap spread 33 / 61 ps (repair-2)
+   * - R5-6
+     - The final fix stage timed the port budgets from the register that the SDC picked
+       before the clock balance, 0.14 ns later than the one sign-off picks after it, and
+       its new clock nets count no wire. A rasterizer input then missed hold by 0.021 ns at
+       sign-off.
+     - high
+     - The stage reads the SDC again after the balance and repairs hold to 0.08 ns.
+     - sign-off ``slack`` of the top
+     - passes: top sign-off setup +0.051 ns, hold +0.061 ns (repair-2)
 
 Raised and not a fault
 ----------------------

@@ -13,7 +13,11 @@ come from release-1.2, one ``make signoff`` of commit 1bbff45 from a fresh clone
 1.2 changed the clock trees of both levels and the seam counters' clock gating; the outline,
 pins and supply are those of release 1.1, and the outline and pin figures below come from
 release-1.1, the ``make signoff`` run of commit e9b7f84 from a clean checkout (release-1.1a
-took the top of that build again from its ECO round at commit 3f68338).
+took the top of that build again from its ECO round at commit 3f68338). The port repairs
+after release 1.2 change the ring node's completion latency (interface, Core handshake) and
+not the outline, pins or supply; the figures of their layout (runs repair-1 and repair-2)
+are in the README and the record *Port repairs run*, and this note's figures have not been
+updated to them.
 Release 1.1 changed the outline and the partition, so a figure that names release-1 (the
 sign-off run of release 1.0, commit 4757224) or an earlier run (top-route-13, top-full-6,
 top-place-5, head-full-5) was measured on release 1.0's layout or an earlier one and has not

@@ -370,9 +370,14 @@ from the database and places every buffer and route from them.
   its ECO and again in its final fix stage, which add stages to each group and each branch
   separately. On the routed top a branch's stage is an ``sg13g2_buf_16`` after its start
   buffer, which takes over the start buffer's TopMetal wire, so that the wire keeps its
-  route. Such a stage adds 0.094 ns at the slow corner, so a branch takes one only when it
-  trails the latest branch by over half of that, or when all four trail the target by a
-  whole stage and take one each.
+  route; such a stage adds about 0.092 ns at the slow corner and 0.040 ns at the fast one.
+  A stage between two ``sg13g2_buf_16`` can also be made an ``sg13g2_buf_4``, which adds
+  about 0.054 and 0.019 ns more. The routed branches do not track between the corners, so
+  the four branches' stages are chosen together, once, from one timing of the extraction:
+  the choice with the smallest tap spread at the worse corner, plus a tenth of the
+  partitions' delay past the target, that leaves the partitions between 0.1 ns before the
+  target and 0.3 ns after it. The groups then take stages until each is within half a fine
+  step of the later of the target and the partitions' mean.
 - ``ring_clk`` gets an ordinary tree in each partition. In the top, a tree from the
   ``ring_clk`` pin feeds a repeater chain to a buffer beside each partition's ``ring_clk``
   pin, along the spine and the margins, and a ring tap at the center of the top's ring node

@@ -705,6 +705,17 @@ holds the same files.
      - partition 0
      - 22,565 (partition)
      - 485,336 (partition)
+   * - repair-2
+     - hsb_top
+     - work tree at 0e86512, 45a8eeb and ad0e07e on repair-1's build: the top's ECO round and three final fix stages; sign-off at ad0e07e
+     - final fix 1: hold -0.021 ns at sign-off's slack check; final fix 2: SIGNOFF PASS, setup +0.009 ns; final fix 3: SIGNOFF PASS (``top_record``), every own check passes
+     - top +0.051, flat +0.113
+     - 0
+     - top +0.061 fast, flat +0.031 fast
+     - ECO 0
+     - 0
+     - 14,115 (top)
+     - 338,373 (top)
 
 Records
 -------
@@ -734,5 +745,6 @@ Records
 - `Testbench mutants <mutants.rst>`_: the mutant draws before and after the survivors were
   answered.
 - `Port repairs run <port_repairs.rst>`_: the four RTL faults and their tests, repair-0,
-  repair-1 with the partition's sign-off, the partition stages rebuilt by mistake, and the
-  top's stopped detailed route.
+  repair-1 with the partition's sign-off, the partition stages rebuilt by mistake, the
+  top's stopped final fix stage, and repair-2 with the new clock balance, three final fix
+  stages and the top's sign-off.

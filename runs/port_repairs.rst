@@ -194,3 +194,177 @@ Not run or not checked
   a first access after a short ring reset.
 - The resets' timing hazards of rows R5-2 and R5-3 are closed by structure; no simulation
   with delays or metastability was run on them.
+
+Run repair-2
+------------
+
+Run repair-2 takes repair-1's build again from the top's ECO round, with the clock balance
+of commit 0e86512 (design review, row R5-5) and the final fix stages of 45a8eeb and ad0e07e
+(row R5-6). Its work tree is a checkout of those commits at the path where repair-1 was
+built, since a stage's stamp holds its inputs' absolute paths (README, Open).
+
+A first ``make top-fix THREADS=8``, from a checkout at another path on the same build
+folder, found every stage after the partition's synthesis out of date. It built the
+partition's floorplan again and was stopped a minute into the placement, whose results it
+had already deleted. From the work tree at repair-1's path the partition's floorplan and
+placement were built again (07:33 to 07:36), and every later stage of both levels found its
+inputs unchanged. Of the 20,022 cells of the rebuilt placement, 17,200 stand with the same
+master and place in the partition's clock-tree database; the other 2,822 are ones that the
+tree stage moves, resizes or removes. That agrees with the deleted placement but does not
+prove it equal; no later stage reads the placement except ``check-clock-targets``, whose
+utilization is 53.2% as on repair-1.
+
+=========================================== ========= ==========================================
+Stage                                       Ended     Result
+=========================================== ========= ==========================================
+Partition floorplan and placement, again    07:36     every later stage unchanged
+Top ECO round (0e86512)                     08:19     44 min; 12,265 nets routed again; antenna
+                                                      rounds found 201, 49, 14 and 3 nets, none
+                                                      left
+Final fix 1 (0e86512)                       08:27     its ``fix_check``: ``slack`` fails, hold
+                                                      -0.021 ns at the slow corner
+Final fix 2 (45a8eeb)                       08:52     72 hold buffers; ``fix_check`` passes
+Top sign-off of final fix 2                 09:33     SIGNOFF PASS, 30 checks, setup +0.009 ns
+                                                      (``top_record_2a``)
+Final fix 3 (ad0e07e)                       09:52     ``fix_check`` setup +0.051, hold +0.061 ns
+Top sign-off of final fix 3                 10:32     SIGNOFF PASS, 30 checks (``top_record``)
+=========================================== ========= ==========================================
+
+Clock balance
+~~~~~~~~~~~~~
+
+The stages are chosen from one timing of sign-off's extraction at both corners (section
+Clock of the specification). Partition pin arrivals, with the partition's 1.995 ns of
+insertion at the slow corner and without it at the fast one::
+
+    ECO round, before:   slow 3.243 3.221 3.329 3.201   fast 0.662 0.651 0.717 0.635
+    ECO round, chosen:   17 sg13g2_buf_16 stages and 2 sg13g2_buf_4, 22 ps / 21 ps apart
+    After the ECO route: slow 3.521 3.537 3.654 3.674   fast 0.751 0.742 0.867 0.853   (153 / 125 ps)
+    Final fix, chosen:   2 sg13g2_buf_16 stages and 2 sg13g2_buf_4, 29 ps / 66 ps apart
+    Sign-off, pins:      slow 1.678 1.706 1.673 1.694   fast 0.820 0.818 0.879 0.866   (33 / 61 ps)
+
+The final fix's choice held to within 4 ps at the slow corner and 5 ps at the fast one. The
+ECO round's did not: after its route, branches 2 and 3 came 0.13 ns later than branches 0
+and 1. The ECO round routes every net globally again, and a branch net whose driver a stage
+has replaced gets a new route. The spine nets' wire on TopMetal and below it, by the final
+fix stage's measure of the database's wires (um)::
+
+                     base route       after the ECO round
+    htree_trunk_clk  666 / 1,301      991 / 970
+    htree_branch0    812 / 468        930 / 303
+    htree_branch1    659 / 598        1,200 / 5
+    htree_branch2    959 / 268        152 / 1,168
+    htree_branch3    739 / 547        493 / 830
+
+Neither route keeps the spine on TopMetal2 as the H-tree guides draw it; why the router
+leaves the guides was not found. The groups were brought within half a fine step of the
+target (3.744 ns) in four rounds, 17 delay stages. The two stages ahead of the aligner's
+gate tap came 0.067 ns later at sign-off than the stage timed them, since their new nets
+count no wire there (row R5-6).
+
+Dry runs of the balance on repair-1's ECO result, which repair-1's final fix had failed on,
+chose one stage and three swaps for 43 / 26 ps and timed 48 / 27 ps after them; a trial of
+the whole final fix stage on that result, outside the build, routed its changed nets with no
+antenna fault. Neither result was used.
+
+Final fix stages
+~~~~~~~~~~~~~~~~
+
+Final fix 1 left one rasterizer input short of hold at sign-off::
+
+    fail hold/func/slow_1p08V_125C: -0.021068 ns (at least 0), rast_data[92] to u_aligner/a_data_q[92]$_DFF_P_/D
+
+The stage had timed that path at +0.18 ns. Its SDC had picked the port budgets' reference
+register (``u_node/access_wdata[11]``) before the balance, which delayed that register's
+group by 0.14 ns; sign-off picks ``u_aligner/beat_data[4]`` on the finished layout. Final
+fix 2 reads the SDC again after the balance and repairs hold to 0.08 ns (72 hold buffers).
+Its sign-off passed with +0.009 ns of setup at ``rast_valid`` into the aligner's count, a
+path that the stage had kept at 0.05 ns or more. Final fix 3 repairs setup to 0.1 ns and
+keeps 0.08 ns of setup for hold cells.
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hsb_top.toml -j 8 --record --out build/signoff/top_record``, from the
+work tree at ad0e07e on repair-2's build, after final fix 3::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 325 s
+    PASS  ir           2 of 2 items passed, 1005 s
+    PASS  lvs          11 of 11 items passed, 1478 s
+    PASS  mutants      2 of 2 items passed, 1669 s
+    PASS  drc          3 of 3 items passed, 2114 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_row_cycles=116 synth_cells=7144 die_area_um2=1.0393e+07 core_area_um2=1.0344e+07
+      cell_area_um2=3.3837e+05 wire_length_um=2.8919e+06 power_mw=39.039 period_ns=8.695
+      setup_slack_ns=0.05101 hold_slack_ns=0.06101 timed_endpoints=17294 exceptions=12
+      excepted_endpoints=386 max_delays_ns=8.695
+    SIGNOFF PASS hsb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``levels`` read head_record's PASS. The worst setup path is ``rast_valid`` into the aligner's
+count at the slow corner (+0.051 ns), the worst hold a path at the fast corner (+0.061 ns).
+Mutants: 28 of 30 caught (93.3%), control 19 of 20 (95%); lines 99.8%, branches 99.3%.
+IR drop: ``VSS`` 0.431% at a far-leaf repeater of the link 3 groups, ``VDD`` 0.230%. The
+sign-off of final fix 2 (``top_record_2a``) passed the same 30 checks with setup +0.009 ns
+and hold +0.062 ns; its own checks gave the clock figures below as well.
+
+Own checks of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+At ad0e07e with ``SIGNOFF_HEAD_OUT=build/signoff/head_record
+SIGNOFF_TOP_OUT=build/signoff/top_record``:
+
+============================================ ================================================
+Check                                        Result
+============================================ ================================================
+``make check-flat``                          pass: setup +0.113 ns slow, hold +0.031 ns fast
+``make check-clock-targets``                 pass: tap spread 33 / 61 ps (slow / fast);
+                                             insertion 4.164 / 1.776 ns; ``clk`` skew
+                                             0.771 / 0.304 ns; ``ring_clk`` 0.510 / 0.210 ns;
+                                             hold buffers top 1.52% (320), partition 3.08%;
+                                             utilization 53.2%
+``make check-link-budget``                   pass at the slow, typical and fast corners
+``make check-clock-power``                   pass: clock cells of both levels 4 x 2.421 +
+                                             3.941 = 13.623 mW (target 20.066), top
+                                             ``power_mw`` 39.039 (target 52.579)
+``make report-clock-wire``                   partition 254,378 um, top 211,420 um
+``make check-scan-top`` (final fix database) pass in Verilator and Icarus, 4 chains
+``make picture-top-routed``                  ``doc/images/hsb_top_routed.png``
+============================================ ================================================
+
+The top's ``clk`` flops span 3.489 to 4.164 ns at the slow corner and the partitions' 3.393
+to 3.929 ns, which sets the skew at 0.771 ns against 0.8.
+
+Before and after, top
+~~~~~~~~~~~~~~~~~~~~~
+
+=============================== ================ ================
+Figure                          release-1.2      repair-2
+=============================== ================ ================
+Cells at synthesis              7,113            7,144
+Routed cells (no fill, macros)  13,904           14,115
+Cell area                       336,900 um2      338,373 um2
+Wire length                     2.848 m          2.892 m
+Setup slack, slow               +0.113 ns        +0.051 ns
+Hold slack                      +0.032 ns        +0.061 ns
+Flat setup slow / hold fast     +0.067 / +0.032  +0.113 / +0.031 ns
+Power, workload, typical        38.879 mW        39.039 mW
+Clock cells of both levels      13.549 mW        13.623 mW
+Tap spread, slow / fast         27 / 50 ps       33 / 61 ps
+Insertion, slow / fast          3.826 / 1.580 ns 4.164 / 1.776 ns
+Skew ``clk``, slow / fast       0.700 / 0.357 ns 0.771 / 0.304 ns
+Skew ``ring_clk``, slow / fast  0.529 / 0.226 ns 0.510 / 0.210 ns
+IR drop, ``VSS``                0.434%           0.431%
+Hold buffers, top               1.43%            1.52%
+=============================== ================ ================
+
+Not run or not checked, repair-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No ``make signoff`` of one commit from a clean checkout, no ``--release`` run and no
+  hand-off of the repaired design.
+- The rebuilt partition placement was compared with the clock-tree database only, not with
+  the deleted placement.
+- ``make check-fourstate`` ran in repair-1's ``make signoff``, on the same RTL, and not again.

@@ -14,16 +14,16 @@ hsb_head,synth_cells,17209
 hsb_head,timed_endpoints,21421
 hsb_head,wire_length_um,1.3972e+06
 hsb_top,bench_row_cycles,116
-hsb_top,cell_area_um2,336900
+hsb_top,cell_area_um2,338373
 hsb_top,core_area_um2,1.03438e+07
 hsb_top,die_area_um2,1.03932e+07
 hsb_top,excepted_endpoints,386
 hsb_top,exceptions,12
-hsb_top,hold_slack_ns,0.032146
+hsb_top,hold_slack_ns,0.06101
 hsb_top,max_delays_ns,8.695
 hsb_top,period_ns,8.695
-hsb_top,power_mw,38.8785
-hsb_top,setup_slack_ns,0.112832
-hsb_top,synth_cells,7113
-hsb_top,timed_endpoints,17285
-hsb_top,wire_length_um,2.84824e+06
+hsb_top,power_mw,39.0395
+hsb_top,setup_slack_ns,0.05101
+hsb_top,synth_cells,7144
+hsb_top,timed_endpoints,17294
+hsb_top,wire_length_um,2.89189e+06

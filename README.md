@@ -12,44 +12,50 @@ once and placed four times, with 17 SRAM macros in all.
 
 ![Routed partition hsb_head: four SRAMs along the north and south edges, logic between](doc/images/hsb_head_routed.png)
 
-The partition picture shows the routed partition of the port repairs (run repair-1, `make
-picture-head`), the top picture release 1.2's routed top after its final fix stage (`make
-picture-top-routed`), since the top of the repaired RTL has not been routed to the end yet.
+The pictures show the port repairs' layout: the routed partition of run repair-1 (`make
+picture-head`) and the routed top of run repair-2 after its final fix stage (`make
+picture-top-routed`, at ad0e07e).
 
-**Status: the port repairs (commit 7203df6) are signed off at the partition only.** Run
-repair-1, `make signoff THREADS=8` of a work tree with the RTL, flow and sign-off files of
-7203df6, built the partition again from an empty build folder, and `signoff run
-signoff/hsb_head.toml -j 4 --record --out build/signoff/head_record` at 329e9a0 (testbench
-with the new runs) ends in SIGNOFF PASS (29 checks, `lock` included). The top of the repaired
-RTL was routed and its ECO round ended clean of antenna faults, but the final fix stage
-stopped in its clock balance (FLW-0951, the four taps 129 ps apart before it and leapfrogging
-past the target after it), so the top has no sign-off, flat timing or top-level own check yet, and `runs/signoff.csv` still holds release
-1.2's top figures. Release 1.2 (commit 1bbff45) was signed off at both levels, as recorded
-below, with the RTL that has the four faults.
+**Status: the port repairs (commit 7203df6) are signed off at both levels.** The
+partition comes from run repair-1, `make signoff THREADS=8` of a work tree with the RTL,
+flow and sign-off files of 7203df6 from an empty build folder; `signoff run
+signoff/hsb_head.toml -j 4 --record --out build/signoff/head_record` at 329e9a0 ends in
+SIGNOFF PASS (29 checks). The top comes from run repair-2, which took repair-1's build again
+from the top's ECO round with the clock balance and final fix stage of commits 0e86512 to
+ad0e07e; `signoff run signoff/hsb_top.toml -j 8 --record --out build/signoff/top_record` at
+ad0e07e ends in SIGNOFF PASS (30 checks, `lock` and `levels` included), and every own check
+of the top passes on it. Neither level comes from one `make signoff` of one commit from a
+clean checkout, and no `--release` run or hand-off was made of the repaired design (Open).
+Release 1.2 (commit 1bbff45) was signed off at both levels, as recorded below, with the RTL
+that has the four faults.
 
 ## Targets and results
 
-| Target | Specification | Port repairs (repair-1, partition) | Release 1.2 (release-1.2) |
+| Target | Specification | Port repairs (repair-1 partition, repair-2 top) | Release 1.2 (release-1.2) |
 |---|---|---|---|
-| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition sign-off setup +0.088 ns, hold +0.026 ns (fast corner); top not signed off | partition +0.032 / +0.028; top +0.113 / +0.032; flat +0.067 slow / +0.032 fast |
+| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition +0.088 / +0.026 (setup slow / hold fast); top +0.051 / +0.061; flat +0.113 slow / +0.031 fast | partition +0.032 / +0.028; top +0.113 / +0.032; flat +0.067 slow / +0.032 fast |
 | Row time | at most 116 input cycles | 116 (bench); 116 at `OUTBUF_DEPTH` 8, 12, 16 and 24 with a paced driver (`make check-throughput`) | 116 (bench) |
-| Cells | about 76,000 as placed, 17 SRAM macros | 17,209 at synthesis; 22,565 a routed partition | 17,280 + 7,113 at synthesis; 22,420 a routed partition, 13,904 in the routed top, 103,584 in all |
-| Standard-cell area | | partition 485,336 um2 | partition 482,362 um2, top 336,900 um2 |
+| Cells | about 76,000 as placed, 17 SRAM macros | 17,209 + 7,144 at synthesis; 22,565 a routed partition, 14,115 in the routed top, 104,375 in all | 17,280 + 7,113 at synthesis; 22,420 a routed partition, 13,904 in the routed top, 103,584 in all |
+| Standard-cell area | | partition 485,336 um2, top 338,373 um2 | partition 482,362 um2, top 336,900 um2 |
 | Utilization of the partition's rows | 53% within one point | 53.2% (`make check-clock-targets FLAT_LEVEL=head`) | 53.3% |
 | Partition outline | | 1,157.28 x 1,179.36 um, as release 1.2 | 1,157.28 x 1,179.36 um (1,364,850 um2) |
 | Die rectangle / L | | as release 1.2 | 3,675.84 x 2,827.44 um, 10.39 / 7.79 mm2 |
-| Wire length | | partition 1.397 m | partition 1.394 m, top 2.848 m |
-| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; partition `sdc` passes | both levels pass `sdc` |
-| Tap arrival spread | 100 ps at both corners | top not built | 27 ps slow, 50 ps fast |
-| Insertion delay | 5.1 ns, clock pin to any flop | top not built | 3.826 ns slow, 1.580 ns fast |
-| Skew across the hierarchy | 0.8 ns | top not built | `clk` 0.700 / 0.357 ns, `ring_clk` 0.529 / 0.226 ns |
-| Hold buffers | under 10% of cell area | partition 3.08% (917 cells); top not built | partition 2.41%, top 1.43% |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.051%; `ir` passes | partition 0.030%, top 0.434% |
-| Power, workload at the typical corner | release 1.2: top at most 52.58 mW, clock cells of both levels at most 20.07 mW | partition 7.877 mW | partition 7.786 mW, top 38.879 mW; clock cells 13.55 mW |
-| Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | partition 96.7% and 85.0%, lines 99.7%, branches 99.1%; `make function` passes on both levels | pass on both levels |
+| Wire length | | partition 1.397 m, top 2.892 m | partition 1.394 m, top 2.848 m |
+| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; `sdc` passes on both levels | both levels pass `sdc` |
+| Tap arrival spread | 100 ps at both corners | 33 ps slow, 61 ps fast | 27 ps slow, 50 ps fast |
+| Insertion delay | 5.1 ns, clock pin to any flop | 4.164 ns slow, 1.776 ns fast | 3.826 ns slow, 1.580 ns fast |
+| Skew across the hierarchy | 0.8 ns | `clk` 0.771 / 0.304 ns, `ring_clk` 0.510 / 0.210 ns | `clk` 0.700 / 0.357 ns, `ring_clk` 0.529 / 0.226 ns |
+| Hold buffers | under 10% of cell area | partition 3.08% (917 cells), top 1.52% (320 cells) | partition 2.41%, top 1.43% |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.051%, top 0.431% (`VSS`) | partition 0.030%, top 0.434% |
+| Power, workload at the typical corner | release 1.2: top at most 52.58 mW, clock cells of both levels at most 20.07 mW | partition 7.877 mW, top 39.039 mW; clock cells 13.62 mW | partition 7.786 mW, top 38.879 mW; clock cells 13.55 mW |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | partition 96.7% and 85.0%, lines 99.7%, branches 99.1%; top 93.3% and 95.0%, lines 99.8%, branches 99.3%; `make function` passes on both levels | pass on both levels |
 
-The repair-1 figures come from `build/signoff/head_record` (above), `make function` at
-7203df6's files (both levels) and `make check-throughput`. Release 1.2's come from
+The port repairs' figures come from `build/signoff/head_record` and
+`build/signoff/top_record` (above), the own checks on those two runs at ad0e07e (`make
+check-flat check-clock-targets check-link-budget check-clock-power report-clock-wire
+SIGNOFF_HEAD_OUT=build/signoff/head_record SIGNOFF_TOP_OUT=build/signoff/top_record`),
+`make function` at 7203df6's files (both levels) and `make check-throughput`. The routed
+cell counts leave out fill cells and macros. Release 1.2's come from
 release-1.2, one `make signoff` of commit 1bbff45 from a fresh clone, and its release runs
 (record *Release 1.2 run* in `runs/`); release 1.1's, which earlier versions of this table
 gave, are in record *Release 1.1 run*.
@@ -73,6 +79,20 @@ run*):
 
 The documents state the error completion's latency and the buffer's sizing, and commit
 329e9a0 closes ten gaps of the interface and the specification.
+
+The layout of the repairs needed two changes of the top's flow (design review rows R5-5 and
+R5-6, record *Port repairs run*, run repair-2):
+
+- The clock balance of the ECO round and the final fix stage chooses the four partition
+  branches' stages together, once, from one timing of sign-off's extraction, for the
+  smallest tap spread at the worse corner (`flow/hsb_top/clock_eco.tcl`). The rule it
+  replaces did not converge once the taps came 129 ps apart.
+- The final fix stage reads the SDC again after the balance, so that the port budgets count
+  from the register nearest the balanced tree's mean arrival, and repairs setup to 0.1 ns
+  and hold to 0.08 ns.
+
+No ECO script or metal patch of an earlier layout exists: the repairs went through a new
+layout of both levels, and the tree holds no script that the new layout no longer needs.
 
 ## Release 1.1
 
@@ -190,8 +210,19 @@ Closed:
   `+test=core_reset`, and `make check-throughput` (in CI). `make function` passes on both
   levels with the repaired RTL.
 - The repaired partition: built again by run repair-1 and signed off (SIGNOFF PASS, 29
-  checks, `build/signoff/head_record`), with the scan shift of its routed netlist in both simulators (`make check-scan-head`
-  on the ECO's database) and the partition-alone clock targets and utilization.
+  checks, `build/signoff/head_record`), with the scan shift of its routed netlist in both
+  simulators (`make check-scan-head` on the ECO's database) and the partition-alone clock
+  targets and utilization.
+- The repaired top: run repair-2's ECO round and final fix stage at ad0e07e, signed off
+  (SIGNOFF PASS, 30 checks, `build/signoff/top_record`), with every own check of the top on
+  the two sign-off runs: flat timing at both corners, tap spread, insertion, skew of `clk` and
+  `ring_clk` at both corners, hold buffers and utilization, the link budgets at three
+  corners, the clock power targets (clock cells of both levels 13.62 mW against at most
+  20.07 mW, top `power_mw` 39.04 mW against at most 52.58 mW), the clock wire report, and
+  the top's scan shift in both simulators (`make check-scan-top` on the final fix
+  database).
+- The final fix stage's clock balance converges (review row R5-5) and its port budgets
+  follow the balanced tree (row R5-6).
 - The interface and specification gaps of commit 329e9a0 (access bound, row group timing,
   data after a failed read, unlisted bits, and the others listed there).
 - Release 1.2 built by one `make signoff` of commit 1bbff45 from a fresh clone with an empty
@@ -217,24 +248,31 @@ Closed:
   the hand-off's check of stage commits shown failing on stamps of another commit.
 
 Open:
-- The top of the repaired RTL: run repair-1 routed it (1 h 53 min, five antenna rounds)
-  and ran its ECO round (five more antenna rounds, none left), and the final fix stage
-  failed with FLW-0951 after 30 rounds of clock balance: the taps came 129 ps apart
-  from the ECO, and the rule of review row R4-4 lets each branch's stage carry it past the
-  others and the target (record *Port repairs run*). The balance needs a stop for a
-  branch at or past the target. The top's sign-off, flat timing at both
-  corners, tap spread, insertion, skew, the link budgets, the clock power targets, the top's
-  scan shift and the hand-off of the repaired design have not run. The top figures in
-  `runs/signoff.csv` and the release 1.2 column are those of release 1.2's RTL.
+- The port repairs' layout is not a release: the partition comes from run repair-1 and the
+  top from run repair-2, which took repair-1's build again from the top's ECO round. No
+  `make signoff` of one commit from a clean checkout, no `--release` run and no hand-off
+  (`make handoff`) has been made of the repaired design, and `runs/signoff.csv` holds the
+  partition's figures from head_record (329e9a0) and the top's from top_record (ad0e07e).
+- `clk` skew across the levels is 0.771 ns at the slow corner against 0.8 ns (0.700 ns in
+  release 1.2). The top's flops span 3.489 to 4.164 ns (the latest
+  `u_broadcast1/row_strobe`) and the partitions' 3.393 to 3.929 ns. The final fix stage
+  times the groups' new delay stages without their wires, and the two ahead of the
+  aligner's gate tap came 0.067 ns later at sign-off than it timed them; whether the
+  latest top flops owe their place to that was not examined.
+- The ECO round's balance chose stages for 22 ps of tap spread, and after its route the
+  taps were 153 ps apart at the slow corner: the round routes every net globally again, and
+  branches 2 and 3 then ran 1,168 and 830 um below TopMetal (268 and 547 um in the route
+  before it). The final fix stage brought the taps to 33 / 61 ps. Why the router leaves
+  the H-tree's TopMetal2 guides was not found.
 - The release 1.2 items below were measured on release 1.2's build and have not been
   measured again on the repaired RTL, except where the port repairs' column gives a figure.
 - A stage of the build is stamped with the hash of its inputs' paths as well as their
   content, and the paths are absolute, so a checkout in another folder rebuilds every stage
-  after synthesis. A `make picture-head` from a second checkout rebuilt the partition's
-  floorplan to global route in repair-1's build folder at 4 threads and was stopped in
-  detailed route; those stages were then built again from repair-1's work tree at 8 threads,
-  and the rebuilt route equals the one the final stage had taken, byte for byte (record *Port
-  repairs run*).
+  after synthesis: a build continues only from a work tree at the path that made it. Twice
+  a make from another checkout rebuilt partition stages in repair-1's build folder and was
+  stopped: once in detailed route, and once in placement after it had deleted the placement,
+  which was then built again from the right path (record *Port repairs run*, runs repair-1
+  and repair-2).
 - Release 1.1 has not been built by one `make signoff` from a clean checkout of one
   commit. The partition comes from such a run of commit e9b7f84 and the top from that build
   taken again from its ECO round at commit 3f68338, whose change reaches only the top's ECO
