@@ -337,6 +337,15 @@ Check                                        Result
 The top's ``clk`` flops span 3.489 to 4.164 ns at the slow corner and the partitions' 3.393
 to 3.929 ns, which sets the skew at 0.771 ns against 0.8.
 
+Hand-off
+~~~~~~~~
+
+From the work tree at bdff7d2, whose changes since ad0e07e are documents and records::
+
+    make handoff HANDOFF_HEAD_OUT=build/signoff/head_record HANDOFF_TOP_OUT=build/signoff/top_record \
+      HANDOFF_BUILD_COMMIT=ad0e07e HANDOFF_HEAD_RUN=repair-1 HANDOFF_TOP_RUN=repair-2
+    HANDOFF PASS: build/handoff, 34 files of commit bdff7d2
+
 Before and after, top
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -363,8 +372,8 @@ Hold buffers, top               1.43%            1.52%
 Not run or not checked, repair-2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- No ``make signoff`` of one commit from a clean checkout, no ``--release`` run and no
-  hand-off of the repaired design.
+- No ``make signoff`` of one commit from a clean checkout and no ``--release`` run of the
+  repaired design. The hand-off was built once, not repeated.
 - The rebuilt partition placement was compared with the clock-tree database only, not with
   the deleted placement.
 - ``make check-fourstate`` ran in repair-1's ``make signoff``, on the same RTL, and not again.

@@ -24,8 +24,9 @@ SIGNOFF PASS (29 checks). The top comes from run repair-2, which took repair-1's
 from the top's ECO round with the clock balance and final fix stage of commits 0e86512 to
 ad0e07e; `signoff run signoff/hsb_top.toml -j 8 --record --out build/signoff/top_record` at
 ad0e07e ends in SIGNOFF PASS (30 checks, `lock` and `levels` included), and every own check
-of the top passes on it. Neither level comes from one `make signoff` of one commit from a
-clean checkout, and no `--release` run or hand-off was made of the repaired design (Open).
+of the top passes on it. The hand-off of these two runs was built at bdff7d2 (`make handoff`,
+34 files). Neither level comes from one `make signoff` of one commit from a clean checkout,
+and no `--release` run was made of the repaired design (Open).
 Release 1.2 (commit 1bbff45) was signed off at both levels, as recorded below, with the RTL
 that has the four faults.
 
@@ -223,6 +224,8 @@ Closed:
   database).
 - The final fix stage's clock balance converges (review row R5-5) and its port budgets
   follow the balanced tree (row R5-6).
+- The hand-off of the repaired design, from head_record and top_record (`make handoff` at
+  bdff7d2, HANDOFF PASS, 34 files).
 - The interface and specification gaps of commit 329e9a0 (access bound, row group timing,
   data after a failed read, unlisted bits, and the others listed there).
 - Release 1.2 built by one `make signoff` of commit 1bbff45 from a fresh clone with an empty
@@ -250,9 +253,11 @@ Closed:
 Open:
 - The port repairs' layout is not a release: the partition comes from run repair-1 and the
   top from run repair-2, which took repair-1's build again from the top's ECO round. No
-  `make signoff` of one commit from a clean checkout, no `--release` run and no hand-off
-  (`make handoff`) has been made of the repaired design, and `runs/signoff.csv` holds the
-  partition's figures from head_record (329e9a0) and the top's from top_record (ad0e07e).
+  `make signoff` of one commit from a clean checkout and no `--release` run has been made
+  of the repaired design, and `runs/signoff.csv` holds the partition's figures from
+  head_record (329e9a0) and the top's from top_record (ad0e07e). The hand-off was built once
+  from these runs, at bdff7d2 with `HANDOFF_BUILD_COMMIT=ad0e07e` (HANDOFF PASS, 34 files);
+  `make handoff-repeat` was not run on it.
 - `clk` skew across the levels is 0.771 ns at the slow corner against 0.8 ns (0.700 ns in
   release 1.2). The top's flops span 3.489 to 4.164 ns (the latest
   `u_broadcast1/row_strobe`) and the partitions' 3.393 to 3.929 ns. The final fix stage
