@@ -88,8 +88,8 @@ layout rows wait for the routed top and flat timing.
        status.
      - medium
      - Address and data in load-enabled registers without reset, copied by the core on the
-       request. An access pending across a core reset ends with an error, and after a core
-       reset the core waits for the request to fall (interface, Core handshake).
+       request. An access pending across a core reset completes as interface, Core
+       handshake, gives, and after a core reset the core waits for the request to fall.
      - ``+test=core_reset``, ``+test=ring_reset``
      - passes
    * - DR-08
@@ -150,8 +150,8 @@ layout rows wait for the routed top and flat timing.
        never served and the node stays busy.
      - high
      - A core reset sets a ring-domain core-down flag in every node. While it is set the
-       node answers every access with an error within three ring cycles, and it clears once the core is out
-       of reset and has seen the request low (interface, Core handshake).
+       node completes every access as interface, Core handshake, gives, and it clears once
+       the core is out of reset and has seen the request low.
      - ``+test=core_reset``
      - passes
    * - R2-2
@@ -447,9 +447,9 @@ hazards of the reset, which a zero-delay simulation cannot show.
      - high
      - The completion logic takes ``core_down`` and ``request`` through two-flop
        synchronizers in the ring domain, and the request toward the core keeps its
-       asynchronous clear. The error completion comes at the third ring edge after the
-       reset (interface, Core handshake). A flag set while the synchronized ``core_down``
-       is high keeps the failure, and holds the request low, until the access ends. Without
+       asynchronous clear. The access then completes at a ring edge as interface, Core
+       handshake, gives. A flag set while the synchronized ``core_down`` is high keeps the
+       failure, and holds the request low, until the access ends. Without
        it, a short reset that ended while a frame held the completion let the node raise
        the request and fail the access at one edge, and the core then made the write.
      - ``+test=core_reset``, with a collect at that edge in every node

@@ -282,9 +282,10 @@ domain, so both clocks must run for a reset to end. The pins carry a bound of on
 and no clocked budget.
 
 No order between the two resets is needed. Each reset alone behaves as *Medick-HSB
-interface* gives it in section Clocks, resets and modes, and a ring access that meets a core
-reset ends with an error and never hangs. The testbench starts by holding both low for 200 ns with both
-clocks running, then releases ``rst_n`` and after it ``ring_rst_n``.
+interface* gives it in section Clocks, resets and modes. A ring access that meets a core
+reset completes as that document gives in section Core handshake, and never hangs. The
+testbench starts by holding both low for 200 ns with both clocks running, then releases
+``rst_n`` and after it ``ring_rst_n``.
 
 After ``rst_n`` rises, ``rast_ready`` is 0 up to and including the sixth ``clk`` edge at
 which the pin is sampled high, so the first beat is taken at the seventh. The aligner then

@@ -44,9 +44,9 @@ have no reset, and ring-domain state is kept.
 - After a core reset the aligner discards beats until one with ``rast_sof`` = 1. That beat
   is beat 0 of row 0 of a new panel. Discarded beats are accepted (``rast_ready`` = 1) and
   have no effect.
-- A ring access that is pending when ``rst_n`` falls completes with an error within three
-  ring cycles. So does every access started while the core is in reset or has not yet seen
-  the request line low since it left reset (see `Core handshake`_).
+- A ring access that is pending when ``rst_n`` falls, or is started while the core is in
+  reset or has not yet seen the request line low since it left reset, completes as given in
+  `Core handshake`_.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~

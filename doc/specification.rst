@@ -67,7 +67,7 @@ Spare, for pipeline bubbles         20
 Reads stall in the 32 write cycles of a row, and in that time a head driver takes about 18
 beats. The output buffer therefore holds ``OUTBUF_DEPTH`` + 8 entries. The 8 fixed entries
 and the top's link FIFO carry the link through the write cycles, so throughput does not
-depend on ``OUTBUF_DEPTH`` anywhere in its accepted range of 8 to 24.
+depend on ``OUTBUF_DEPTH`` anywhere in its accepted range of 8 to 16.
 A head driver must take 64 beats every 116 cycles on average. If it takes fewer, the output
 buffer and then the row slots fill, and the aligner waits at the next row boundary. Full rate
 needs a driver that is ready at an even pace of at least 64 cycles in 116, as a serializer at
@@ -219,8 +219,8 @@ inputs, and every level that uses one synchronizes its deassertion through
 ``hsb_reset_sync``. A reset of one domain alone behaves as follows:
 
 - A core reset clears the data path and the core-domain registers, and keeps the tables and
-  the ring state. A ring access pending across it, or started during it, completes with an
-  error status and never hangs.
+  the ring state. A ring access pending across it, or started during it, completes as
+  *Medick-HSB interface* gives in section Core handshake, and never hangs.
 - A ring reset clears the ring nodes and leaves the data path running.
 - No port accepts a transfer while the logic behind it is in reset, so ``rast_ready``, every
   ``hdN_valid`` and ``ring_out_valid`` are low. The first cycle in which each port accepts
@@ -242,8 +242,8 @@ A second review of the plan added five rules. They are stated in full in *Medick
 interface* and listed here with the hazard that each removes.
 
 - **Core-down flag.** A core reset asynchronously sets a ring-domain flag in every node.
-  While it is set, the node holds its request low and completes the pending access and
-  every new one with an error, within three ring cycles of the reset, since the completion
+  While it is set, the node holds its request low, and the pending access and every new
+  one complete as *Medick-HSB interface* gives in section Core handshake. The completion
   logic sees the flag through a synchronizer. It is cleared through a synchronizer once the core
   is out of reset and has seen the request low. Without it, a ring access started during a
   core reset hangs its node.
@@ -575,11 +575,11 @@ As placed, 4 heads + top about 76,000
 
 The output buffer depth moves the size most. An entry is 65 flops with their share of the
 read multiplexer, about 130 cells in a head and about 520 as placed (an estimate). The
-accepted range of 8 to 24 for ``OUTBUF_DEPTH`` therefore moves the total by about 4,200
-cells either way of the planned 16. We count at the first synthesis of each level, with the
-flow's own synthesis script, and set the depth in 8 to 24 that brings the total of four
-heads and the top nearest 76,000 cells. The buffer holds 8 entries more than
-``OUTBUF_DEPTH`` (see `Per-row budget`_), so the entry counts below are ``OUTBUF_DEPTH`` + 8.
+requirements plan 16 entries and accept 8 to 24. The buffer holds ``OUTBUF_DEPTH`` + 8
+entries (see `Per-row budget`_), so ``OUTBUF_DEPTH`` is set from 8 to 16, and each step
+moves the total by about 520 cells. We count at the first synthesis of each level, with the
+flow's own synthesis script, and set the depth that brings the total of four heads and the
+top nearest 76,000 cells. The entry counts below are ``OUTBUF_DEPTH`` + 8.
 
 The first synthesis gives these figures. Cell counts include the SRAM macros; the top's
 count leaves out the four head instances.

@@ -69,9 +69,10 @@ run*):
 
 - A run of ring bytes shorter than a frame no longer holds a pending access off in the
   addressed node (`+test=short_runs`, every node).
-- The ring node's completion takes `core_down` and `request` through synchronizers, so a
-  core reset ends a pending access with an error at the third ring edge, and a flag holds
-  the failure and the request until the access ends (`+test=core_reset`).
+- The ring node's completion takes `core_down` and `request` through synchronizers, so an
+  access pending at a core reset completes at a ring edge as the interface gives in section
+  Core handshake, and a flag holds the failure and the request until the access ends
+  (`+test=core_reset`).
 - Every flop that drives a table macro's enable, write or address clears at a clock edge,
   so a core reset cannot write a table at a mixed address.
 - The output buffer holds `OUTBUF_DEPTH` + 8 entries, which carry a paced head driver
