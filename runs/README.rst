@@ -716,6 +716,17 @@ holds the same files.
      - 0
      - 14,115 (top)
      - 338,373 (top)
+   * - repair-3
+     - both
+     - 15d13f7 from a fresh clone with an empty build folder, ``make signoff THREADS=8``; ``--release`` runs on its build
+     - SIGNOFF PASS on both levels (``head_full``, ``top_full``) with ``record``, every own check passes; ``--release`` SIGNOFF PASS on both levels
+     - partition +0.088, top +0.051, flat +0.113
+     - 0
+     - partition +0.026, top +0.061, flat +0.031 fast
+     - ECO 0
+     - 0
+     - 22,565 and 14,115
+     - 485,336 and 338,373
 
 Records
 -------
@@ -746,5 +757,6 @@ Records
   answered.
 - `Port repairs run <port_repairs.rst>`_: the four RTL faults and their tests, repair-0,
   repair-1 with the partition's sign-off, the partition stages rebuilt by mistake, the
-  top's stopped final fix stage, and repair-2 with the new clock balance, three final fix
-  stages and the top's sign-off.
+  top's stopped final fix stage, repair-2 with the new clock balance, three final fix
+  stages and the top's sign-off, and repair-3, the ``make signoff`` run of release 1.3
+  (commit 15d13f7) from a fresh clone, with its release runs and hand-off.

@@ -377,3 +377,177 @@ Not run or not checked, repair-2
 - The rebuilt partition placement was compared with the clock-tree database only, not with
   the deleted placement.
 - ``make check-fourstate`` ran in repair-1's ``make signoff``, on the same RTL, and not again.
+
+Run repair-3, from a clean checkout
+-----------------------------------
+
+Run repair-3 built commit 15d13f7 (the repaired RTL, repair-2's flow and the documents of
+the port repairs) from a fresh clone with an empty build folder and 8 threads, in a folder
+where sign-off's ``lock`` check applies::
+
+    git clone <project> src && cd src
+    make signoff THREADS=8
+
+It started at 12:46 and ended at 17:22 (4 h 36 min) with ``EXIT 0``: no part failed. The
+stage times are the stage stamps' and reports' modification times:
+
+=========================================== ========= =====================================
+Stage                                       Ended     Took
+=========================================== ========= =====================================
+Partition synthesis and floorplan           12:46     under 1 min
+Partition placement, tree, global route     12:54     8 min
+Partition detailed route                    13:20     27 min
+Partition GDS                               13:22     2 min
+Partition ECO round                         13:35     13 min
+Partition routed views                      13:37     2 min
+Partition sign-off (``-j 4``)               14:30     52 min, beside the top's flow
+Top synthesis to global route               13:45     8 min
+Top detailed route with its antenna rounds  15:29     1 h 44 min
+Top GDS                                     15:32     2 min
+Top ECO round                               16:26     54 min
+Top final fix stage                         16:41     15 min
+Top sign-off (``-j 8``)                     17:11     30 min, beside the scan checks
+Flat timing, clock targets, link budgets,   17:22     11 min
+clock power, clock wire
+=========================================== ========= =====================================
+
+Every stage stamp names commit 15d13f7 with a clean work tree. A continuous integration run
+of the same commit (``.ci/run`` on a clean clone with an empty ``HOME``) ran beside the
+partition's flow from 12:46 and passed in 793 s.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/hsb_head.toml -j 4 --out build/signoff/head_full`` (from ``make
+signoff``)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 3083 s
+    PASS  drc          3 of 3 items passed, 3146 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_row_cycles=116 synth_cells=17209 die_area_um2=1.3648e+06 core_area_um2=1.3362e+06
+      cell_area_um2=4.8534e+05 wire_length_um=1.3972e+06 power_mw=7.8774 period_ns=8.695
+      setup_slack_ns=0.087872 hold_slack_ns=0.026261 timed_endpoints=21421 exceptions=16
+      excepted_endpoints=592 max_delays_ns=8.695
+    SIGNOFF PASS hsb_head: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/hsb_top.toml -j 8 --out build/signoff/top_full``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  lvs          11 of 11 items passed, 1135 s
+    PASS  mutants      2 of 2 items passed, 1264 s
+    PASS  drc          3 of 3 items passed, 1785 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_row_cycles=116 synth_cells=7144 die_area_um2=1.0393e+07 core_area_um2=1.0344e+07
+      cell_area_um2=3.3837e+05 wire_length_um=2.8919e+06 power_mw=39.039 period_ns=8.695
+      setup_slack_ns=0.05101 hold_slack_ns=0.06101 timed_endpoints=17294 exceptions=12
+      excepted_endpoints=386 max_delays_ns=8.695
+    SIGNOFF PASS hsb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``record`` compares with the figures that head_record and top_record wrote into
+runs/signoff.csv, and passes on both levels: every figure of repair-3 equals repair-1's
+(partition) and repair-2's (top).
+
+Own checks
+~~~~~~~~~~
+
+From ``make signoff``:
+
+================================= ============================ ============================
+Check                             slow                         fast
+================================= ============================ ============================
+Flat setup / hold (ns)            +0.113 / +0.122              +2.534 / +0.031
+Tap arrival spread (ps), 100      33                           61
+Insertion (ns), limit 5.1         4.164                        1.776
+``clk`` skew (ns), 0.8            0.771 over 22,537 flops      0.304
+``ring_clk`` skew (ns), 0.8       0.510 over 614 flops         0.210
+Hold buffers, top / partition     1.52% / 3.08%                1.52% / 3.08%
+================================= ============================ ============================
+
+The other checks printed::
+
+    FOURSTATE PASS: no control output unknown in 900 core cycles from reset
+    SCAN HEAD PASS in both simulators
+    SCAN TOP PASS in both simulators
+    PARTITION UTILIZATION PASS: 53.2% of the rows (20018 cells, 446609 um2 in 839369 um2), target 53% within one point
+    LINK BUDGET PASS: top slow, every link and chain input's minimum delay covers its measured clock skew
+    LINK BUDGET PASS: top typ, ...
+    LINK BUDGET PASS: top fast, ...
+    Clock cells of both levels: 4 x 2.421 + 3.941 = 13.623 mW, target 20.066 mW
+    Top power_mw 39.039, target 52.579
+    CLOCK WIRE PASS: head, 1640 clock nets, 254377.9 um of clock wire
+    CLOCK WIRE PASS: top, 1418 clock nets, 211420.3 um of clock wire
+
+These equal the own checks of repair-2 on head_record and top_record.
+
+Release runs
+~~~~~~~~~~~~
+
+On repair-3's build, from the same clone at 15d13f7, the partition's run first (16:48 to
+17:11, beside the top's sign-off of ``make signoff``) and the top's after it (17:11 to
+17:40)::
+
+    signoff run signoff/hsb_head.toml -j 4 --release --out build/signoff/head_release
+      PASS  lock         3 of 3 items passed, 0 s
+      PASS  drc          3 of 3 items passed, 1037 s
+              note: the kit's extra rules were not run: this is a release of over 10,000 cells
+      PASS  goals        1 of 1 items passed, 0 s
+      PASS  record       16 of 16 items passed, 0 s
+      figures: (as head_full above)
+      SIGNOFF PASS hsb_head: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/hsb_top.toml -j 8 --release --out build/signoff/top_release
+      PASS  lock         3 of 3 items passed, 0 s
+      PASS  drc          3 of 3 items passed, 1657 s
+              note: the kit's extra rules were not run: this is a release of over 10,000 cells
+      PASS  levels       1 of 1 items passed, 0 s      (build/signoff/head_release/report.json says PASS)
+      PASS  goals        2 of 2 items passed, 0 s
+      PASS  record       16 of 16 items passed, 0 s
+      figures: (as top_full above)
+      SIGNOFF PASS hsb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The mutant draws of the release runs bind on the design's own bench alone: the partition's
+``all`` group 93.3% (28 of 30) and its control group 80.0% (16 of 20) by that bench,
+against 85% and 70%. The
+top's draw in repair-3 caught 28 of 30 and 18 of 20 control mutants (93.3% and 90.0%);
+repair-2's caught 19 of 20 control mutants.
+
+Layout pictures
+~~~~~~~~~~~~~~~
+
+``flow/common/layout_picture.py``, run by hand with the settings of ``make picture-head``
+and ``make picture-top-routed`` on repair-3's partition ECO GDS and top final fix GDS,
+wrote pictures that ``cmp`` finds byte-identical to ``doc/images/hsb_head_routed.png`` and
+``doc/images/hsb_top_routed.png`` (made from repair-1 and repair-2).
+
+Hand-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From the same clone at 15d13f7, on repair-3's build and its two release runs (17:40 to
+18:00)::
+
+    make handoff-repeat HANDOFF_THREADS=4 HANDOFF_HEAD_OUT=build/signoff/head_release \
+      HANDOFF_TOP_OUT=build/signoff/top_release HANDOFF_HEAD_RUN=repair-3 HANDOFF_TOP_RUN=repair-3
+    HANDOFF PROVENANCE PASS: commit 15d13f70a108d480da76eece15cba67f339a3515
+    HANDOFF PASS: build/handoff, 34 files of commit 15d13f7
+    handoff 1 took 551 s
+    handoff 2 took 612 s
+    HANDOFF REPEAT PASS: 15 made files equal (0 apart from volatile lines), 19 copied files equal (0 apart from volatile lines)
+
+The manifest names each stamp with the commit that built it, for example ``stamp top:fix
+build/flow/hsb_top/stamps/fix 15d13f70a108d480da76eece15cba67f339a3515 clean``, and both
+release runs with their verdict (PASS).
+
+Not run or not checked, repair-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The kit's extra DRC rules, which sign-off leaves out of a release of over 10,000 cells.
+- repair-3's databases were compared with repair-1's and repair-2's through their figures
+  and pictures only; the earlier builds were no longer on the machine, so no database, DEF
+  or netlist was compared byte for byte.
+- The H-tree branch table (``make htree-table``) was not made on repair-3's final database.

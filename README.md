@@ -12,27 +12,26 @@ once and placed four times, with 17 SRAM macros in all.
 
 ![Routed partition hsb_head: four SRAMs along the north and south edges, logic between](doc/images/hsb_head_routed.png)
 
-The pictures show the port repairs' layout: the routed partition of run repair-1 (`make
-picture-head`) and the routed top of run repair-2 after its final fix stage (`make
-picture-top-routed`, at ad0e07e).
+The pictures show release 1.3's layout: the routed partition (`make picture-head`) and the
+routed top after its final fix stage (`make picture-top-routed`). They were made from runs
+repair-1 and repair-2 at ad0e07e, and the same script on repair-3's GDS files gives
+byte-identical pictures.
 
-**Status: the port repairs (commit 7203df6) are signed off at both levels.** The
-partition comes from run repair-1, `make signoff THREADS=8` of a work tree with the RTL,
-flow and sign-off files of 7203df6 from an empty build folder; `signoff run
-signoff/hsb_head.toml -j 4 --record --out build/signoff/head_record` at 329e9a0 ends in
-SIGNOFF PASS (29 checks). The top comes from run repair-2, which took repair-1's build again
-from the top's ECO round with the clock balance and final fix stage of commits 0e86512 to
-ad0e07e; `signoff run signoff/hsb_top.toml -j 8 --record --out build/signoff/top_record` at
-ad0e07e ends in SIGNOFF PASS (30 checks, `lock` and `levels` included), and every own check
-of the top passes on it. The hand-off of these two runs was built at bdff7d2 (`make handoff`,
-34 files). Neither level comes from one `make signoff` of one commit from a clean checkout,
-and no `--release` run was made of the repaired design (Open).
+**Status: release 1.3, commit 15d13f7, is signed off at both levels.** It carries the port
+repairs of commit 7203df6. Run repair-3 built it with one `make signoff THREADS=8` from a
+fresh clone with an empty build folder (EXIT 0, 4 h 36 min): its sign-off runs end in
+SIGNOFF PASS on the partition (30 checks) and the top (31 checks), `lock`, `levels` and
+`record` included, and every own check passes. `signoff run --release` ends in SIGNOFF PASS
+on both levels of that build, and its hand-off, built twice, is the same both times
+(`make handoff-repeat`, 34 files). Every sign-off figure of repair-3 equals the one that runs
+repair-1 (partition) and repair-2 (top) recorded, and so do its own checks' figures (record
+*Port repairs run*, section Run repair-3).
 Release 1.2 (commit 1bbff45) was signed off at both levels, as recorded below, with the RTL
 that has the four faults.
 
 ## Targets and results
 
-| Target | Specification | Port repairs (repair-1 partition, repair-2 top) | Release 1.2 (release-1.2) |
+| Target | Specification | Release 1.3 (repair-3) | Release 1.2 (release-1.2) |
 |---|---|---|---|
 | Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition +0.088 / +0.026 (setup slow / hold fast); top +0.051 / +0.061; flat +0.113 slow / +0.031 fast | partition +0.032 / +0.028; top +0.113 / +0.032; flat +0.067 slow / +0.032 fast |
 | Row time | at most 116 input cycles | 116 (bench); 116 at `OUTBUF_DEPTH` 8, 12, 16 and 24 with a paced driver (`make check-throughput`) | 116 (bench) |
@@ -49,14 +48,14 @@ that has the four faults.
 | Hold buffers | under 10% of cell area | partition 3.08% (917 cells), top 1.52% (320 cells) | partition 2.41%, top 1.43% |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.051%, top 0.431% (`VSS`) | partition 0.030%, top 0.434% |
 | Power, workload at the typical corner | release 1.2: top at most 52.58 mW, clock cells of both levels at most 20.07 mW | partition 7.877 mW, top 39.039 mW; clock cells 13.62 mW | partition 7.786 mW, top 38.879 mW; clock cells 13.55 mW |
-| Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | partition 96.7% and 85.0%, lines 99.7%, branches 99.1%; top 93.3% and 95.0%, lines 99.8%, branches 99.3%; `make function` passes on both levels | pass on both levels |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | partition 96.7% and 85.0%, lines 99.7%, branches 99.1%; top 93.3% and 90.0%, lines 99.8%, branches 99.3%; `make function` passes on both levels | pass on both levels |
 
-The port repairs' figures come from `build/signoff/head_record` and
-`build/signoff/top_record` (above), the own checks on those two runs at ad0e07e (`make
-check-flat check-clock-targets check-link-budget check-clock-power report-clock-wire
-SIGNOFF_HEAD_OUT=build/signoff/head_record SIGNOFF_TOP_OUT=build/signoff/top_record`),
-`make function` at 7203df6's files (both levels) and `make check-throughput`. The routed
-cell counts leave out fill cells and macros. Release 1.2's come from
+Release 1.3's figures come from run repair-3 (`make signoff THREADS=8` of commit 15d13f7
+from a fresh clone): its sign-off runs `build/signoff/head_full` and `build/signoff/top_full`
+and the own checks that `make signoff` runs on them, with `make function` (both levels) and
+`make check-throughput` in CI at 15d13f7. The top's control mutants were 19 of 20 in
+repair-2's draw and 18 of 20 in repair-3's; every other figure of the column is the same in
+both runs. The routed cell counts leave out fill cells and macros. Release 1.2's come from
 release-1.2, one `make signoff` of commit 1bbff45 from a fresh clone, and its release runs
 (record *Release 1.2 run* in `runs/`); release 1.1's, which earlier versions of this table
 gave, are in record *Release 1.1 run*.
@@ -211,6 +210,15 @@ Closed:
   failed on release 1.2's RTL: `+test=short_runs`, the error latency and table read-back of
   `+test=core_reset`, and `make check-throughput` (in CI). `make function` passes on both
   levels with the repaired RTL.
+- Release 1.3, commit 15d13f7: one `make signoff THREADS=8` from a fresh clone with an empty
+  build folder, in a folder where sign-off's `lock` check applies (run repair-3, EXIT 0, 4 h
+  36 min). SIGNOFF PASS on the partition (30 checks) and the top (31 checks) with `lock`,
+  `levels` and `record`; every own check of `make signoff` passes: four-state simulation,
+  scan shift of both levels in both simulators, flat timing at both corners, the clock
+  targets, utilization, link budgets at three corners, clock power and clock wire.
+  `signoff run --release` passes on both levels of that build, and `make handoff-repeat` on
+  the two release runs gives HANDOFF REPEAT PASS (34 files of commit 15d13f7, every file
+  equal in the two builds).
 - The repaired partition: built again by run repair-1 and signed off (SIGNOFF PASS, 29
   checks, `build/signoff/head_record`), with the scan shift of its routed netlist in both
   simulators (`make check-scan-head` on the ECO's database) and the partition-alone clock
@@ -252,13 +260,6 @@ Closed:
   the hand-off's check of stage commits shown failing on stamps of another commit.
 
 Open:
-- The port repairs' layout is not a release: the partition comes from run repair-1 and the
-  top from run repair-2, which took repair-1's build again from the top's ECO round. No
-  `make signoff` of one commit from a clean checkout and no `--release` run has been made
-  of the repaired design, and `runs/signoff.csv` holds the partition's figures from
-  head_record (329e9a0) and the top's from top_record (ad0e07e). The hand-off was built once
-  from these runs, at bdff7d2 with `HANDOFF_BUILD_COMMIT=ad0e07e` (HANDOFF PASS, 34 files);
-  `make handoff-repeat` was not run on it.
 - `clk` skew across the levels is 0.771 ns at the slow corner against 0.8 ns (0.700 ns in
   release 1.2). The top's flops span 3.489 to 4.164 ns (the latest
   `u_broadcast1/row_strobe`) and the partitions' 3.393 to 3.929 ns. The final fix stage
@@ -271,7 +272,7 @@ Open:
   before it). The final fix stage brought the taps to 33 / 61 ps. Why the router leaves
   the H-tree's TopMetal2 guides was not found.
 - The release 1.2 items below were measured on release 1.2's build and have not been
-  measured again on the repaired RTL, except where the port repairs' column gives a figure.
+  measured again on the repaired RTL, except where the release 1.3 column gives a figure.
 - A stage of the build is stamped with the hash of its inputs' paths as well as their
   content, and the paths are absolute, so a checkout in another folder rebuilds every stage
   after synthesis: a build continues only from a work tree at the path that made it. Twice
@@ -343,10 +344,12 @@ again from a checkout of its commit with `build` empty or linked to a new folder
 every stage runs and stamps its result with that commit. Release 1.0 is commit 4757224.
 Release 1.1's databases are those of commit 6539ca6 (the partition built at e9b7f84 and the
 top's ECO and fix stages at 3f68338, every stage found current at 6539ca6). Release 1.2's
-are those of commit 1bbff45, built by one `make signoff` (release-1.2):
+are those of commit 1bbff45, built by one `make signoff` (release-1.2). Release 1.3's are
+those of commit 15d13f7, built by one `make signoff` (repair-3), whose sign-off runs pass
+`record` at that commit:
 
 ```
-git checkout 1bbff45      # or 6539ca6 for release 1.1, 4757224 for release 1.0
+git checkout 15d13f7      # or 1bbff45 for release 1.2, 6539ca6 for release 1.1, 4757224 for release 1.0
 make signoff THREADS=8
 make handoff HANDOFF_HEAD_OUT=build/signoff/head_full HANDOFF_TOP_OUT=build/signoff/top_full
 ```
