@@ -180,6 +180,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Final fix: $diodes antenna diodes beside the inputs of new cells"
+source [file join [file dirname [info script]] late_diodes.tcl]
 
 # LEGALIZATION
 set locked [lock_unchanged_cells $before]

@@ -59,7 +59,7 @@ top-cts: top-place
 
 top-grt: top-cts
 	$(STAGE) $(TOP_STAMPS)/grt "$(TOP_ORFS) clean_route && $(TOP_ORFS) do-grt" \
-	  $(TOP_STAMPS)/cts flow/hsb_top/global_route.tcl flow/hsb_top/partition_diodes.tcl \
+	  $(TOP_STAMPS)/cts flow/hsb_top/global_route.tcl flow/hsb_top/partition_diodes.tcl flow/hsb_top/diodes.tcl \
 	  flow/hsb_top/htree_guides.tcl
 
 top-route: top-grt
@@ -131,7 +131,8 @@ TOP_FIX_COMMAND = $(call TOP_PARASITICS,eco) && \
 
 top-fix: top-eco
 	$(STAGE) $(TOP_STAMPS)/fix "$(TOP_FIX_COMMAND)" $(TOP_STAMPS)/eco \
-	  flow/hsb_top/final_fix.tcl flow/common/eco_steps.tcl flow/hsb_top/clock_eco.tcl flow/hsb_top/port_nets.tcl \
+	  flow/hsb_top/final_fix.tcl flow/hsb_top/late_diodes.tcl flow/hsb_top/diodes.tcl flow/common/eco_steps.tcl \
+	  flow/hsb_top/clock_eco.tcl flow/hsb_top/port_nets.tcl \
 	  flow/hsb_top/htree_plan.tcl flow/hsb_top/htree_guides.tcl $(TOP_SDC) flow/hsb_top/final_report.tcl $(HEAD_INSERTION)
 
 # Placed timing with ideal clocks at the slow corner.

@@ -1,0 +1,89 @@
+# LATE ANTENNA DIODES
+# A partition's output pin claims its driver's diffusion on every layer, while in the GDS
+# the driver may join the pin only through a higher metal of the partition's own route.
+# check_antennas therefore passes gates that a partition drives where the GDS breaks the
+# rule. Every such gate, and every partition input, that the repairs after global routing
+# left without a diode on its net gets one here. The seed SRAM's inputs get one too, because
+# the SRAM's own wire takes up to 35% of the limit (ANTENNAMAXAREACAR in its LEF), which
+# leaves the top's wire less room.
+source [file join [file dirname [info script]] diodes.tcl]
+set block [ord::get_db_block]
+
+proc diode_on_net { net label } {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getName] eq "sg13g2_antennanp" &&
+      [$inst getName] in [list diode_$label fix_diode_$label] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A name that an earlier stage took on another net gets a suffix.
+proc late_diode { net label x y } {
+  set name $label
+  for {set index 1} {[[ord::get_db_block] findInst fix_diode_$name] ne "NULL"} {incr index} {
+    set name ${label}_$index
+  }
+  add_diode $net $name $x $y fix_diode
+}
+
+proc signal_net { net } {
+  if { $net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN} } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set late_inputs 0
+set late_gates 0
+set late_sram 0
+foreach macro [$block getInsts] {
+  set master [[$macro getMaster] getName]
+  if { ![[$macro getMaster] isBlock] } {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if { ![signal_net $net] || $pin in {clk A_CLK} } {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9]+} "[$macro getName]_$pin" _ label
+    if { [$iterm isInputSignal] } {
+      if { ![diode_on_net $net $label] } {
+        lassign [$iterm getAvgXY] found x y
+        late_diode $net $label {*}[outside $box $x $y]
+        if { $master eq "hsb_head" } {
+          incr late_inputs
+        } else {
+          incr late_sram
+        }
+      }
+      continue
+    }
+    if { $master ne "hsb_head" } {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      set gate [$sink getInst]
+      if { ![$sink isInputSignal] || [[$gate getMaster] isBlock] ||
+        [[$gate getMaster] getName] eq "sg13g2_antennanp" } {
+        continue
+      }
+      regsub -all {[^A-Za-z0-9]+} "[$gate getName]_[[$sink getMTerm] getName]" _ label
+      if { ![diode_on_net $net $label] } {
+        late_diode $net $label {*}[$gate getLocation]
+        incr late_gates
+      }
+    }
+  }
+}
+puts "Final fix: late diodes at $late_inputs partition inputs, $late_gates gates that partitions drive, $late_sram SRAM inputs"
