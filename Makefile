@@ -57,6 +57,7 @@ ci-flow:
 	$(MAKE) check-throughput
 	$(MAKE) check-scan-head
 	$(MAKE) check-scan-head-fails
+	$(MAKE) check-antenna-gds-fails
 
 ci:
 	$(MAKE) -j 3 function-top function-head ci-flow
@@ -64,8 +65,9 @@ ci:
 # SIGN-OFF
 # Every level from a clean checkout to GDS, ECO included, then the command on each level and
 # the project's own checks, with the scan shift on the routed netlists. Each part runs even
-# when an earlier one fails, and the target fails if any did. The partition's sign-off runs
-# beside the top's flow, and the scan shift beside the top's sign-off.
+# when an earlier one fails, and the target fails if any did. The partition's sign-off and
+# GDS antenna check run beside the top's flow, and the scan shift and the top's GDS antenna
+# check beside the top's sign-off.
 .PHONY: signoff signoff-head signoff-top
 signoff-head: views-routed
 	$(SIGNOFF) signoff/hsb_head.toml --out build/signoff/head_full
@@ -85,12 +87,13 @@ signoff:
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) views-routed
 	{ $(MAKE) signoff-head SIGNOFF_JOBS=4 || echo signoff-head >> $(SIGNOFF_FAILED); \
-	  $(MAKE) check-fourstate || echo check-fourstate >> $(SIGNOFF_FAILED); } & \
+	  $(MAKE) check-fourstate || echo check-fourstate >> $(SIGNOFF_FAILED); \
+	  $(MAKE) check-antenna-gds-head || echo check-antenna-gds-head >> $(SIGNOFF_FAILED); } & \
 	status=0; \
 	$(MAKE) top-fix || status=1; \
 	wait; \
 	exit $$status
-	{ for target in check-scan-head check-scan-top; do \
+	{ for target in check-scan-head check-scan-top check-antenna-gds-top; do \
 	    $(MAKE) $$target $(SIGNOFF_SCAN_DBS) || echo $$target >> $(SIGNOFF_FAILED); \
 	  done; } & \
 	for target in signoff-top check-flat check-clock-targets check-link-budget check-clock-power report-clock-wire; do \

@@ -165,3 +165,63 @@ report-release-table-fails:
 	  flatcheck/top/slow/clock_targets.log '^PASS tap_spread'
 	! python3 flow/check/release_table.py before build after $(FLAT_WORK)/cases/release > $(FLAT_WORK)/cases/release.log
 	grep '^RELEASE TABLE FAIL: no tap_spread line in' $(FLAT_WORK)/cases/release.log
+
+# GDS ANTENNAS
+# The kit's antenna deck takes a gate as protected once a diode joins its net on any layer.
+# Our copy counts a layer's metal only while no diode joins the net at or below that
+# layer, and takes every gate as unprotected otherwise. The copy is made from the kit on
+# every run. The greps stop the check when a kit update leaves an edit unmatched, because
+# the copy would then quietly equal the stock deck.
+ANTENNA_WORK := build/antenna
+ANTENNA_DECK := $(ANTENNA_WORK)/strict.drc
+ANTENNA_STOCK_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_CASES := $(ANTENNA_WORK)/cases
+ANTENNA_THREADS ?= 4
+ANTENNA_TIMEOUT ?= 7200
+# A ratio of Ant.b from the kit's 200 up to 220 is accepted in this stricter count, and
+# listed.
+ANTENNA_ACCEPTED ?= 220
+ANTENNA_HEAD_GDS ?= $(HEAD_ECO)/6_final.gds
+ANTENNA_TOP_GDS ?= $(TOP_FIX)/6_final.gds
+
+# The report is given as a full path. The deck takes a relative one from the folder of
+# the GDS.
+antenna_gds = RUN_TIMEOUT=$(ANTENNA_TIMEOUT) $(FLAT_RUN) "GDS ANTENNAS" $(4).log sh -c ' \
+  rm -f $(abspath $(4)).lyrdb && \
+  klayout -b -r $(or $(5),$(ANTENNA_DECK)) -rd input=$(2) -rd topcell=$(3) \
+    -rd report=$(abspath $(4)).lyrdb -rd threads=$(ANTENNA_THREADS) && \
+  python3 flow/check/antenna_gds.py $(1) $(3) $(4).lyrdb $(ANTENNA_ACCEPTED)'
+
+.PHONY: antenna-deck check-antenna-gds check-antenna-gds-head check-antenna-gds-top check-antenna-gds-fails
+antenna-deck:
+	mkdir -p $(ANTENNA_WORK)
+	D=$$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks; \
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$$D'|" $$D/antenna.drc > $(ANTENNA_DECK)
+	grep -q '"d" => diode' $(ANTENNA_DECK) && grep -q 'area(d) > 0.16 ? 0 :' $(ANTENNA_DECK) && \
+	  grep -q "put('has_diode', 0)" $(ANTENNA_DECK) && grep -q "^script_dir = '" $(ANTENNA_DECK) || \
+	  { echo "GDS ANTENNAS FAIL: the kit's antenna.drc no longer takes the edits, see $(ANTENNA_DECK)"; exit 1; }
+
+# The two levels run one after the other to hold the thread count. The top takes over
+# half an hour.
+check-antenna-gds: antenna-deck
+	status=0; \
+	$(call antenna_gds,head,$(ANTENNA_HEAD_GDS),hsb_head,$(ANTENNA_WORK)/head) || status=1; \
+	$(call antenna_gds,top,$(ANTENNA_TOP_GDS),hsb_top,$(ANTENNA_WORK)/top) || status=1; \
+	exit $$status
+
+check-antenna-gds-head: antenna-deck
+	$(call antenna_gds,head,$(ANTENNA_HEAD_GDS),hsb_head,$(ANTENNA_WORK)/head)
+
+check-antenna-gds-top: antenna-deck
+	$(call antenna_gds,top,$(ANTENNA_TOP_GDS),hsb_top,$(ANTENNA_WORK)/top)
+
+# A gate under a 900 um2 Metal3 plate whose diode joins the net only on Metal4 must fail
+# on Metal3, while the kit's own deck passes it. With the diode joined on Metal1 the
+# check must pass.
+check-antenna-gds-fails: antenna-deck
+	klayout -b -r tests/cases/antenna_case.py -rd out=$(ANTENNA_CASES)
+	! $(call antenna_gds,metal4,$(ANTENNA_CASES)/antenna_metal4.gds,antenna_metal4,$(ANTENNA_CASES)/metal4)
+	grep '^FAIL Ant.b_Metal3: ' $(ANTENNA_CASES)/metal4.log
+	grep '^GDS ANTENNAS FAIL: metal4 .* worst Ant.b_Metal3 ' $(ANTENNA_CASES)/metal4.log
+	$(call antenna_gds,stock,$(ANTENNA_CASES)/antenna_metal4.gds,antenna_metal4,$(ANTENNA_CASES)/stock,$(ANTENNA_STOCK_DECK))
+	$(call antenna_gds,metal1,$(ANTENNA_CASES)/antenna_metal1.gds,antenna_metal1,$(ANTENNA_CASES)/metal1)

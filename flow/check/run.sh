@@ -3,7 +3,7 @@ name=$1
 log=$2
 shift 2
 mkdir -p "$(dirname "$log")"
-timeout 3600 "$@" > "$log" 2>&1
+timeout "${RUN_TIMEOUT:-3600}" "$@" > "$log" 2>&1
 status=$?
 grep "^\(PASS\|FAIL\|N/A\) \|^$name \(PASS\|FAIL\)" "$log"
 
