@@ -66,8 +66,8 @@ ci:
 # Every level from a clean checkout to GDS, ECO included, then the command on each level and
 # the project's own checks, with the scan shift on the routed netlists. Each part runs even
 # when an earlier one fails, and the target fails if any did. The partition's sign-off and
-# GDS antenna check run beside the top's flow, and the scan shift and the top's GDS antenna
-# check beside the top's sign-off.
+# GDS antenna check run beside the top's flow, and the top's GDS antenna check and the scan
+# shift beside the top's sign-off.
 .PHONY: signoff signoff-head signoff-top
 signoff-head: views-routed
 	$(SIGNOFF) signoff/hsb_head.toml --out build/signoff/head_full
@@ -93,7 +93,7 @@ signoff:
 	$(MAKE) top-fix || status=1; \
 	wait; \
 	exit $$status
-	{ for target in check-scan-head check-scan-top check-antenna-gds-top; do \
+	{ for target in check-antenna-gds-top check-scan-head check-scan-top; do \
 	    $(MAKE) $$target $(SIGNOFF_SCAN_DBS) || echo $$target >> $(SIGNOFF_FAILED); \
 	  done; } & \
 	for target in signoff-top check-flat check-clock-targets check-link-budget check-clock-power report-clock-wire; do \

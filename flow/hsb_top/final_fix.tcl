@@ -186,6 +186,7 @@ source [file join [file dirname [info script]] late_diodes.tcl]
 set locked [lock_unchanged_cells $before]
 detailed_placement
 puts "Final fix: [llength $locked] cells held in place during legalization"
+puts "Final fix: [gates_without_diode] gates that partitions drive without a diode beside them"
 
 # CHANGED NETS
 # A cell that kept its place and master has only the nets at its reconnected pins routed

@@ -2,10 +2,13 @@
 # A partition's output pin claims its driver's diffusion on every layer, while in the GDS
 # the driver may join the pin only through a higher metal of the partition's own route.
 # check_antennas therefore passes gates that a partition drives where the GDS breaks the
-# rule. Every such gate, and every partition input, that the repairs after global routing
-# left without a diode on its net gets one here. The seed SRAM's inputs get one too, because
-# the SRAM's own wire takes up to 35% of the limit (ANTENNAMAXAREACAR in its LEF), which
-# leaves the top's wire less room.
+# rule. Such a gate needs a diode that the router joins on Metal1 or Metal2, so a diode
+# counts only when it stands in the gate's row within 2 um of it: head_hd_data[61] joined
+# its diode two rows away only through Metal4, and its gate saw 265 on Metal3. Every such
+# gate, and every partition input, that has no diode so placed gets one here, and
+# legalization puts it on the nearest free site. The seed SRAM's inputs get one too,
+# because the SRAM's own wire takes up to 35% of the limit (ANTENNAMAXAREACAR in its LEF),
+# which leaves the top's wire less room.
 source [file join [file dirname [info script]] diodes.tcl]
 set block [ord::get_db_block]
 
@@ -14,6 +17,23 @@ proc diode_on_net { net label } {
     set inst [$iterm getInst]
     if { [[$inst getMaster] getName] eq "sg13g2_antennanp" &&
       [$inst getName] in [list diode_$label fix_diode_$label] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc diode_beside { net gate } {
+  set reach [expr { round(2.0 * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+  set box [$gate getBBox]
+  foreach iterm [$net getITerms] {
+    set diode [$iterm getInst]
+    if { [[$diode getMaster] getName] ne "sg13g2_antennanp" } {
+      continue
+    }
+    set other [$diode getBBox]
+    if { [$other yMin] == [$box yMin] && [$other xMin] <= [$box xMax] + $reach &&
+      [$other xMax] >= [$box xMin] - $reach } {
       return 1
     }
   }
@@ -79,7 +99,7 @@ foreach macro [$block getInsts] {
         continue
       }
       regsub -all {[^A-Za-z0-9]+} "[$gate getName]_[[$sink getMTerm] getName]" _ label
-      if { ![diode_on_net $net $label] } {
+      if { ![diode_beside $net $gate] } {
         late_diode $net $label {*}[$gate getLocation]
         incr late_gates
       }
@@ -87,3 +107,28 @@ foreach macro [$block getInsts] {
   }
 }
 puts "Final fix: late diodes at $late_inputs partition inputs, $late_gates gates that partitions drive, $late_sram SRAM inputs"
+
+# Gates that a partition drives with no diode beside them, for the log after legalization
+proc gates_without_diode {} {
+  set block [ord::get_db_block]
+  set gates 0
+  foreach macro [$block getInsts] {
+    if { [[$macro getMaster] getName] ne "hsb_head" } {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || ![signal_net $net] } {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        set gate [$sink getInst]
+        if { [$sink isInputSignal] && ![[$gate getMaster] isBlock] &&
+          [[$gate getMaster] getName] ne "sg13g2_antennanp" && ![diode_beside $net $gate] } {
+          incr gates
+        }
+      }
+    }
+  }
+  return $gates
+}
