@@ -727,6 +727,17 @@ holds the same files.
      - 0
      - 22,565 and 14,115
      - 485,336 and 338,373
+   * - antenna-1
+     - both
+     - partition from the tree of 32429c4, top from 351cfa2 on and its final fix at e1a3c6c, empty build folder, 8 threads; parts by their own targets
+     - SIGNOFF PASS on both levels (``head_full``, ``top_full``) with ``record``, every own check passes; GDS antenna check: top before the final fix 261.05 (fail), after it no marker over 220
+     - partition +0.088, top +0.084, flat +0.142
+     - 0
+     - partition +0.026, top +0.061, flat +0.031 fast
+     - ECO 0
+     - 0
+     - 22,565 and 14,436
+     - 485,336 and 340,120
 
 Records
 -------
@@ -760,3 +771,6 @@ Records
   top's stopped final fix stage, repair-2 with the new clock balance, three final fix
   stages and the top's sign-off, and repair-3, the ``make signoff`` run of release 1.3
   (commit 15d13f7) from a fresh clone, with its release runs and hand-off.
+- `Antennas in the GDS <antenna.rst>`_: the antenna fault of release 1.3's top GDS, its
+  cause, the final fix stage's diodes and run antenna-1 with its sign-off and GDS antenna
+  checks.

@@ -19,11 +19,11 @@ hsb_top,core_area_um2,1.03438e+07
 hsb_top,die_area_um2,1.03932e+07
 hsb_top,excepted_endpoints,386
 hsb_top,exceptions,12
-hsb_top,hold_slack_ns,0.06101
+hsb_top,hold_slack_ns,0.061112
 hsb_top,max_delays_ns,8.695
 hsb_top,period_ns,8.695
 hsb_top,power_mw,39.0395
-hsb_top,setup_slack_ns,0.05101
+hsb_top,setup_slack_ns,0.084392
 hsb_top,synth_cells,7144
 hsb_top,timed_endpoints,17294
 hsb_top,wire_length_um,2.89189e+06

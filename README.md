@@ -12,53 +12,74 @@ once and placed four times, with 17 SRAM macros in all.
 
 ![Routed partition hsb_head: four SRAMs along the north and south edges, logic between](doc/images/hsb_head_routed.png)
 
-The pictures show release 1.3's layout: the routed partition (`make picture-head`) and the
-routed top after its final fix stage (`make picture-top-routed`). They were made from runs
-repair-1 and repair-2 at ad0e07e, and the same script on repair-3's GDS files gives
-byte-identical pictures.
+The pictures show the routed partition (`make picture-head`, run repair-1 at ad0e07e,
+whose partition run antenna-1 built again with equal figures) and the routed top after its
+final fix stage (`make picture-top-routed`, run antenna-1 at e1a3c6c).
 
-**Status: release 1.3, commit 15d13f7, is signed off at both levels.** It carries the port
-repairs of commit 7203df6. Run repair-3 built it with one `make signoff THREADS=8` from a
-fresh clone with an empty build folder (EXIT 0, 4 h 36 min): its sign-off runs end in
-SIGNOFF PASS on the partition (30 checks) and the top (31 checks), `lock`, `levels` and
-`record` included, and every own check passes. `signoff run --release` ends in SIGNOFF PASS
-on both levels of that build, and its hand-off, built twice, is the same both times
-(`make handoff-repeat`, 34 files). Every sign-off figure of repair-3 equals the one that runs
-repair-1 (partition) and repair-2 (top) recorded, and so do its own checks' figures (record
-*Port repairs run*, section Run repair-3).
+**Status: the layout of commit e1a3c6c (run antenna-1) is signed off at both levels, and
+its GDS passes the stricter antenna check.** It is release 1.3's design with diodes that
+the final fix stage adds at the top (section Antennas in the GDS). The partition, built
+again from an empty build folder, equals release 1.3's in every sign-off figure. Its
+sign-off run ends in SIGNOFF PASS (30 checks), and so does the top's (31 checks), with
+`lock`, `levels` and `record`. Every own check passes (record *Antennas in the GDS*). The
+build was not one uninterrupted `make signoff`: its parts ran by their own targets, as
+the record gives. `signoff run --release` and the hand-off have not been run on it, so
+release 1.3 (commit 15d13f7, run repair-3, record *Port repairs run*) is the last
+release with both, and its top GDS holds the antenna fault that this build repairs.
 Release 1.2 (commit 1bbff45) was signed off at both levels, as recorded below, with the RTL
 that has the four faults.
 
 ## Targets and results
 
-| Target | Specification | Release 1.3 (repair-3) | Release 1.2 (release-1.2) |
+| Target | Specification | Run antenna-1 (e1a3c6c) | Release 1.3 (repair-3) |
 |---|---|---|---|
-| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition +0.088 / +0.026 (setup slow / hold fast); top +0.051 / +0.061; flat +0.113 slow / +0.031 fast | partition +0.032 / +0.028; top +0.113 / +0.032; flat +0.067 slow / +0.032 fast |
-| Row time | at most 116 input cycles | 116 (bench); 116 at `OUTBUF_DEPTH` 8, 12, 16 and 24 with a paced driver (`make check-throughput`) | 116 (bench) |
-| Cells | about 76,000 as placed, 17 SRAM macros | 17,209 + 7,144 at synthesis; 22,565 a routed partition, 14,115 in the routed top, 104,375 in all | 17,280 + 7,113 at synthesis; 22,420 a routed partition, 13,904 in the routed top, 103,584 in all |
-| Standard-cell area | | partition 485,336 um2, top 338,373 um2 | partition 482,362 um2, top 336,900 um2 |
-| Utilization of the partition's rows | 53% within one point | 53.2% (`make check-clock-targets FLAT_LEVEL=head`) | 53.3% |
-| Partition outline | | 1,157.28 x 1,179.36 um, as release 1.2 | 1,157.28 x 1,179.36 um (1,364,850 um2) |
-| Die rectangle / L | | as release 1.2 | 3,675.84 x 2,827.44 um, 10.39 / 7.79 mm2 |
-| Wire length | | partition 1.397 m, top 2.892 m | partition 1.394 m, top 2.848 m |
-| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; `sdc` passes on both levels | both levels pass `sdc` |
-| Tap arrival spread | 100 ps at both corners | 33 ps slow, 61 ps fast | 27 ps slow, 50 ps fast |
-| Insertion delay | 5.1 ns, clock pin to any flop | 4.164 ns slow, 1.776 ns fast | 3.826 ns slow, 1.580 ns fast |
-| Skew across the hierarchy | 0.8 ns | `clk` 0.771 / 0.304 ns, `ring_clk` 0.510 / 0.210 ns | `clk` 0.700 / 0.357 ns, `ring_clk` 0.529 / 0.226 ns |
-| Hold buffers | under 10% of cell area | partition 3.08% (917 cells), top 1.52% (320 cells) | partition 2.41%, top 1.43% |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.051%, top 0.431% (`VSS`) | partition 0.030%, top 0.434% |
-| Power, workload at the typical corner | release 1.2: top at most 52.58 mW, clock cells of both levels at most 20.07 mW | partition 7.877 mW, top 39.039 mW; clock cells 13.62 mW | partition 7.786 mW, top 38.879 mW; clock cells 13.55 mW |
-| Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | partition 96.7% and 85.0%, lines 99.7%, branches 99.1%; top 93.3% and 90.0%, lines 99.8%, branches 99.3%; `make function` passes on both levels | pass on both levels |
+| Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition +0.088 / +0.026 (setup slow / hold fast); top +0.084 / +0.061; flat +0.142 slow / +0.031 fast | partition +0.088 / +0.026; top +0.051 / +0.061; flat +0.113 slow / +0.031 fast |
+| Row time | at most 116 input cycles | 116 (bench); 116 at `OUTBUF_DEPTH` 8, 12, 16 and 24 with a paced driver (`make check-throughput`) | 116 (bench and `make check-throughput`) |
+| Cells | about 76,000 as placed, 17 SRAM macros | 17,209 + 7,144 at synthesis; 22,565 a routed partition, 14,436 in the routed top, 104,696 in all | 17,209 + 7,144; 22,565 a routed partition, 14,115 in the routed top, 104,375 in all |
+| Standard-cell area | | partition 485,336 um2, top 340,120 um2 | partition 485,336 um2, top 338,373 um2 |
+| Utilization of the partition's rows | 53% within one point | 53.2% (`make check-clock-targets`) | 53.2% |
+| Partition outline, die | | 1,157.28 x 1,179.36 um; die rectangle 3,675.84 x 2,827.44 um, 10.39 / 7.79 mm2 of rectangle / L | as run antenna-1 |
+| Wire length | | partition 1.397 m, top 2.896 m | partition 1.397 m, top 2.892 m |
+| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; `sdc` passes on both levels | as run antenna-1 |
+| Tap arrival spread | 100 ps at both corners | 35 ps slow, 60 ps fast | 33 ps slow, 61 ps fast |
+| Insertion delay | 5.1 ns, clock pin to any flop | 4.167 ns slow, 1.778 ns fast | 4.164 ns slow, 1.776 ns fast |
+| Skew across the hierarchy | 0.8 ns | `clk` 0.770 / 0.305 ns, `ring_clk` 0.516 / 0.211 ns | `clk` 0.771 / 0.304 ns, `ring_clk` 0.510 / 0.210 ns |
+| Hold buffers | under 10% of cell area | partition 3.08% (917 cells), top 1.51% (320 cells) | partition 3.08%, top 1.52% |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.051%, top 0.431% (`VSS`) | partition 0.051%, top 0.431% |
+| Power, workload at the typical corner | release 1.2: top at most 52.58 mW, clock cells of both levels at most 20.07 mW | partition 7.877 mW, top 39.047 mW; clock cells 13.63 mW | partition 7.877 mW, top 39.039 mW; clock cells 13.62 mW |
+| Antennas in the GDS, stricter count | the kit's Ant.b limit of 200, up to 220 accepted | no marker over 220; worst 211.36 in the partition, 201.73 at the top (`make check-antenna-gds`) | not run; `u_link3/hold4352/A` at 261 on the same top before its final fix |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | partition 96.7% and 85.0%, lines 99.7%, branches 99.1%; top 93.3% and 90.0%, lines 99.8%, branches 99.3% | as run antenna-1 (top control mutants 90.0%) |
 
-Release 1.3's figures come from run repair-3 (`make signoff THREADS=8` of commit 15d13f7
-from a fresh clone): its sign-off runs `build/signoff/head_full` and `build/signoff/top_full`
-and the own checks that `make signoff` runs on them, with `make function` (both levels) and
-`make check-throughput` in CI at 15d13f7. The top's control mutants were 19 of 20 in
-repair-2's draw and 18 of 20 in repair-3's; every other figure of the column is the same in
-both runs. The routed cell counts leave out fill cells and macros. Release 1.2's come from
-release-1.2, one `make signoff` of commit 1bbff45 from a fresh clone, and its release runs
-(record *Release 1.2 run* in `runs/`); release 1.1's, which earlier versions of this table
-gave, are in record *Release 1.1 run*.
+Run antenna-1's figures come from its sign-off runs `build/signoff/head_full` and
+`build/signoff/top_full` at e1a3c6c and the own checks of `make signoff` run on them by
+their own targets (record *Antennas in the GDS*), with `make check-throughput` and `make
+function` in CI. Release 1.3's come from run repair-3 (`make signoff THREADS=8` of commit
+15d13f7 from a fresh clone, record *Port repairs run*). The routed cell counts leave out
+fill cells and macros and count the diodes. Release 1.2's figures are in record *Release
+1.2 run* in `runs/`, and release 1.1's in record *Release 1.1 run*.
+
+## Antennas in the GDS
+
+Sign-off's `antenna` check reads a partition or an SRAM as its abstract, and the kit's deck
+counts a net as protected once any diffusion joins it, on any layer. Neither shows a gate
+whose lower metal reaches a diode or driver only through a higher layer. `make
+check-antenna-gds` runs a stricter copy of the kit's deck on each level's GDS with the
+partitions and SRAMs merged in, and stands in for that part. An Ant.b ratio up to 220 is
+accepted in this count and listed. Everything else fails it (`flow/check/README.rst`,
+section Antennas).
+
+On release 1.3's layout that count finds `u_link3/hold4352/A` on `head_hd_data[61]` at 261
+on Metal3 (265 as first reported). The gate's diode stood two rows below it and was joined
+only through Metal4, while the partition's driver joins its pin only through the
+partition's own route. The final fix stage now gives every gate that a partition drives a
+diode in its row within 2 um, where its row has room. It also gives one to every
+partition input left without one and to every seed SRAM input (`flow/hsb_top/late_diodes.tcl`).
+
+| GDS antenna check, run antenna-1 | Markers over 220 | Accepted, 200 to 220 | Worst |
+|---|---|---|---|
+| Partition (`eco/6_final.gds`) | 0 | 5 nets, 4 of them SRAM inputs | 211.36, Metal4, an input of the odd line-buffer SRAM |
+| Top before the final fix (`eco/6_final.gds`) | 1 gate, `u_link3/hold4352/A` | 3 top gates, 1 seed SRAM input, 1 gate behind a partition input, and the partition's 5 | 261.05, Metal3 |
+| Top (`fix/6_final.gds`) | 0 | 3 top gates, 1 gate behind a partition input, and the partition's 5 | 211.36 in the partition, 201.73 at the top |
 
 ## Port repairs
 
@@ -117,7 +138,9 @@ its rows and reshaped so that the width and height chains of the L meet: 1,157.2
   gap is 0.038 ns at the slow corner (`reference_arrival.tcl` on release-1.1a).
 - The final fix stage and the ECO round share one file of steps, and the partition views
   and the hand-off share one abstract writer, whose LEF carries each pin's antenna gate and
-  diffusion area, so the top's `antenna` check covers the nets into the heads.
+  diffusion area, so the top's `antenna` check covers the nets into the heads. An output
+  pin's diffusion then counts on every layer, so the nets out of the heads are judged by
+  the GDS antenna check (section Antennas in the GDS).
 - `make handoff-repeat` builds the hand-off twice on one build and compares the manifests.
 - Releases are named by commit, and the repository has no tags.
 - The top's ECO keeps the global route of every clock net that its edits leave alone. Its
@@ -200,6 +223,14 @@ corner (3.985 to 4.591 ns in release-1.1a's run); the partitions' flops span 3.1
 ## Closed and open
 
 Closed:
+- The antenna fault of release 1.3's top GDS (`u_link3/hold4352/A`, 261 on Metal3 in the
+  stricter count): the final fix stage's diodes repair it, and run antenna-1's top GDS has
+  no marker over 220 (section Antennas in the GDS, record *Antennas in the GDS*). Run
+  antenna-1's layout at e1a3c6c: SIGNOFF PASS on the partition (30 checks) and the top (31
+  checks) with `lock`, `levels` and `record`, and every own check of `make signoff` passes.
+- `make check-antenna-gds` on both levels in `make signoff`, with its bad cases in CI
+  (`make check-antenna-gds-fails`: a gate whose diode joins on Metal4 fails, and passes the
+  kit's deck; the same gate joined on Metal1 passes).
 - Specification, interface, review table, budgets, floorplan and integration notes in `doc/`,
   with the release 1.1 outline, the review of the changed floorplan (design review, section
   Review of the release 1.1 floorplan) and the review of the release 1.2 clock plan.
@@ -260,6 +291,23 @@ Closed:
   the hand-off's check of stage commits shown failing on stamps of another commit.
 
 Open:
+- Run antenna-1 is not one uninterrupted `make signoff` from a clean checkout. The
+  partition's stages ran from the tree of 32429c4, and the top's from 351cfa2 on. The ECO
+  stage's stamp was written by hand after its last step, and the sign-off runs and own
+  checks ran by their own targets at e1a3c6c (record *Antennas in the GDS*). Its stage
+  stamps name commits of a modified tree, so the hand-off's check of stage commits would
+  fail on this build until a `make` at a clean commit notes them. `signoff run --release`
+  and `make handoff-repeat` were not run on it.
+- Five nets of the partition lie from 202.88 to 211.36 in the stricter antenna count, all
+  accepted under 220. Four are inputs of the line-buffer SRAMs (`A_DIN` and `B_DIN` bits),
+  whose own wire takes up to 35% of the limit, and one is the hold cell
+  `u_remap_path/u_line_buffer/u_odd/hold4068` on `write_data[98]`. The partition's SRAM
+  inputs have no diodes of their own, because adding them would route the partition
+  again.
+- After the final fix stage's legalization, 226 gates that a partition drives still have no
+  diode in their row within 2 um, for want of a free site there. The stricter count passes
+  all of them in run antenna-1, but a new route can join a far diode only through a higher
+  layer again, as it did for `hold4352`.
 - `clk` skew across the levels is 0.771 ns at the slow corner against 0.8 ns (0.700 ns in
   release 1.2). The top's flops span 3.489 to 4.164 ns (the latest
   `u_broadcast1/row_strobe`) and the partitions' 3.393 to 3.929 ns. The final fix stage
@@ -323,7 +371,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, partition flow through placement with the plan check, early sign-off of both levels, four-state, counter and scan simulations |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, partition flow through placement with the plan check, early sign-off of both levels, four-state, counter and scan simulations, the GDS antenna check's bad cases |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make place`, `make final`, `make eco` | partition through placement, to GDS, and the routed ECO |
 | `make views-routed` | the routed partition's LEF and Liberty, one corner a session |
@@ -332,6 +380,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
 | `make check-flat`, `make check-clock-targets`, `make check-link-budget` | flat timing, the clock, hold-buffer and utilization targets, and the link hold budgets against the built layout |
 | `make check-plan`, `make check-fourstate`, `make check-scan-head`, `make check-scan-top` | plan check, four-state and scan shift simulations |
+| `make check-antenna-gds` | the stricter copy of the kit's antenna deck on the GDS of both levels, partitions and SRAMs merged in (`check-antenna-gds-head` and `-top` for one level, `check-antenna-gds-fails` for its bad cases) |
 | `make check-clock-power` | the power of each level's clock network by part and cell on sign-off's workload, the free flops' activity, and release 1.2's power targets |
 | `make report-clock-wire` | routed clock wire by layer at each level and the delay cells on the partition's link inputs, from the final databases |
 | `make report-release-table` | the before-and-after table of this build against another (`RELEASE_BEFORE_BUILD`) |
