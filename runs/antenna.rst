@@ -146,8 +146,10 @@ What was not run
 ~~~~~~~~~~~~~~~~
 
 - ``signoff run --release`` and ``make handoff-repeat`` on this build.
-- The hand-off's check of stage commits: the stamps of this build name commits of a
+- The hand-off and its check of stage commits. The stamps of this build name commits of a
   modified tree (32429c4 for the partition's stages, 351cfa2 and f9864cd for the top's),
-  because flow and check files were being edited while they ran.
+  because flow and check files were being edited while they ran. ``make top-fix`` at the
+  clean commit e0cb967 found every stage's inputs unchanged and noted that commit beside
+  each stamp.
 - No database of this build was compared byte for byte with repair-3's; the partition's
   sign-off figures are equal to the last digit.

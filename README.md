@@ -295,9 +295,9 @@ Open:
   partition's stages ran from the tree of 32429c4, and the top's from 351cfa2 on. The ECO
   stage's stamp was written by hand after its last step, and the sign-off runs and own
   checks ran by their own targets at e1a3c6c (record *Antennas in the GDS*). Its stage
-  stamps name commits of a modified tree, so the hand-off's check of stage commits would
-  fail on this build until a `make` at a clean commit notes them. `signoff run --release`
-  and `make handoff-repeat` were not run on it.
+  stamps name commits of a modified tree, and `make top-fix` at the clean commit e0cb967,
+  where every stage found its inputs unchanged, noted that commit beside each of them.
+  `signoff run --release`, `make handoff` and `make handoff-repeat` were not run on it.
 - Five nets of the partition lie from 202.88 to 211.36 in the stricter antenna count, all
   accepted under 220. Four are inputs of the line-buffer SRAMs (`A_DIN` and `B_DIN` bits),
   whose own wire takes up to 35% of the limit, and one is the hold cell
