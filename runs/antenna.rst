@@ -3,8 +3,10 @@ Antennas in the GDS
 
 Release 1.3's top GDS breaks the kit's antenna rule on one net, where sign-off's
 ``antenna`` check and the kit's own deck pass it. A stricter copy of the kit's deck, which
-counts a layer's metal only while a diode joins the net at or below that layer, found
-``u_link3/hold4352/A`` on ``head_hd_data[61]`` at a ratio of 265 on Metal3 against 200.
+counts a layer's metal only while a diode joins the net at or below that layer, shows
+``u_link3/hold4352/A`` on ``head_hd_data[61]`` over the limit of 200 on Metal3. This
+project's first measurement of it is 261.05, on the ECO round's GDS of run antenna-1,
+which builds release 1.3's layout again up to its final fix stage.
 
 Cause
 -----

@@ -3,12 +3,12 @@
 # the driver may join the pin only through a higher metal of the partition's own route.
 # check_antennas therefore passes gates that a partition drives where the GDS breaks the
 # rule. Such a gate needs a diode that the router joins on Metal1 or Metal2, so a diode
-# counts only when it stands in the gate's row within 2 um of it: head_hd_data[61] joined
-# its diode two rows away only through Metal4, and its gate saw 265 on Metal3. Every such
-# gate, and every partition input, that has no diode so placed gets one here, and
-# legalization puts it on the nearest free site. The seed SRAM's inputs get one too,
-# because the SRAM's own wire takes up to 35% of the limit (ANTENNAMAXAREACAR in its LEF),
-# which leaves the top's wire less room.
+# counts only when it stands in the gate's row within 2 um. One further off may be joined
+# only through Metal4 and leave the gate's lower metal unprotected. Every such gate, and
+# every partition input, that has no diode so placed gets one here, and legalization puts
+# it on the nearest free site. The seed SRAM's inputs get one too, because the SRAM's own
+# wire takes up to 35% of the limit (ANTENNAMAXAREACAR in its LEF), which leaves the top's
+# wire less room.
 source [file join [file dirname [info script]] diodes.tcl]
 set block [ord::get_db_block]
 

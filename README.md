@@ -47,7 +47,7 @@ that has the four faults.
 | Hold buffers | under 10% of cell area | partition 3.08% (917 cells), top 1.51% (320 cells) | partition 3.08%, top 1.52% |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.051%, top 0.431% (`VSS`) | partition 0.051%, top 0.431% |
 | Power, workload at the typical corner | release 1.2: top at most 52.58 mW, clock cells of both levels at most 20.07 mW | partition 7.877 mW, top 39.047 mW; clock cells 13.63 mW | partition 7.877 mW, top 39.039 mW; clock cells 13.62 mW |
-| Antennas in the GDS, stricter count | the kit's Ant.b limit of 200, up to 220 accepted | no marker over 220; worst 211.36 in the partition, 201.73 at the top (`make check-antenna-gds`) | not run; `u_link3/hold4352/A` at 261 on the same top before its final fix |
+| Antennas in the GDS, stricter count | the kit's Ant.b limit of 200, up to 220 accepted | no marker over 220; worst 211.36 in the partition, 201.73 at the top (`make check-antenna-gds`) | not run in repair-3; the ECO round's GDS, built again in run antenna-1, has `u_link3/hold4352/A` at 261.05 |
 | Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | partition 96.7% and 85.0%, lines 99.7%, branches 99.1%; top 93.3% and 90.0%, lines 99.8%, branches 99.3% | as run antenna-1 (top control mutants 90.0%) |
 
 Run antenna-1's figures come from its sign-off runs `build/signoff/head_full` and
@@ -68,12 +68,10 @@ partitions and SRAMs merged in, and stands in for that part. An Ant.b ratio up t
 accepted in this count and listed. Everything else fails it (`flow/check/README.rst`,
 section Antennas).
 
-On release 1.3's layout that count finds `u_link3/hold4352/A` on `head_hd_data[61]` at 261
-on Metal3 (265 as first reported). The gate's diode stood two rows below it and was joined
-only through Metal4, while the partition's driver joins its pin only through the
-partition's own route. The final fix stage now gives every gate that a partition drives a
-diode in its row within 2 um, where its row has room. It also gives one to every
-partition input left without one and to every seed SRAM input (`flow/hsb_top/late_diodes.tcl`).
+The final fix stage gives every gate that a partition drives a diode in its row within
+2 um, where its row has room, and one to every partition input left without one and to
+every seed SRAM input (`flow/hsb_top/late_diodes.tcl`). The cause and the runs are in
+record *Antennas in the GDS*.
 
 | GDS antenna check, run antenna-1 | Markers over 220 | Accepted, 200 to 220 | Worst |
 |---|---|---|---|
