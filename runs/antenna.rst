@@ -144,6 +144,16 @@ line-buffer SRAMs, whose gates lie 11.6 to 13.7 um inside the macro, and one is 
 cell ``u_remap_path/u_line_buffer/u_odd/hold4068`` on ``write_data[98]``. They stay as
 accepted markers. The partition was not routed again.
 
+Fix stage at ee2ac08
+~~~~~~~~~~~~~~~~~~~~
+
+Commit ee2ac08 changed only the comment of ``late_diodes.tcl``, which the fix stage's
+stamp hashes, so ``make top-fix THREADS=8`` ran the stage again on the same ECO result. Its
+``6_final.odb`` and ``6_final.def`` are byte-identical to the signed-off ones, and its own
+check gives the same slack (setup +0.084392 ns, hold +0.061112 ns). The GDS was streamed
+again and differs in its bytes; it was not compared by content. The stage's stamp now
+names ee2ac08 with a clean tree.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
