@@ -738,6 +738,17 @@ holds the same files.
      - 0
      - 22,565 and 14,436
      - 485,336 and 340,120
+   * - release-1.4
+     - both
+     - b282343 from a fresh clone with an empty build folder, ``make signoff THREADS=8``; ``--release`` runs and hand-off on its build
+     - SIGNOFF PASS on both levels (``head_full``, ``top_full``) with ``record``, every own check passes, GDS antenna check passes on both levels; ``--release`` SIGNOFF PASS on both levels; databases byte-identical to antenna-1's
+     - partition +0.088, top +0.084, flat +0.142
+     - 0
+     - partition +0.026, top +0.061, flat +0.031 fast
+     - ECO 0
+     - 0
+     - 22,565 and 14,436
+     - 485,336 and 340,120
 
 Records
 -------
@@ -772,5 +783,6 @@ Records
   stages and the top's sign-off, and repair-3, the ``make signoff`` run of release 1.3
   (commit 15d13f7) from a fresh clone, with its release runs and hand-off.
 - `Antennas in the GDS <antenna.rst>`_: the antenna fault of release 1.3's top GDS, its
-  cause, the final fix stage's diodes and run antenna-1 with its sign-off and GDS antenna
-  checks.
+  cause, the final fix stage's diodes, run antenna-1 with its sign-off and GDS antenna
+  checks, and release-1.4, the ``make signoff`` run of release 1.4 (commit b282343) from a
+  fresh clone, with its release runs and hand-off.

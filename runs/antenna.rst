@@ -154,10 +154,11 @@ check gives the same slack (setup +0.084392 ns, hold +0.061112 ns). The GDS was 
 again and differs in its bytes; it was not compared by content. The stage's stamp now
 names ee2ac08 with a clean tree.
 
-What was not run
-~~~~~~~~~~~~~~~~
+What run antenna-1 did not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``signoff run --release`` and ``make handoff-repeat`` on this build.
+- ``signoff run --release`` and ``make handoff-repeat`` on this build (run release-1.4
+  below made both).
 - The hand-off and its check of stage commits. The stamps of this build name commits of a
   modified tree (32429c4 for the partition's stages, 351cfa2 and f9864cd for the top's),
   because flow and check files were being edited while they ran. ``make top-fix`` at the
@@ -165,3 +166,172 @@ What was not run
   each stamp.
 - No database of this build was compared byte for byte with repair-3's; the partition's
   sign-off figures are equal to the last digit.
+
+Run release-1.4, from a clean checkout
+--------------------------------------
+
+Run antenna-1 was not one ``make signoff``, so run release-1.4 built commit b282343 (the
+flow of antenna-1 and its documents) from a fresh clone with an empty build folder and 8
+threads, with no other run on the machine::
+
+    git clone <project> src && cd src
+    make signoff THREADS=8
+
+It started at 16:36 and ended at 21:54 (5 h 18 min) with ``EXIT 0``: no part failed. The
+stage times are the stage stamps' and reports' modification times:
+
+=========================================== ========= =====================================
+Stage                                       Ended     Took
+=========================================== ========= =====================================
+Partition synthesis and floorplan           16:36     under 1 min
+Partition placement, tree, global route     16:42     6 min
+Partition detailed route                    17:12     30 min
+Partition GDS                               17:14     2 min
+Partition ECO round                         17:27     13 min
+Partition routed views                      17:30     3 min
+Partition sign-off (``-j 4``)               18:24     54 min, beside the top's flow
+Top synthesis to global route               17:40     10 min
+Top detailed route with its antenna rounds  19:34     1 h 54 min
+Top GDS                                     19:36     2 min
+Top ECO round                               20:34     58 min
+Top final fix stage                         21:01     27 min
+Top sign-off (``-j 8``)                     21:36     35 min, beside the GDS antenna check
+Top GDS antenna check, scan shift of both   21:54     53 min, beside the top's sign-off
+levels                                                and the checks below
+Flat timing, clock targets, link budgets,   21:54     18 min
+clock power, clock wire
+=========================================== ========= =====================================
+
+Every stage stamp names commit b282343 with a clean work tree. Each of these databases is
+byte-identical (``md5sum``) to run antenna-1's, which was still on the machine: the
+partition's ECO ``6_final.odb``, the top's ``5_route.odb``, and the top's ``6_final.odb``
+and ``6_final.def`` of its route, its ECO round and its final fix stage. The final fix stage
+printed the same lines as in antenna-1::
+
+    Final fix: 72 antenna diodes beside the inputs of new cells
+    Final fix: late diodes at 0 partition inputs, 271 gates that partitions drive, 44 SRAM inputs
+    Final fix: 226 gates that partitions drive without a diode beside them
+    Final fix: 566 cells new, moved or resized, 503 nets to route again
+
+The clone's folder gave sign-off's ``lock`` check no locked files to compare with when the
+partition's sign-off started, so ``head_full`` lists ``lock`` as not applicable. The locked
+files were made visible to the clone before the top's sign-off, and the top's run and both
+release runs include ``lock`` and pass it.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/hsb_head.toml -j 4 --out build/signoff/head_full`` (from ``make
+signoff``)::
+
+    PASS  mutants      2 of 2 items passed, 3245 s
+    PASS  drc          3 of 3 items passed, 3222 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_row_cycles=116 synth_cells=17209 die_area_um2=1.3648e+06 core_area_um2=1.3362e+06
+      cell_area_um2=4.8534e+05 wire_length_um=1.3972e+06 power_mw=7.8774 period_ns=8.695
+      setup_slack_ns=0.087872 hold_slack_ns=0.026261 timed_endpoints=21421 exceptions=16
+      excepted_endpoints=592 max_delays_ns=8.695
+    SIGNOFF PASS hsb_head: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``signoff run signoff/hsb_top.toml -j 8 --out build/signoff/top_full``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  antenna      1 of 1 items passed, 175 s
+    PASS  lvs          11 of 11 items passed, 1354 s
+    PASS  mutants      2 of 2 items passed, 1405 s
+    PASS  drc          3 of 3 items passed, 2109 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_row_cycles=116 synth_cells=7144 die_area_um2=1.0393e+07 core_area_um2=1.0344e+07
+      cell_area_um2=3.4012e+05 wire_length_um=2.8962e+06 power_mw=39.047 period_ns=8.695
+      setup_slack_ns=0.084392 hold_slack_ns=0.061112 timed_endpoints=17294 exceptions=12
+      excepted_endpoints=386 max_delays_ns=8.695
+    SIGNOFF PASS hsb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every figure equals run antenna-1's, and ``record`` passes on both levels against
+runs/signoff.csv as it stands at b282343.
+
+Own checks
+~~~~~~~~~~
+
+From ``make signoff``::
+
+    FOURSTATE PASS: no control output unknown in 900 core cycles from reset
+    GDS ANTENNAS PASS: head 48 markers of Ant.b at most 220 accepted, on 10 gate shapes of hsb_head, worst Ant.b_Metal4 ratio 211.36 over limit 200 at (574.495, 215.500)
+    GDS ANTENNAS PASS: top 96 markers of Ant.b at most 220 accepted, on 19 gate shapes of hsb_top, worst Ant.b_Metal4 ratio 211.36 over limit 200 at (1878.655, 336.460)
+    SCAN HEAD PASS in both simulators
+    SCAN TOP PASS in both simulators
+    FLAT TIMING PASS: top slow, setup 0.142 ns (TNS 0.000), hold 0.132 ns (TNS 0.000), 0 unannotated drivers
+    FLAT TIMING PASS: top fast, setup 2.535 ns (TNS 0.000), hold 0.031 ns (TNS 0.000), 0 unannotated drivers
+    PASS tap_spread: top slow, 35 ps at the four partition clock pins, limit 100 ps
+    PASS tap_spread: top fast, 60 ps at the four partition clock pins, limit 100 ps
+    PASS insertion: top slow, 4.167 ns from the clk port at u_broadcast1/row_strobe$_DFF_PN0_/CLK (both levels), limit 5.1 ns
+    PASS skew/clk: top slow, 0.770 ns over 22537 flops of both levels, limit 0.8 ns
+    PASS skew/ring_clk: top slow, 0.516 ns over 614 flops of both levels, limit 0.8 ns
+    PASS hold_buffers/top: top slow, 1.51% of cell area (320 hold buffers, 5216 of 345299 um2), limit under 10%; 22 delay cells under other names
+    PASS hold_buffers/head: top slow, 3.08% of cell area (917 hold buffers, 14956 of 485328 um2), limit under 10%; 2 delay cells under other names
+    PARTITION UTILIZATION PASS: 53.2% of the rows (20018 cells, 446609 um2 in 839369 um2), target 53% within one point
+    LINK BUDGET PASS: top slow, every link and chain input's minimum delay covers its measured clock skew
+    LINK BUDGET PASS: top typ, every link and chain input's minimum delay covers its measured clock skew
+    LINK BUDGET PASS: top fast, every link and chain input's minimum delay covers its measured clock skew
+    Clock cells of both levels: 4 x 2.421 + 3.948 = 13.630 mW, target 20.066 mW
+    Top power_mw 39.047, target 52.579
+    CLOCK WIRE PASS: head, 1640 clock nets, 254377.9 um of clock wire
+    CLOCK WIRE PASS: top, 1418 clock nets, 211513.8 um of clock wire
+
+Release runs
+~~~~~~~~~~~~
+
+On the same build and clone, the partition's run beside the top's flow (18:25 to 18:56)
+and the top's beside the top's sign-off (21:02 to 21:45)::
+
+    signoff run signoff/hsb_head.toml -j 4 --release --out build/signoff/head_release
+      PASS  lock         3 of 3 items passed, 0 s
+      PASS  drc          3 of 3 items passed, 1251 s
+              note: the kit's extra rules were not run: this is a release of over 10,000 cells
+      PASS  goals        1 of 1 items passed, 0 s
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS hsb_head: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/hsb_top.toml -j 4 --release --out build/signoff/top_release
+      PASS  lock         3 of 3 items passed, 0 s
+      PASS  drc          3 of 3 items passed, 2159 s
+              note: the kit's extra rules were not run: this is a release of over 10,000 cells
+      PASS  levels       1 of 1 items passed, 0 s
+      PASS  goals        2 of 2 items passed, 0 s
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS hsb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The figures of both release runs equal those of ``head_full`` and ``top_full``.
+
+Hand-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From the same clone at b282343, on the two release runs::
+
+    make handoff-repeat HANDOFF_THREADS=4 HANDOFF_HEAD_OUT=build/signoff/head_release \
+      HANDOFF_TOP_OUT=build/signoff/top_release HANDOFF_HEAD_RUN=release-1.4 HANDOFF_TOP_RUN=release-1.4
+    HANDOFF PROVENANCE PASS: commit b282343db87a244b5445c1066e435fa973def559
+    HANDOFF PASS: build/handoff, 34 files of commit b282343
+    handoff 1 took 556 s
+    handoff 2 took 588 s
+    HANDOFF REPEAT PASS: 15 made files equal (0 apart from volatile lines), 19 copied files equal (0 apart from volatile lines)
+
+It ran from 21:55 to 22:14, after ``make signoff`` and the release runs. The manifest
+names each stamp with the commit that built it, for example ``stamp top:fix
+build/flow/hsb_top/stamps/fix b282343db87a244b5445c1066e435fa973def559 clean``, and both
+release runs with their verdict (PASS).
+
+Not run or not checked, release-1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The kit's extra DRC rules, which sign-off leaves out of a release of over 10,000 cells.
+- ``lock`` in the partition's ``head_full`` run (not applicable there, as above). The
+  partition's release run on the same build passes it.
+- The GDS antenna check on the ECO round's GDS of this run. Its database is antenna-1's,
+  whose GDS fails the check at 261.05 (above).
+- The GDS files of the two runs were not compared. The stream writes a date into them.
+- The H-tree branch table (``make htree-table``) was not made on this build.

@@ -13,34 +13,34 @@ once and placed four times, with 17 SRAM macros in all.
 ![Routed partition hsb_head: four SRAMs along the north and south edges, logic between](doc/images/hsb_head_routed.png)
 
 The pictures show the routed partition (`make picture-head`, run repair-1 at ad0e07e,
-whose partition run antenna-1 built again with equal figures) and the routed top after its
-final fix stage (`make picture-top-routed`, run antenna-1 at e1a3c6c).
+whose partition release-1.4 built again with equal figures) and the routed top after its
+final fix stage (`make picture-top-routed`, run antenna-1 at e1a3c6c, whose final database
+release-1.4 built again byte for byte).
 
-**Status: the layout of commit e1a3c6c (run antenna-1) is signed off at both levels, and
-its GDS passes the stricter antenna check.** It is release 1.3's design with diodes that
-the final fix stage adds at the top (section Antennas in the GDS). The partition, built
-again from an empty build folder, equals release 1.3's in every sign-off figure. Its
-sign-off run ends in SIGNOFF PASS (30 checks), and so does the top's (31 checks), with
-`lock`, `levels` and `record`. Every own check passes (record *Antennas in the GDS*). The
-build was not one uninterrupted `make signoff`: its parts ran by their own targets, as
-the record gives. `signoff run --release` and the hand-off have not been run on it, so
-release 1.3 (commit 15d13f7, run repair-3, record *Port repairs run*) is the last
-release with both, and its top GDS holds the antenna fault that this build repairs.
-Release 1.2 (commit 1bbff45) was signed off at both levels, as recorded below, with the RTL
-that has the four faults.
+**Status: release 1.4 (commit b282343) is signed off at both levels, and its GDS passes
+the stricter antenna check.** One `make signoff THREADS=8` of that commit from a fresh
+clone with an empty build folder (run release-1.4) ended in SIGNOFF PASS on the partition
+(29 checks, with `record`) and the top (31 checks, with `lock`, `levels` and `record`), and
+every own check passed, the GDS antenna check of both levels among them. The partition's
+run found no locked files to compare with, so its `lock` is not applicable there.
+`signoff run --release` passes on both levels of that build (30 and 31 checks, `lock`
+included), and `make handoff-repeat` on the two release runs gives HANDOFF REPEAT PASS.
+Release 1.4 is release 1.3's design with diodes that the final fix stage adds at the top
+(section Antennas in the GDS). The top GDS of release 1.3 (commit 15d13f7) holds the
+antenna fault that release 1.4 repairs.
 
 ## Targets and results
 
-| Target | Specification | Run antenna-1 (e1a3c6c) | Release 1.3 (repair-3) |
+| Target | Specification | Release 1.4 (release-1.4) | Release 1.3 (repair-3) |
 |---|---|---|---|
 | Clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | partition +0.088 / +0.026 (setup slow / hold fast); top +0.084 / +0.061; flat +0.142 slow / +0.031 fast | partition +0.088 / +0.026; top +0.051 / +0.061; flat +0.113 slow / +0.031 fast |
 | Row time | at most 116 input cycles | 116 (bench); 116 at `OUTBUF_DEPTH` 8, 12, 16 and 24 with a paced driver (`make check-throughput`) | 116 (bench and `make check-throughput`) |
 | Cells | about 76,000 as placed, 17 SRAM macros | 17,209 + 7,144 at synthesis; 22,565 a routed partition, 14,436 in the routed top, 104,696 in all | 17,209 + 7,144; 22,565 a routed partition, 14,115 in the routed top, 104,375 in all |
 | Standard-cell area | | partition 485,336 um2, top 340,120 um2 | partition 485,336 um2, top 338,373 um2 |
 | Utilization of the partition's rows | 53% within one point | 53.2% (`make check-clock-targets`) | 53.2% |
-| Partition outline, die | | 1,157.28 x 1,179.36 um; die rectangle 3,675.84 x 2,827.44 um, 10.39 / 7.79 mm2 of rectangle / L | as run antenna-1 |
+| Partition outline, die | | 1,157.28 x 1,179.36 um; die rectangle 3,675.84 x 2,827.44 um, 10.39 / 7.79 mm2 of rectangle / L | as release 1.4 |
 | Wire length | | partition 1.397 m, top 2.896 m | partition 1.397 m, top 2.892 m |
-| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; `sdc` passes on both levels | as run antenna-1 |
+| Setup / hold uncertainty | 250 ps / 50 ps | in every SDC; `sdc` passes on both levels | as release 1.4 |
 | Tap arrival spread | 100 ps at both corners | 35 ps slow, 60 ps fast | 33 ps slow, 61 ps fast |
 | Insertion delay | 5.1 ns, clock pin to any flop | 4.167 ns slow, 1.778 ns fast | 4.164 ns slow, 1.776 ns fast |
 | Skew across the hierarchy | 0.8 ns | `clk` 0.770 / 0.305 ns, `ring_clk` 0.516 / 0.211 ns | `clk` 0.771 / 0.304 ns, `ring_clk` 0.510 / 0.210 ns |
@@ -48,13 +48,14 @@ that has the four faults.
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.051%, top 0.431% (`VSS`) | partition 0.051%, top 0.431% |
 | Power, workload at the typical corner | release 1.2: top at most 52.58 mW, clock cells of both levels at most 20.07 mW | partition 7.877 mW, top 39.047 mW; clock cells 13.63 mW | partition 7.877 mW, top 39.039 mW; clock cells 13.62 mW |
 | Antennas in the GDS, stricter count | the kit's Ant.b limit of 200, up to 220 accepted | no marker over 220; worst 211.36 in the partition, 201.73 at the top (`make check-antenna-gds`) | not run in repair-3; the ECO round's GDS, built again in run antenna-1, has `u_link3/hold4352/A` at 261.05 |
-| Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | partition 96.7% and 85.0%, lines 99.7%, branches 99.1%; top 93.3% and 90.0%, lines 99.8%, branches 99.3% | as run antenna-1 (top control mutants 90.0%) |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | partition 96.7% and 85.0%, lines 99.7%, branches 99.1%; top 93.3% and 90.0%, lines 99.8%, branches 99.3% | as release 1.4 (top control mutants 90.0%) |
 
-Run antenna-1's figures come from its sign-off runs `build/signoff/head_full` and
-`build/signoff/top_full` at e1a3c6c and the own checks of `make signoff` run on them by
-their own targets (record *Antennas in the GDS*), with `make check-throughput` and `make
-function` in CI. Release 1.3's come from run repair-3 (`make signoff THREADS=8` of commit
-15d13f7 from a fresh clone, record *Port repairs run*). The routed cell counts leave out
+Release 1.4's figures come from run release-1.4 (`make signoff THREADS=8` of commit
+b282343 from a fresh clone, record *Antennas in the GDS*, section Run release-1.4): its
+sign-off runs `build/signoff/head_full` and `build/signoff/top_full` and the own checks
+that it ran, with `make check-throughput` and `make function` in CI. Release 1.3's come
+from run repair-3 (`make signoff THREADS=8` of commit 15d13f7 from a fresh clone, record
+*Port repairs run*). The routed cell counts leave out
 fill cells and macros and count the diodes. Release 1.2's figures are in record *Release
 1.2 run* in `runs/`, and release 1.1's in record *Release 1.1 run*.
 
@@ -73,10 +74,10 @@ The final fix stage gives every gate that a partition drives a diode in its row 
 every seed SRAM input (`flow/hsb_top/late_diodes.tcl`). The cause and the runs are in
 record *Antennas in the GDS*.
 
-| GDS antenna check, run antenna-1 | Markers over 220 | Accepted, 200 to 220 | Worst |
+| GDS antenna check, release-1.4 | Markers over 220 | Accepted, 200 to 220 | Worst |
 |---|---|---|---|
 | Partition (`eco/6_final.gds`) | 0 | 5 nets, 4 of them SRAM inputs | 211.36, Metal4, an input of the odd line-buffer SRAM |
-| Top before the final fix (`eco/6_final.gds`) | 1 gate, `u_link3/hold4352/A` | 3 top gates, 1 seed SRAM input, 1 gate behind a partition input, and the partition's 5 | 261.05, Metal3 |
+| Top before the final fix (`eco/6_final.gds`, run antenna-1, the same database) | 1 gate, `u_link3/hold4352/A` | 3 top gates, 1 seed SRAM input, 1 gate behind a partition input, and the partition's 5 | 261.05, Metal3 |
 | Top (`fix/6_final.gds`) | 0 | 3 top gates, 1 gate behind a partition input, and the partition's 5 | 211.36 in the partition, 201.73 at the top |
 
 ## Port repairs
@@ -221,11 +222,18 @@ corner (3.985 to 4.591 ns in release-1.1a's run); the partitions' flops span 3.1
 ## Closed and open
 
 Closed:
+- Release 1.4, commit b282343: one `make signoff THREADS=8` from a fresh clone with an empty
+  build folder (run release-1.4, EXIT 0, 5 h 18 min). SIGNOFF PASS on the partition (29
+  checks with `record`, `lock` not applicable) and the top (31 checks with `lock`, `levels`
+  and `record`). Every own check of `make signoff` passes: four-state simulation, scan
+  shift of both levels in both simulators, flat timing at both corners, the clock targets,
+  utilization, link budgets at three corners, clock power, clock wire and the GDS antenna
+  check of both levels. Its databases are byte-identical to run antenna-1's.
+  `signoff run --release` passes on both levels, and `make handoff-repeat` on the two
+  release runs gives HANDOFF REPEAT PASS (34 files of commit b282343).
 - The antenna fault of release 1.3's top GDS (`u_link3/hold4352/A`, 261 on Metal3 in the
-  stricter count): the final fix stage's diodes repair it, and run antenna-1's top GDS has
-  no marker over 220 (section Antennas in the GDS, record *Antennas in the GDS*). Run
-  antenna-1's layout at e1a3c6c: SIGNOFF PASS on the partition (30 checks) and the top (31
-  checks) with `lock`, `levels` and `record`, and every own check of `make signoff` passes.
+  stricter count): the final fix stage's diodes repair it, and release 1.4's top GDS has
+  no marker over 220 (section Antennas in the GDS, record *Antennas in the GDS*).
 - `make check-antenna-gds` on both levels in `make signoff`, with its bad cases in CI
   (`make check-antenna-gds-fails`: a gate whose diode joins on Metal4 fails, and passes the
   kit's deck; the same gate joined on Metal1 passes).
@@ -289,13 +297,6 @@ Closed:
   the hand-off's check of stage commits shown failing on stamps of another commit.
 
 Open:
-- Run antenna-1 is not one uninterrupted `make signoff` from a clean checkout. The
-  partition's stages ran from the tree of 32429c4, and the top's from 351cfa2 on. The ECO
-  stage's stamp was written by hand after its last step, and the sign-off runs and own
-  checks ran by their own targets at e1a3c6c (record *Antennas in the GDS*). Its stage
-  stamps name commits of a modified tree, and `make top-fix` at the clean commit e0cb967,
-  where every stage found its inputs unchanged, noted that commit beside each of them.
-  `signoff run --release`, `make handoff` and `make handoff-repeat` were not run on it.
 - Five nets of the partition lie from 202.88 to 211.36 in the stricter antenna count, all
   accepted under 220. Four are inputs of the line-buffer SRAMs (`A_DIN` and `B_DIN` bits),
   whose own wire takes up to 35% of the limit, and one is the hold cell
@@ -304,11 +305,11 @@ Open:
   again.
 - After the final fix stage's legalization, 226 gates that a partition drives still have no
   diode in their row within 2 um, for want of a free site there. The stricter count passes
-  all of them in run antenna-1, but a new route can join a far diode only through a higher
+  all of them in release 1.4, but a new route can join a far diode only through a higher
   layer again, as it did for `hold4352`.
-- `clk` skew across the levels is 0.771 ns at the slow corner against 0.8 ns (0.700 ns in
-  release 1.2). The top's flops span 3.489 to 4.164 ns (the latest
-  `u_broadcast1/row_strobe`) and the partitions' 3.393 to 3.929 ns. The final fix stage
+- `clk` skew across the levels is 0.770 ns at the slow corner against 0.8 ns in release 1.4
+  (0.700 ns in release 1.2). The top's flops span 3.492 to 4.167 ns (the latest
+  `u_broadcast1/row_strobe`) and the partitions' 3.397 to 3.935 ns. The final fix stage
   times the groups' new delay stages without their wires, and the two ahead of the
   aligner's gate tap came 0.067 ns later at sign-off than it timed them; whether the
   latest top flops owe their place to that was not examined.
@@ -392,13 +393,16 @@ every stage runs and stamps its result with that commit. Release 1.0 is commit 4
 Release 1.1's databases are those of commit 6539ca6 (the partition built at e9b7f84 and the
 top's ECO and fix stages at 3f68338, every stage found current at 6539ca6). Release 1.2's
 are those of commit 1bbff45, built by one `make signoff` (release-1.2). Release 1.3's are
-those of commit 15d13f7, built by one `make signoff` (repair-3), whose sign-off runs pass
-`record` at that commit:
+those of commit 15d13f7 (repair-3) and release 1.4's those of commit b282343
+(release-1.4), each built by one `make signoff` whose sign-off runs pass `record` at that
+commit:
 
 ```
-git checkout 15d13f7      # or 1bbff45 for release 1.2, 6539ca6 for release 1.1, 4757224 for release 1.0
+git checkout b282343      # or 15d13f7 for release 1.3, 1bbff45 for release 1.2, 6539ca6 for release 1.1, 4757224 for release 1.0
 make signoff THREADS=8
-make handoff HANDOFF_HEAD_OUT=build/signoff/head_full HANDOFF_TOP_OUT=build/signoff/top_full
+signoff run signoff/hsb_head.toml -j 4 --release --out build/signoff/head_release
+signoff run signoff/hsb_top.toml -j 8 --release --out build/signoff/top_release
+make handoff-repeat HANDOFF_THREADS=4 HANDOFF_HEAD_OUT=build/signoff/head_release HANDOFF_TOP_OUT=build/signoff/top_release
 ```
 
 At 1bbff45 `make signoff` ends as release-1.2 did: runs/signoff.csv still holds release
@@ -415,6 +419,6 @@ later commit leaves unchanged does not run again and notes that commit beside it
 the hand-off accepts a stamp so noted. Release 1.1's hand-off was made with
 `make handoff-repeat HANDOFF_HEAD_OUT=build/signoff/head_release HANDOFF_TOP_OUT=build/signoff/top_release`
 at commit 6539ca6, and release 1.2's likewise at commit e5669b7 (record *Release 1.2 run*,
-section Hand-off).
+section Hand-off). Release 1.3's and 1.4's hand-offs were made at their own commits.
 
 Runs and their records are in `runs/`.
