@@ -51,7 +51,7 @@ antenna fault that release 1.4 repairs.
 | Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | partition 96.7% and 85.0%, lines 99.7%, branches 99.1%; top 93.3% and 90.0%, lines 99.8%, branches 99.3% | as release 1.4 (top control mutants 90.0%) |
 
 Release 1.4's figures come from run release-1.4 (`make signoff THREADS=8` of commit
-b282343 from a fresh clone, record *Antennas in the GDS*, section Run release-1.4): its
+b282343 from a fresh clone, record *Antennas in the GDS*, section Run release-1.4, from a clean checkout): its
 sign-off runs `build/signoff/head_full` and `build/signoff/top_full` and the own checks
 that it ran, with `make check-throughput` and `make function` in CI. Release 1.3's come
 from run repair-3 (`make signoff THREADS=8` of commit 15d13f7 from a fresh clone, record
