@@ -319,7 +319,7 @@ Open:
   before it). The final fix stage brought the taps to 33 / 61 ps. Why the router leaves
   the H-tree's TopMetal2 guides was not found.
 - The release 1.2 items below were measured on release 1.2's build and have not been
-  measured again on the repaired RTL, except where the release 1.3 column gives a figure.
+  measured again on the repaired RTL, except where the table of targets gives a figure.
 - A stage of the build is stamped with the hash of its inputs' paths as well as their
   content, and the paths are absolute, so a checkout in another folder rebuilds every stage
   after synthesis: a build continues only from a work tree at the path that made it. Twice
